@@ -1,0 +1,440 @@
+.. ===========================================================================
+.. specification.rst    ORR functional specification
+.. ===========================================================================
+
+==========================================
+buraidah-ORR overrange and saturation recovery
+==========================================
+
+1. Overview
+===========
+
+The ORR block sits between the 16 sub-ADCs of one 17.6 GS/s time-interleaved
+ADC and the channelizer. Eight sub-ADC pairs (lanes) each deliver two signed
+12-bit samples per lane clock on a source-synchronous interface. The block
+moves every lane into the 1.1 GHz core clock, aligns the lanes to the
+SYSREF marker, corrects offset and gain per sub-ADC, and estimates offset,
+gain and timing skew per sub-ADC in the background. The top assembles 16
+samples per core cycle, replaces short clip runs by 6-tap interpolation,
+freezes every estimator on a clip and rolls the estimator state back to a
+snapshot held in four SRAMs. Control is through a 32-bit AHB-Lite slave.
+
+The design has two levels. ``orr_lane`` is hardened once and placed eight
+times (``u_lane0`` to ``u_lane7``). ``orr_top`` holds the top logic, the four
+``fakeram7_64x256`` SRAMs and the eight lanes. Ports and registers are
+listed in the interface document (doc/interface.rst).
+
+2. Conventions
+==============
+
+2.1 Samples and the aligned stream
+----------------------------------
+
+A sample is a 12-bit two's complement code (-2048 to 2047). Sub-ADC ``s``
+(0 to 15) delivers the samples of positions ``16*m + s`` of the sample
+stream, where ``m`` is the core cycle index of the aligned stream (the
+*stream cycle*). Lane ``k`` carries sub-ADCs ``2k`` (``lane_data[11:0]``)
+and ``2k+1`` (``lane_data[23:12]``). ``lane_marker`` is set on the lane
+word that holds the SYSREF-marked sample pair. In every lane the marker is
+set on the word of the same stream cycle.
+
+The neighbours of position ``p`` are positions ``p-1`` (earlier) and
+``p+1`` (later). For sub-ADC 0 the earlier neighbour is sub-ADC 15 of the
+previous stream cycle, and for sub-ADC 15 the later neighbour is sub-ADC 0
+of the next stream cycle.
+
+2.2 Arithmetic
+--------------
+
+``>>>`` is an arithmetic shift right (floor division by a power of two).
+``sat12(v)`` limits ``v`` to -2048 to 2047. All sums are exact (no
+wrap-around) unless a width is stated.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The following clocks are used.
+
+============  ==========  ===========  =============================================
+Clock         Period      Mode         Relation
+============  ==========  ===========  =============================================
+core_clk      0.909 ns    func         main clock
+lane_clk0-7   0.909 ns    func         asynchronous to core_clk and to each other
+hclk          2.5 ns      func         asynchronous
+scan_clk      10 ns       shift        scan shift only
+============  ==========  ===========  =============================================
+
+Every clock domain root has a clock multiplexer (``orr_clk_mux``) that
+selects ``scan_clk`` while ``test_mode`` is 1. In ``func`` mode
+``test_mode`` and ``scan_en`` are 0. In ``shift`` mode both are 1.
+
+3.2 Resets
+----------
+
+Each clock domain has its own active-low reset. Functional registers use a
+synchronous reset. Only the reset synchronizers (``orr_rst_sync``, asserted
+asynchronously, released through two flip-flops) use an asynchronous reset.
+While ``test_mode`` is 1 the synchronizer outputs are held inactive.
+
+The reset lengths below are the minimum lengths for which the function is
+guaranteed.
+
+=============  ==================  ===========================================================
+Reset          Minimum length      Clears
+=============  ==================  ===========================================================
+core_rst_n     16 core_clk cycles  top core logic, every lane's core side, read side of each
+                                   elastic buffer, estimator state, snapshot slots
+laneK_rst_n    8 lane_clkK cycles  capture and write side of lane K's elastic buffer
+hresetn        4 hclk cycles       AHB slave, top register file, hclk half of the handshake
+=============  ==================  ===========================================================
+
+``core_rst_n`` is synchronized at the top and sent to the eight lanes as a
+registered signal of equal latency, so that every lane leaves reset in the
+same core cycle. The effect of each reset alone is given in section 10.
+
+4. Lane partition
+=================
+
+4.1 Capture and elastic buffer
+------------------------------
+
+``lane_data`` and ``lane_marker`` are registered on the rising edge of
+``lane_clk``. The 25-bit word is written into an 8-entry elastic buffer
+with 4-bit binary write and read pointers that cross as Gray codes through
+two-flop synchronizers.
+
+The write side runs while the lane domain is out of reset and the
+synchronized core reset state is inactive. The read side runs while the
+core domain is out of reset and the synchronized write-side run state is
+active. A side that does not run holds its pointer at zero. The two halves
+therefore restart together after a reset of either domain.
+
+The read side waits until the synchronized fill (synchronized write
+pointer minus read pointer) is exactly 2 and then reads one word every core
+cycle. The Gray pointer crosses in 2 to 3 core cycles, in which 2 to 3 more
+words are written, so the true fill at the first read is 4 or 5. One cycle
+of phase drift in either direction leaves a fill of 3 to 6, which keeps at
+least 2 entries of margin against both overrun and underrun of the 8
+entries. A read word is marked valid.
+
+4.2 Deskew and clip detection
+-----------------------------
+
+The deskew stage is a delay line of 8 words on core_clk. Its output tap is
+selected by the ``DESKEW`` register (0 to 7 cycles). The deskew output
+register holds, for each of the two samples ``r`` (raw code), the clip flag
+
+::
+
+    clip = valid and (r == 2047 or r == -2048 or r >= CLIP_HI or r <= CLIP_LO)
+
+where ``CLIP_HI`` and ``CLIP_LO`` are per-sub-ADC registers. Software sets
+them to the raw codes that map to full scale after correction. A sample at
+either end of the converter's range is always clipped, whatever the
+thresholds, so a correction that reduces the code cannot hide a saturated
+converter. The clip side is *high* if ``r == 2047 or r >= CLIP_HI`` and
+*low* otherwise.
+
+The deskew output register is cycle 0 of the freeze path (section 6).
+
+4.3 Correction
+--------------
+
+Each sample is corrected with its sub-ADC's ``OFFSET`` (12-bit signed) and
+``GAIN`` (16-bit unsigned, 1.0 = 16384):
+
+::
+
+    y = sat12(((r - OFFSET) * GAIN + 8192) >>> 14)
+
+A clipped sample leaves at the full-scale code of its side: 2047 for high,
+-2048 for low. The lane outputs ``smp_data`` (the two corrected samples),
+``smp_clip``, ``smp_marker`` and ``smp_valid`` from a register 4 cycles
+after the deskew output register. While ``smp_valid`` is 0 the other
+``smp_`` outputs are 0.
+
+4.4 Estimators
+--------------
+
+Each sub-ADC has three estimators and a delay trim. Their 64-bit state is
+
+==========  =======  =====================================================
+Bits        Field    Meaning
+==========  =======  =====================================================
+15:0        off_est  signed offset estimate, 1/16 LSB
+35:16       pow_est  unsigned mean power estimate, LSB^2/16
+55:36       skw_est  signed skew correlation estimate
+63:56       trim     signed delay trim code, driven on ``trim_code``
+==========  =======  =====================================================
+
+The state of a lane is 128 bits, sub-ADC ``2k`` in bits 63:0 and
+``2k+1`` in bits 127:64. The reset state is all zeros.
+
+For each stream cycle ``m`` the estimators use the corrected output value
+``x`` of the sub-ADC (as on ``smp_data``) and the corrected values ``p``
+(earlier neighbour) and ``q`` (later neighbour). They accumulate only when
+
+::
+
+    en(m) = not (frz(m-1) or frz(m) or frz(m+1))
+
+because a product of cycle ``m`` uses samples of cycles ``m-1`` and
+``m+1``. ``frz`` is defined in section 6. In a cycle with ``en(m)``:
+
+::
+
+    acc_off = acc_off + x
+    acc_pow = acc_pow + x*x
+    acc_skw = acc_skw + x*(q - p)
+    blk     = blk + 1
+
+When ``blk`` reaches 256 the accumulators, including the current cycle's
+terms, update the state and are then cleared together with ``blk``:
+
+::
+
+    off_est = off_est + (((acc_off >>> 4)  - off_est) >>> 3)
+    pow_est = pow_est + (((acc_pow >> 12)  - pow_est) >>> 3)
+    skw_est = skw_est + (((acc_skw >>> 13) - skw_est) >>> 3)
+
+If ``CTRL.auto_trim`` of the lane is 1, the trim then steps by one code
+against the new skew estimate, saturating at -128 and 127:
+
+::
+
+    if skw_est >  TRIM_TH: trim = trim - 1
+    if skw_est < -TRIM_TH: trim = trim + 1
+
+A register write to ``TRIM0`` or ``TRIM1`` sets the trim at once and wins
+over an automatic step in the same cycle. ``blk`` is shared by both
+sub-ADCs of a lane and is equal in all lanes.
+
+Local samples, neighbours, the freeze and the snapshot strobes are aligned
+in the lane's own delay lines so that the rules above hold exactly.
+
+4.5 Lane register slice
+-----------------------
+
+The lane registers (doc/interface.rst) are reached over the register bus
+from the top. A write takes effect two cycles after ``reg_sel`` is at the
+lane pins. Read data is on ``reg_rdata`` from the second cycle after
+``reg_sel`` until the next read.
+
+5. Top
+======
+
+5.1 Alignment
+-------------
+
+``top_align`` programs the lanes' ``DESKEW`` registers so that the lanes
+show their marked words in the same cycle. It starts after a core reset and
+whenever alignment is lost (any ``smp_valid`` is 0 while aligned).
+
+1. Wait until every lane's ``smp_valid`` is 1.
+2. Write ``DESKEW`` = 0 to every lane, then wait 16 cycles.
+3. At the first ``smp_marker`` of any lane, open a window of 8 cycles and
+   note each lane's marker offset ``o_k`` in it. If a lane shows no marker
+   in the window, repeat this step at the next marker.
+4. Write ``DESKEW`` = ``max(o) - o_k`` to lane ``k``.
+5. The stream cycle of the latest marker is the marked cycle ``M``. Stream
+   cycle ``A = M + 32`` is the first *aligned* cycle.
+
+The marked sample therefore lies exactly 32 cycles (512 samples) before
+the first valid output. While ``top_align`` writes, AHB accesses to the
+lane register bus wait.
+
+5.2 Clip map and replacement
+----------------------------
+
+For the replacement rule a sample of a stream cycle that is not aligned, or
+in which any lane is invalid, counts as clipped. A *run* is a maximal
+sequence of consecutive clipped positions ``a`` to ``b`` of length
+``L = b - a + 1``. The run is *replaceable* if ``L <= N_INTERP`` and
+positions ``a-3`` to ``a-1`` and ``b+1`` to ``b+3`` are all unclipped.
+
+In each output cycle ``m`` the replaceable clipped positions of cycle ``m``
+are given to the ``N_INTERP`` interpolation units in ascending order of
+``s``. Positions beyond the free units pass unreplaced. A run across the
+cycle boundary therefore uses units in both cycles. The clip map looks at
+cycles ``m-1``, ``m`` and ``m+1``.
+
+5.3 Interpolation
+-----------------
+
+A replaced position ``p = a + j`` of a run of length ``L`` takes the value
+
+::
+
+    v = sat12((sum over i of C[L][j][i] * t_i + 8192) >>> 14)
+
+with taps ``t_0..t_5`` = values at ``a-3, a-2, a-1, b+1, b+2, b+3``.
+``C`` holds signed 16-bit coefficients with 14 fraction bits. They are the
+least-squares (Wiener) interpolation weights for a signal with a flat
+spectrum below 0.4 of the sample rate, computed by
+``model/coefficients.py``, which also writes the RTL table
+``rtl/top/orr_coef_pkg.sv``.
+
+5.4 Output
+----------
+
+For each aligned stream cycle with every lane valid, the top sets
+``out_valid`` and gives each sample ``s``:
+
+=====================  =================  ==================
+Sample                 out_sample         out_overrange
+=====================  =================  ==================
+unclipped              corrected value    0
+clipped, replaced      interpolated       0
+clipped, not replaced  full-scale code    1
+=====================  =================  ==================
+
+While ``out_valid`` is 0, ``out_sample`` and ``out_overrange`` are 0. The
+output has no backpressure.
+
+6. Freeze
+=========
+
+``frz(m)`` is 1 when any sample of stream cycle ``m`` is clipped, when any
+lane is invalid in cycle ``m``, when ``m`` is before the first aligned
+cycle ``A``, or when ``m`` lies in a rollback window (section 7.3).
+
+The freeze path has a fixed latency of 4 core cycles:
+
+=====  ===============================================================
+Cycle  Register
+=====  ===============================================================
+0      clip flags at the deskew output register (lane ``k``)
+1      lane output register ``frz_req`` (clip or invalid)
+2      top freeze register (OR of 8 requests, not aligned, rollback)
+3      lane input register ``frz_hold`` (all lanes)
+4      estimator accumulate enable
+=====  ===============================================================
+
+No stage may be added to this path, because every estimator's sample delay
+is matched to it.
+
+7. Snapshots and rollback
+=========================
+
+7.1 Slots and intervals
+-----------------------
+
+Each of the four SRAMs has 64 words of 256 bits. SRAM ``j`` holds lanes
+``2j`` (bits 127:0) and ``2j+1`` (bits 255:128), so one address holds one
+1,024-bit snapshot. The top counts aligned stream cycles from the core
+reset. Interval ``i`` holds the aligned cycles ``1024*i`` to
+``1024*i + 1023``. The snapshot of interval boundary ``k`` (``k >= 1``) is
+taken at aligned cycle ``S_k = 1024*k`` and holds the estimator state after
+the accumulation of every stream cycle before ``S_k``.
+
+The valid slots form a list in the order they were written. A new
+snapshot is added at the newest end, and the oldest is overwritten once 64
+are valid. A core reset empties the list.
+
+7.2 Taking a snapshot
+---------------------
+
+At ``S_k`` (when ``CTRL.snap_en`` is 1 and no rollback is in progress) the
+top sends ``snap_take`` to every lane in the same cycle. Each lane copies
+its state to a shadow register and returns it in four 32-bit beats on
+``snap_wdata`` (beat ``b`` is bits ``32b+31`` to ``32b``). The top writes
+all four SRAMs at one address. The snapshot is cancelled if an event starts
+in stream cycles ``S_k`` to ``S_k + 15``, before its write.
+
+7.3 Events and rollback
+-----------------------
+
+An *event* starts at a stream cycle ``n`` that holds a clipped sample while
+aligned, with every lane valid, when no rollback is in progress and
+``CTRL.rollback_en`` is 1. Clips in cycles ``n+1`` to ``n+8`` belong to the
+same event. For an event in interval ``i``:
+
+1. Every valid slot taken at ``S_k`` with ``k >= i-1`` is discarded, because
+   it was taken less than two intervals before the event. A snapshot in
+   flight is cancelled (section 7.2).
+2. The newest remaining slot is restored. If none remains, the reset state
+   (all zeros) is restored.
+3. The estimators are frozen for stream cycles ``n+4`` to ``n+8`` (in
+   addition to the clip freeze), and the restored state replaces every
+   lane's state, with the accumulators and ``blk`` cleared, before stream
+   cycle ``n+9`` is accumulated.
+
+Because the discarded slots leave the list, later snapshots overwrite them
+first, and repeated events keep restoring the newest good snapshot. No
+snapshot is taken between an event and its load.
+
+The restore sends the four beats of each lane on ``snap_rdata`` in four
+consecutive cycles, followed by one ``snap_load`` pulse.
+
+7.4 Lane strobe timing
+----------------------
+
+``snap_take``, ``snap_load`` and ``snap_rdata`` reach a lane through the
+same registers as the neighbour data. The lane input register holds the
+neighbours of stream cycle ``m`` 8 cycles after the deskew output register
+held cycle ``m``. A ``snap_take`` registered together with the neighbours
+of cycle ``m`` captures the state after the accumulation of cycles before
+``m``. A ``snap_load`` registered together with the neighbours of cycle
+``m`` replaces the state before cycle ``m`` is accumulated, and uses the
+four ``snap_rdata`` beats registered in the four cycles before it (beat 0
+first). Beat ``b`` of a snapshot is on the lane's ``snap_wdata`` output 8
+cycles after ``snap_take`` was registered, plus ``b``.
+
+8. Neighbour return
+===================
+
+Lane ``k`` receives samples ``2k-1`` and ``2k+2`` as ``nbr_data[11:0]`` and
+``nbr_data[23:12]``, as corrected values from ``smp_data``, through three
+top stages (assembly and two transport registers). The later neighbour of
+lane 7 (sample 0 of the next cycle) takes two top stages, and the earlier
+neighbour of lane 0 (sample 15 of the previous cycle) takes four, so that
+every lane receives the neighbours of stream cycle ``m`` in the same cycle.
+
+9. Register access
+==================
+
+The AHB-Lite slave runs on ``hclk``. Registers in the hclk domain answer
+with no wait state. A register in the core domain (top status and every
+lane register) is reached through a four-phase request and acknowledge
+handshake with two-flop synchronizers in both directions, and the slave
+holds ``hreadyout`` low until the access ends. Only word accesses
+(``hsize`` = 2) to a mapped address are accepted. Anything else gets a
+two-cycle ERROR response. The map is in doc/interface.rst.
+
+A 64-bit estimator state is read as ``ESTn_LO`` and then ``ESTn_HI``.
+Reading ``ESTn_LO`` copies bits 63:32 of the same state into a holding
+register that ``ESTn_HI`` returns, so the two halves belong to one state.
+
+10. Reset of one domain alone
+=============================
+
+``laneK_rst_n`` alone
+    Lane ``K``'s write side stops and its read side idles after the
+    synchronizer delay, so ``smp_valid`` of lane ``K`` falls, every
+    estimator freezes, alignment is lost and ``out_valid`` falls. No event
+    is counted. After the reset the buffer refills, ``top_align`` aligns all
+    lanes again and ``out_valid`` rises 32 cycles after the next marker.
+
+``core_rst_n`` alone
+    The whole core domain returns to its reset state, every lane's read
+    side idles and the write sides stop through the synchronized reset
+    state. An AHB access that waits for the core domain ends with an ERROR
+    response, and core-domain accesses are answered with ERROR until the
+    core domain is out of reset and the handshake is idle.
+
+``hresetn`` alone
+    The AHB slave and the hclk registers return to their reset state. A
+    core-domain access in progress completes in the core domain, and the
+    slave accepts no new core-domain access until the handshake is idle.
+
+11. Scan
+========
+
+Flip-flops are replaced by scan flip-flops after the floorplan and the
+chains are stitched by location. Each lane has two chains (``scan_in[1:0]``):
+chain 0 for the lane_clk domain and chain 1 for the core_clk domain. The
+top has two chains of its own (core_clk and hclk). A chain never ends on a
+synchronizer's first stage. In the RTL the scan outputs are tied to 0.
