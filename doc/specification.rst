@@ -273,7 +273,8 @@ A replaced position ``p = a + j`` of a run of length ``L`` takes the value
 with taps ``t_0..t_5`` = values at ``a-3, a-2, a-1, b+1, b+2, b+3``.
 ``C`` holds signed 16-bit coefficients with 14 fraction bits. They are the
 least-squares (Wiener) interpolation weights for a signal with a flat
-spectrum below 0.4 of the sample rate, computed by
+spectrum below 0.2 of the sample rate (the band that the
+replacement serves), computed by
 ``model/coefficients.py``, which also writes the RTL table
 ``rtl/top/orr_coef_pkg.sv``.
 
