@@ -1,0 +1,44 @@
+# ============================================================================
+# synth.tcl    Gate-level synthesis of one partition
+# ============================================================================
+
+# Settings come from the environment that tools/flow.mk exports
+set top       $env(SYNTH_TOP)
+set out_dir   $env(SYNTH_OUT)
+set_thread_count $env(SYNTH_THREADS)
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+foreach lib $env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+
+# Flops without a scan twin stay out, so every register can be swapped later
+set_dont_use $env(SYNTH_DONT_USE)
+
+# ============================================================================
+# Design
+# ============================================================================
+
+read_rtl -top $top {*}$env(SYNTH_RTL)
+
+# Registers pair by name with the RTL and hold the value, not its complement
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synthesize -stages $out_dir/stages
+
+write_netlist $out_dir/$top.v
+write_register_record $out_dir/$top.registers.tsv
+report_cell_usage > $out_dir/$top.cells.rpt
+report_checks -path_count 20 > $out_dir/$top.timing.rpt
+report_results > $out_dir/$top.results.rpt
