@@ -1,0 +1,225 @@
+# ============================================================================
+# Makefile    Build of the ORR partitions and their views
+# ============================================================================
+
+include tools/flow.mk
+
+PROJECT_DIR := $(CURDIR)
+BUILD       := $(PROJECT_DIR)/build
+LANE_BUILD  := $(BUILD)/lane
+
+.PHONY: all lane synth-lane floorplan-lane gplace-lane place-lane abstract-lane \
+        ci ci-lane top signoff clean-lane FORCE
+.DELETE_ON_ERROR:
+
+all: lane top
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS      := R L SL
+
+# Liberty files of one corner (SS, TT or FF) for every threshold flavour
+kit_libs = $(foreach vt,$(VT_TAGS), \
+             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp holds the hashes of a stage's inputs and settings. It is rewritten
+# only when they change, so a stage reruns on new content and never on a
+# newer date alone.
+define write_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+# ============================================================================
+# Lane: synthesis
+# ============================================================================
+
+# The RTL file list is the one that sign-off reads
+design_files    = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+LANE_RTL       := $(call design_files,designs/orr_lane.json)
+LANE_SDC_FUNC  := constraints/orr_lane_func.sdc
+LANE_SDC_SHIFT := constraints/orr_lane_shift.sdc
+LANE_SS_LIBS   := $(call kit_libs,SS)
+LANE_NETLIST   := $(LANE_BUILD)/synth/orr_lane.v
+
+$(LANE_BUILD)/stamps/synth: FORCE
+	$(call write_stamp,$(LANE_RTL) $(LANE_SDC_FUNC) $(SYNTH_SCRIPT) tools/flow.mk,\
+	       '$(LANE_SS_LIBS)' '$(SYNTH_DONT_USE)')
+
+$(LANE_NETLIST): $(LANE_BUILD)/stamps/synth
+	rm -rf $(LANE_BUILD)/synth && mkdir -p $(LANE_BUILD)/synth
+	$(call synthesize,orr_lane,$(LANE_SDC_FUNC),$(LANE_BUILD)/synth,$(LANE_SS_LIBS),$(LANE_RTL)) \
+	    > $(LANE_BUILD)/synth/synth.log 2>&1 || { tail -20 $(LANE_BUILD)/synth/synth.log; exit 1; }
+	@grep -E '$(SYNTH_SUMMARY)' $(LANE_BUILD)/synth/synth.log || true
+	@if grep -qE '$(SYNTH_SDC_FAILED)' $(LANE_BUILD)/synth/synth.log; then echo "synth-lane: a constraint failed"; exit 1; fi
+
+synth-lane: $(LANE_NETLIST)
+
+# ============================================================================
+# Lane: floorplan, placement
+# ============================================================================
+
+LANE_ORFS_WORK := $(LANE_BUILD)/orfs
+LANE_RESULTS   := $(LANE_ORFS_WORK)/results/asap7/orr_lane/base
+LANE_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+LANE_FLOW      := flow/lane/config.mk flow/lane/pins.tcl flow/lane/pdn.tcl \
+                  flow/lane/post_floorplan.tcl flow/lane/post_global_place.tcl \
+                  flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+ORFS_LANE       = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/lane/config.mk \
+                  WORK_HOME=$(LANE_ORFS_WORK) PROJECT_DIR=$(PROJECT_DIR) LANE_BUILD=$(LANE_BUILD) \
+                  DONT_USE_CELLS='$(LANE_DONT_USE)'
+keep_results    = $(foreach file,$(1),-o $(LANE_RESULTS)/$(file))
+
+# $(call write_def,ODB,DEF)
+write_def = printf 'read_db %s\nwrite_def %s\n' $(1) $(2) > $(2).tcl && $(ROUTER_RUN) $(2).tcl > $(2).log 2>&1
+
+$(LANE_BUILD)/stamps/floorplan: $(LANE_NETLIST) FORCE
+	$(call write_stamp,$(LANE_NETLIST) $(LANE_SDC_FUNC) $(LANE_FLOW) scripts/floorplan_lane.py \
+	       scripts/liberty_areas.py tools/flow.mk,'$(LANE_DONT_USE)')
+
+# Each stage keeps its database in its own folder and restores the databases
+# of earlier stages into the flow's results, so that a stage whose inputs did
+# not change is not run again after an earlier one was.
+$(LANE_BUILD)/floorplan/orr_lane.def: $(LANE_BUILD)/stamps/floorplan
+	rm -rf $(LANE_BUILD)/floorplan $(LANE_ORFS_WORK) && mkdir -p $(LANE_BUILD)/floorplan $(LANE_RESULTS)
+	$(PYTHON) scripts/floorplan_lane.py --netlist $(LANE_NETLIST) $(addprefix --lib ,$(LANE_SS_LIBS)) \
+	    --mk $(LANE_BUILD)/floorplan/floorplan.mk --json $(LANE_BUILD)/floorplan/floorplan.json
+	cp $(LANE_NETLIST) $(LANE_RESULTS)/1_2_yosys.v
+	cp $(LANE_SDC_FUNC) $(LANE_RESULTS)/1_2_yosys.sdc
+	$(ORFS_LANE) $(call keep_results,1_2_yosys.v 1_2_yosys.sdc) floorplan
+	cp $(LANE_RESULTS)/2_floorplan.odb $(LANE_BUILD)/floorplan/orr_lane.odb
+	cp $(LANE_RESULTS)/2_floorplan.sdc $(LANE_BUILD)/floorplan/orr_lane.sdc
+	$(call write_def,$(LANE_BUILD)/floorplan/orr_lane.odb,$@)
+
+floorplan-lane: $(LANE_BUILD)/floorplan/orr_lane.def
+
+# Global placement with the scan chains stitched, the end of the CI flow
+$(LANE_BUILD)/stamps/gplace: $(LANE_BUILD)/floorplan/orr_lane.def FORCE
+	$(call write_stamp,$(LANE_BUILD)/floorplan/orr_lane.def $(LANE_BUILD)/floorplan/orr_lane.sdc \
+	       $(LANE_FLOW) tools/flow.mk)
+
+$(LANE_BUILD)/gplace/orr_lane.def: $(LANE_BUILD)/stamps/gplace
+	rm -rf $(LANE_BUILD)/gplace $(LANE_RESULTS)/3_* && mkdir -p $(LANE_BUILD)/gplace $(LANE_RESULTS)
+	cp $(LANE_BUILD)/floorplan/orr_lane.odb $(LANE_RESULTS)/2_floorplan.odb
+	cp $(LANE_BUILD)/floorplan/orr_lane.sdc $(LANE_RESULTS)/2_floorplan.sdc
+	$(ORFS_LANE) $(call keep_results,2_floorplan.odb 2_floorplan.sdc) $(LANE_RESULTS)/3_3_place_gp.odb
+	cp $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_BUILD)/gplace/orr_lane.odb
+	$(call write_def,$(LANE_BUILD)/gplace/orr_lane.odb,$@)
+
+gplace-lane: $(LANE_BUILD)/gplace/orr_lane.def
+
+LANE_PLACED := $(LANE_BUILD)/place/orr_lane.def
+
+$(LANE_BUILD)/stamps/place: $(LANE_BUILD)/gplace/orr_lane.def FORCE
+	$(call write_stamp,$(LANE_BUILD)/gplace/orr_lane.def $(LANE_BUILD)/floorplan/orr_lane.sdc \
+	       $(LANE_SDC_FUNC) $(LANE_FLOW) flow/lane/report_place.tcl \
+	       scripts/check_floorplan.py scripts/liberty_areas.py tools/flow.mk)
+
+# Resizing and detailed placement, then the figures, the floorplan check and
+# a picture
+$(LANE_PLACED): $(LANE_BUILD)/stamps/place
+	rm -rf $(LANE_BUILD)/place $(LANE_RESULTS)/3_4_* $(LANE_RESULTS)/3_5_* $(LANE_RESULTS)/3_place.* \
+	    && mkdir -p $(LANE_BUILD)/place $(LANE_RESULTS)
+	cp $(LANE_BUILD)/floorplan/orr_lane.odb $(LANE_RESULTS)/2_floorplan.odb
+	cp $(LANE_BUILD)/floorplan/orr_lane.sdc $(LANE_RESULTS)/2_floorplan.sdc
+	cp $(LANE_BUILD)/gplace/orr_lane.odb $(LANE_RESULTS)/3_3_place_gp.odb
+	$(ORFS_LANE) $(call keep_results,2_floorplan.odb 2_floorplan.sdc 3_3_place_gp.odb) \
+	    $(LANE_RESULTS)/3_place.odb
+	cp $(LANE_RESULTS)/3_place.odb $(LANE_BUILD)/place/orr_lane.odb
+	$(call write_def,$(LANE_BUILD)/place/orr_lane.odb,$@.tmp) && mv $@.tmp.log $@.log && mv $@.tmp $@
+	PLACED_ODB=$(LANE_BUILD)/place/orr_lane.odb REPORT_DIR=$(LANE_BUILD)/place SDC_FILES='$(LANE_SDC_FUNC)' \
+	    LIB_FILES='$(LANE_SS_LIBS)' RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
+	    $(ROUTER_RUN) flow/lane/report_place.tcl > $(LANE_BUILD)/place/report.log 2>&1
+	$(PYTHON) scripts/check_floorplan.py --def $@ --floorplan $(LANE_BUILD)/floorplan/floorplan.json \
+	    --config flow/lane/config.mk --netlist-libs '$(LANE_SS_LIBS)' \
+	    > $(LANE_BUILD)/place/check_floorplan.log || { cat $(LANE_BUILD)/place/check_floorplan.log; rm -f $@; exit 1; }
+	cat $(LANE_BUILD)/place/check_floorplan.log $(LANE_BUILD)/place/figures.txt
+	cd $(LANE_BUILD)/place && printf 'read_lef %s\n' $(KIT_LEFS) > image.tcl && \
+	    printf 'read_def orr_lane.def\nsave_image -resolution 0.1 orr_lane.png\n' >> image.tcl && \
+	    $(OPENROAD_IMAGE) image.tcl > image.log 2>&1
+
+place-lane: $(LANE_PLACED)
+
+# ============================================================================
+# Lane: abstract views
+# ============================================================================
+
+LANE_ABSTRACT := $(LANE_BUILD)/abstract
+LANE_CORNERS  := SS TT FF
+
+# The views are timed without the SDC's driving cells, which would count the
+# slow library's buffer into every arc of each corner
+$(LANE_BUILD)/stamps/abstract: $(LANE_PLACED) FORCE
+	$(call write_stamp,$(LANE_PLACED) $(LANE_SDC_FUNC) flow/lane/abstract.tcl tools/flow.mk)
+
+LANE_VIEWS := $(foreach corner,$(LANE_CORNERS),$(LANE_ABSTRACT)/orr_lane_$(corner).lib) \
+              $(LANE_ABSTRACT)/orr_lane.lef
+
+$(LANE_ABSTRACT)/orr_lane_views.sdc: $(LANE_BUILD)/stamps/abstract
+	rm -rf $(LANE_ABSTRACT) && mkdir -p $(LANE_ABSTRACT)
+	grep -v '^set_driving_cell' $(LANE_SDC_FUNC) > $@
+
+# One session for each corner
+$(LANE_ABSTRACT)/orr_lane_%.lib: $(LANE_ABSTRACT)/orr_lane_views.sdc
+	PLACED_ODB=$(LANE_BUILD)/place/orr_lane.odb CORNER=$* SDC_FILES=$< \
+	    LIB_FILES='$(call kit_libs,$*)' RC_FILE=$(PLATFORM_DIR)/setRC.tcl OUTPUT_DIR=$(LANE_ABSTRACT) \
+	    $(ROUTER_RUN) flow/lane/abstract.tcl > $(LANE_ABSTRACT)/abstract_$*.log 2>&1 \
+	    || { tail -20 $(LANE_ABSTRACT)/abstract_$*.log; exit 1; }
+
+$(LANE_ABSTRACT)/orr_lane.lef: $(LANE_ABSTRACT)/orr_lane_SS.lib
+
+abstract-lane: $(LANE_VIEWS)
+
+lane: place-lane abstract-lane
+
+# ============================================================================
+# Lane: continuous integration
+# ============================================================================
+
+LANE_CI := $(LANE_BUILD)/ci
+
+ci-lane: $(LANE_BUILD)/gplace/orr_lane.def
+	rm -rf $(LANE_CI) && mkdir -p $(LANE_CI)
+	for sdc in $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT); do \
+	    mode=$$(basename $$sdc .sdc); \
+	    PLACED_ODB=$(LANE_BUILD)/gplace/orr_lane.odb MODE_SDC=$$sdc LIB_FILES='$(LANE_SS_LIBS)' \
+	        RC_FILE=$(PLATFORM_DIR)/setRC.tcl NETLIST=$(LANE_CI)/orr_lane_gplace.v \
+	        $(ROUTER_RUN) flow/common/ci_checks.tcl > $(LANE_CI)/$$mode.log 2>&1 \
+	        || { grep '^ci:' $(LANE_CI)/$$mode.log; tail -20 $(LANE_CI)/$$mode.log; exit 1; }; \
+	    grep '^ci:' $(LANE_CI)/$$mode.log; \
+	    if grep -E '$(SDC_UNMATCHED)' $(LANE_CI)/$$mode.log; then \
+	        echo "ci: FAIL  $$mode: a constraint matches nothing"; exit 1; fi; \
+	done
+	$(call prove_equal,orr_lane,$(LANE_CI)/equiv,$(LANE_CI)/orr_lane_gplace.v,$(LANE_BUILD)/synth/stages,\
+	       lane_clk core_clk scan_clk,$(LANE_SS_LIBS),$(LANE_RTL))
+
+ci: ci-lane
+
+# ============================================================================
+# Top
+# ============================================================================
+
+top:
+	@echo "top: no build yet"
+
+signoff: all
+
+clean-lane:
+	rm -rf $(LANE_BUILD)
+
+FORCE:

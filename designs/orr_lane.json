@@ -1,0 +1,105 @@
+{
+  "top": "orr_lane",
+  "files": [
+    "rtl/common/orr_sync2.sv",
+    "rtl/common/orr_rst_sync.sv",
+    "rtl/common/orr_clk_mux.sv",
+    "rtl/common/orr_clk_gate.sv",
+    "rtl/lane/lane_capture.sv",
+    "rtl/lane/lane_ebuf.sv",
+    "rtl/lane/lane_deskew.sv",
+    "rtl/lane/lane_correct.sv",
+    "rtl/lane/lane_estim_path.sv",
+    "rtl/lane/lane_estim.sv",
+    "rtl/lane/lane_trim.sv",
+    "rtl/lane/lane_regs.sv",
+    "rtl/lane/orr_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "lane_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "lane_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "orr_tb",
+    "files": [
+      "rtl/top/orr_coef_pkg.sv",
+      "rtl/top/top_assemble.sv",
+      "rtl/top/top_freeze.sv",
+      "rtl/top/top_clipmap.sv",
+      "rtl/top/top_interp.sv",
+      "rtl/top/top_merge.sv",
+      "rtl/top/top_out.sv",
+      "rtl/top/orr_snap_ram.sv",
+      "rtl/top/top_snap.sv",
+      "rtl/top/top_align.sv",
+      "rtl/top/top_regbus.sv",
+      "rtl/top/top_ahb.sv",
+      "rtl/top/orr_top.sv",
+      "tb/models/fakeram7_64x256.sv",
+      "tb/orr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=interp",
+      "+test=rollback",
+      "+test=trim_rollback",
+      "+test=skew",
+      "+test=restart",
+      "+test=reset_lane",
+      "+test=reset_core",
+      "+test=reset_all +verilator+rand+reset+2",
+      "+test=regs"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/orr_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lane/config.mk",
+    "sdc": [
+      "constraints/orr_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,187 @@
+{
+  "top": "orr_top",
+  "files": [
+    "rtl/common/orr_sync2.sv",
+    "rtl/common/orr_rst_sync.sv",
+    "rtl/common/orr_clk_mux.sv",
+    "rtl/common/orr_clk_gate.sv",
+    "rtl/lane/lane_capture.sv",
+    "rtl/lane/lane_ebuf.sv",
+    "rtl/lane/lane_deskew.sv",
+    "rtl/lane/lane_correct.sv",
+    "rtl/lane/lane_estim_path.sv",
+    "rtl/lane/lane_estim.sv",
+    "rtl/lane/lane_trim.sv",
+    "rtl/lane/lane_regs.sv",
+    "rtl/lane/orr_lane.sv",
+    "rtl/top/orr_coef_pkg.sv",
+    "rtl/top/top_assemble.sv",
+    "rtl/top/top_freeze.sv",
+    "rtl/top/top_clipmap.sv",
+    "rtl/top/top_interp.sv",
+    "rtl/top/top_merge.sv",
+    "rtl/top/top_out.sv",
+    "rtl/top/orr_snap_ram.sv",
+    "rtl/top/top_snap.sv",
+    "rtl/top/top_align.sv",
+    "rtl/top/top_regbus.sv",
+    "rtl/top/top_ahb.sv",
+    "rtl/top/orr_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "lane_clk0",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "lane_clk1",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "lane_clk2",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "lane_clk3",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "lane_clk4",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "lane_clk5",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "lane_clk6",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "lane_clk7",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane4_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane5_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane6_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane7_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "orr_tb",
+    "files": [
+      "tb/models/fakeram7_64x256.sv",
+      "tb/orr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=interp",
+      "+test=rollback",
+      "+test=trim_rollback",
+      "+test=skew",
+      "+test=restart",
+      "+test=reset_lane",
+      "+test=reset_core",
+      "+test=reset_all +verilator+rand+reset+2",
+      "+test=regs"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/orr_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "orr_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/orr_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_replacements_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
