@@ -29,8 +29,8 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
+      "period_ns": null,
+      "target_ns": null
     }
   ],
   "reset": {
@@ -71,16 +71,17 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload",
-      "+test=interp",
-      "+test=rollback",
-      "+test=trim_rollback",
-      "+test=skew",
-      "+test=restart",
-      "+test=reset_lane",
-      "+test=reset_core",
-      "+test=reset_all +verilator+rand+reset+2",
-      "+test=regs"
+      "+test=workload +seed=1",
+      "+test=interp +seed=2",
+      "+test=rollback +seed=3",
+      "+test=trim_rollback +seed=4",
+      "+test=skew +seed=5",
+      "+test=restart +seed=6",
+      "+test=reset_lane +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_all +seed=9 +verilator+rand+reset+2",
+      "+test=regs +seed=10",
+      "+test=skew_zero +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -78,6 +78,9 @@ Each clock domain has its own active-low reset. Functional registers use a
 synchronous reset. Only the reset synchronizers (``orr_rst_sync``, asserted
 asynchronously, released through two flip-flops) use an asynchronous reset.
 While ``test_mode`` is 1 the synchronizer outputs are held inactive.
+``hresetn`` is released synchronously to ``hclk``, as AHB requires, so the
+AHB slave uses it directly as a synchronous reset and accepts a transfer in
+the first ``hclk`` cycle after its release.
 
 The reset lengths below are the minimum lengths for which the function is
 guaranteed.
@@ -209,7 +212,7 @@ against the new skew estimate, saturating at -128 and 127:
     if skw_est < -TRIM_TH: trim = trim + 1
 
 A register write to ``TRIM0`` or ``TRIM1`` sets the trim at once and wins
-over an automatic step in the same cycle. ``blk`` is shared by both
+over an automatic step or a restore in the same cycle. ``blk`` is shared by both
 sub-ADCs of a lane and is equal in all lanes.
 
 Local samples, neighbours, the freeze and the snapshot strobes are aligned
@@ -428,8 +431,11 @@ register that ``ESTn_HI`` returns, so the two halves belong to one state.
 
 ``hresetn`` alone
     The AHB slave and the hclk registers return to their reset state. A
-    core-domain access in progress completes in the core domain, and the
-    slave accepts no new core-domain access until the handshake is idle.
+    core-domain access whose request has been held for two ``hclk`` cycles
+    completes in the core domain. An ``hresetn`` within the first two
+    ``hclk`` cycles of the access may drop it, and the order is then free.
+    The slave accepts no new core-domain access until the handshake is
+    idle.
 
 11. Scan
 ========

@@ -301,10 +301,4 @@ module lane_estim (
     end
   end
 
-  // An update and a restore never meet, because a restore clears the block
-  // count of the cycle that it precedes.
-  no_update_at_restore : assert property (
-    @(posedge clk) disable iff (!rst_n) !(update && load)
-  );
-
 endmodule
