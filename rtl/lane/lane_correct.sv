@@ -91,40 +91,48 @@ module lane_correct (
   // Stage 2: partial products
   // --------------------------------------------------------------------------
 
-  // The 13 x 16 product is split into two 13 x 8 halves so that each half
-  // and the sum that joins them fit one core cycle.
-  logic signed [8:0]  gain0_lo;
-  logic signed [8:0]  gain0_hi;
-  logic signed [8:0]  gain1_lo;
-  logic signed [8:0]  gain1_hi;
-  logic signed [20:0] prod0_lo;
-  logic signed [20:0] prod0_hi;
-  logic signed [20:0] prod1_lo;
-  logic signed [20:0] prod1_hi;
+  // The 13 x 16 product is split into four 13 x 4 rows, one per gain nibble,
+  // so that a row fits one core cycle and the rows are summed in the next.
+  logic signed [4:0]  nibble0 [4];
+  logic signed [4:0]  nibble1 [4];
+  logic signed [16:0] part0   [4];
+  logic signed [16:0] part1   [4];
 
-  assign gain0_lo = $signed({1'b0, gain0[7:0]});
-  assign gain0_hi = $signed({1'b0, gain0[15:8]});
-  assign gain1_lo = $signed({1'b0, gain1[7:0]});
-  assign gain1_hi = $signed({1'b0, gain1[15:8]});
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      nibble0[k] = $signed({1'b0, gain0[4*k +: 4]});
+      nibble1[k] = $signed({1'b0, gain1[4*k +: 4]});
+    end
+  end
 
   always_ff @(posedge clk) begin
-    prod0_lo <= 21'(diff0 * gain0_lo);
-    prod0_hi <= 21'(diff0 * gain0_hi);
-    prod1_lo <= 21'(diff1 * gain1_lo);
-    prod1_hi <= 21'(diff1 * gain1_hi);
+    for (int k = 0; k < 4; k++) begin
+      part0[k] <= 17'(diff0 * nibble0[k]);
+      part1[k] <= 17'(diff1 * nibble1[k]);
+    end
   end
 
   // --------------------------------------------------------------------------
   // Stage 3: sum and round
   // --------------------------------------------------------------------------
 
+  // Written as one sum so that synthesis builds a carry-save tree of the four
+  // rows and the rounding constant, closed by a single carry-propagate adder.
   logic signed [28:0] sum0;
   logic signed [28:0] sum1;
   logic signed [14:0] scaled0;
   logic signed [14:0] scaled1;
 
-  assign sum0 = $signed({prod0_hi, 8'd0}) + 29'(prod0_lo) + ROUND;
-  assign sum1 = $signed({prod1_hi, 8'd0}) + 29'(prod1_lo) + ROUND;
+  assign sum0 = 29'(part0[0])
+              + 29'($signed({part0[1], 4'd0}))
+              + 29'($signed({part0[2], 8'd0}))
+              + 29'($signed({part0[3], 12'd0}))
+              + ROUND;
+  assign sum1 = 29'(part1[0])
+              + 29'($signed({part1[1], 4'd0}))
+              + 29'($signed({part1[2], 8'd0}))
+              + 29'($signed({part1[3], 12'd0}))
+              + ROUND;
 
   always_ff @(posedge clk) begin
     scaled0 <= 15'(sum0 >>> 14);
