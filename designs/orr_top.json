@@ -83,7 +83,7 @@
     {
       "port": "scan_clk",
       "period_ns": null,
-      "target_ns": null
+      "target_ns": 10.0
     }
   ],
   "reset": {
