@@ -430,12 +430,12 @@ register that ``ESTn_HI`` returns, so the two halves belong to one state.
     core domain is out of reset and the handshake is idle.
 
 ``hresetn`` alone
-    The AHB slave and the hclk registers return to their reset state. A
-    core-domain access whose request has been held for two ``hclk`` cycles
-    completes in the core domain. An ``hresetn`` within the first two
-    ``hclk`` cycles of the access may drop it, and the order is then free.
-    The slave accepts no new core-domain access until the handshake is
-    idle.
+    The AHB slave and the hclk registers return to their reset state. An
+    ``hresetn`` asserted in the address phase or in the first two cycles
+    of the data phase of a core-domain access may drop the access, because
+    its request may not yet have reached the core domain. Asserted later,
+    it lets the access complete in the core domain. The slave accepts no
+    new core-domain access until the handshake is idle.
 
 11. Scan
 ========

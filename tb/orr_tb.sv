@@ -1118,7 +1118,7 @@ module orr_tb;
           fail($sformatf("write cut by hresetn ended with response %0d", resp));
         end
       end
-      hclk_reset_in_transfer(2);
+      hclk_reset_in_transfer(3);
     join
     ahb_xfer(lane_reg(3, LANE_TRIM_TH), 1'b0, 32'h0, 3'd2, data, resp);
     if (!(resp == RESP_ERROR || (resp == RESP_OKAY && data == 32'h2A5))) begin
@@ -1269,7 +1269,7 @@ module orr_tb;
       reg_read(lane_reg(lane, LANE_TRIM_TH), data);
       if (offset == 0 && data != old_value) begin
         fail($sformatf("hresetn in the address phase: write took effect (0x%08h)", data));
-      end else if (offset >= 2 && data != new_value) begin
+      end else if (offset >= 3 && data != new_value) begin
         fail($sformatf("hresetn in data-phase cycle %0d: accepted write lost (reads 0x%08h, expected 0x%08h)",
                        offset, data, new_value));
       end else if (data != old_value && data != new_value) begin
