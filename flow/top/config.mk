@@ -1,0 +1,69 @@
+# ============================================================================
+# config.mk    Top-level settings for the stock flow
+# ============================================================================
+
+# PROJECT_DIR, TOP_BUILD and LANE_VIEWS come from flow/top/top.mk
+export DESIGN_NAME     = orr_top
+export DESIGN_NICKNAME = orr_top
+export PLATFORM        = asap7
+
+# ============================================================================
+# Libraries and macros
+# ============================================================================
+
+# Setup is closed at SS. RVT comes first, so flops, taps and ties are RVT.
+export CORNER       = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# The lanes stand in by their abstract, the SRAMs by the kit's views
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/orr_lane.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(LANE_VIEWS)/orr_lane_SS.lib
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/orr_top.v
+export FUNC_SDC            = $(PROJECT_DIR)/constraints/orr_top_func.sdc
+export SDC_FILE            = $(FUNC_SDC)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# DIE_AREA, CORE_AREA and the macro places from scripts/floorplan_top.py
+include $(TOP_BUILD)/floorplan/floorplan_top.mk
+export TOP_FLOORPLAN_TCL = $(TOP_BUILD)/floorplan/floorplan_top.tcl
+
+export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/top/pins.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/top/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/top/macros.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/top/pdn.tcl
+
+# Rows come up to half a micron of every macro: the channels between lanes
+# are 8 um and hold repeaters, and the SRAM pin edge wants its hold buffers close.
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+
+# Top signals run up to M7 and cross the partitions on M6 and M7 only
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          = 0.66
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = $(PROJECT_DIR)/flow/top/place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/top/post_place.tcl
+export TNS_END_PERCENT        = 100
+
+# Scan chains of the top's own flops, one per clock, on scan_in and scan_out
+# bits 16 and 17 (bits 0 to 15 belong to the lanes)
+export SCAN_ENABLE    = scan_en
+export SCAN_CHAINS    = core_clk hclk
+export SCAN_FIRST_BIT = 16

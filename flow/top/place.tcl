@@ -1,0 +1,55 @@
+# ============================================================================
+# place.tcl    Placement settings of orr_top
+# ============================================================================
+
+# Clock nets are estimated on M5, where the tree will run
+set_wire_rc -clock -layer M5
+
+# The channels beside the lanes carry routing only: the band of the lanes is
+# closed to placement, so logic and the repeaters of long nets stay in the
+# strip. Each row piece there keeps its end caps clear of the blockage, and the
+# rows under the lanes stay open for the south port buffers.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set band_y0 [$core yMax]
+set band_y1 [$core yMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "orr_lane"} {
+        set band_y0 [expr {min($band_y0, [[$inst getBBox] yMin])}]
+        set band_y1 [expr {max($band_y1, [[$inst getBBox] yMax])}]
+    }
+}
+set cap_width [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]
+set channels {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $band_y0 && [$box yMax] <= $band_y1} {
+        dict set channels [list [$box xMin] [$box xMax]] 1
+    }
+}
+foreach span [dict keys $channels] {
+    lassign $span x0 x1
+    odb::dbBlockage_create $block [expr {$x0 + $cap_width}] $band_y0 [expr {$x1 - $cap_width}] $band_y1
+}
+
+# The freeze register ORs a request from every lane and returns the freeze to
+# all of them in fixed latency, so it sits at the die centre just above the
+# lanes, where the farthest lane is half the die away.
+set site_width  [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set freeze_y [expr {[$core yMin] + (($band_y1 - [$core yMin]) / $row_height + 2) * $row_height}]
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $freeze_y} {
+        set freeze_orient [$row getOrient]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match u_freeze.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        set x [expr {[$core xMin] + (($centre_x - [$core xMin]) / $site_width) * $site_width}]
+        $inst setOrient $freeze_orient
+        $inst setLocation $x $freeze_y
+        $inst setPlacementStatus FIRM
+        set centre_x [expr {$centre_x + 4 * $site_width}]
+    }
+}
