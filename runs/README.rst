@@ -1,0 +1,80 @@
+.. ===========================================================================
+.. README.rst    Table of the ORR flow runs
+.. ===========================================================================
+
+========
+ORR runs
+========
+
+1. Runs
+=======
+
+Lane runs are named L and top runs T, in the order they were made. Every
+run is timed at SS, 0.63 V and 100 C with 5% OCV and the setup uncertainty
+of the constraints. So far every placement is timed with ideal clocks and
+placement parasitics. The lane figures come from
+``build/lane/place/figures.txt`` and the top figures from
+``build/top/place/timing.log``. Cells are those at synthesis where marked,
+otherwise placed cells (for the top its own cells, without lanes and
+SRAMs).
+
+WNS and TNS are for setup and hold is the worst hold slack, all in ps.
+Overflow is that of global placement, because no run has been routed yet,
+and the DRC column stays empty until routing. The commit holds the RTL of
+the run. A commit in parentheses means that the run used files of the work
+tree that were committed later in that commit. The lane flow was committed
+in fef181a and the top flow in b6a0b08, so earlier runs used those scripts
+before their commit.
+
+====  ================  ===========  =====  ================================  ========  ==========  ======  ========  ===  ===================================
+Run   Date              Commit       Level  Stage reached                     WNS       TNS         Hold    Overflow  DRC  Cells, area
+====  ================  ===========  =====  ================================  ========  ==========  ======  ========  ===  ===================================
+L1    2026-12-22 22:26  (bd9e674)    lane   synthesis                         +4 est.   -           -       -         -    9,449 synth, 1,401.5 um2
+L2    2026-12-22 22:28  (bd9e674)    lane   synthesis                         -88 est.  -           -       -         -    9,380 synth, 1,407.5 um2
+L3    2026-12-22 22:36  (bd9e674)    lane   detailed placement                -76.1     -81.5       -9.2    -         -    10,319 placed
+L4    2026-12-22 22:42  bd9e674      lane   placement, views                  -10.6     -10.6       +13.1   0.0985    -    9,733 synth, 1,448.6 um2
+L5    2026-12-22 22:46  bd9e674      lane   placement, views                  -0.5      -0.5        +12.9   0.0993    -    9,733 synth, 10,313 placed
+L6    2026-12-22 22:50  bd9e674      lane   placement, views                  -3.5      -3.5        +12.9   0.0986    -    9,602 synth, 1,441.4 um2
+L7    2026-12-22 23:00  bd9e674      lane   placement, views                  +2.0      0           +12.5   0.0998    -    9,602 synth, 10,160 placed
+L8    2026-12-22 23:08  021778a      lane   placement, views, early sign-off  +6.0      0           +12.8   0.0998    -    9,692 synth, 1,471.9 um2
+T0    2026-12-22 22:32  none         top    detailed placement, stub RTL      +126      0           +37     0.099     -    4,748 placed
+T1    2026-12-22 22:39  (3c1ca47)    top    placement, stub lane              +17.6     0           +36.9   0.099     -    23,799 synth, 3,688 um2
+T2    2026-12-22 22:42  (3c1ca47)    top    placement, stub lane              +12.9     0           +36.9   0.099     -    26,830 placed, 4,421 um2
+T3    2026-12-22 22:46  (3c1ca47)    top    placement, scan swap              -14.2     -22.4       +40.9   0.099     -    26,830 placed
+T4    2026-12-22 22:47  (3c1ca47)    top    placement, lane abstract          -301.1    -20,408     +36.7   0.099     -    33,915 placed, 5,091 um2
+T5    2026-12-22 22:48  (3c1ca47)    top    placement, sizing repair          +44.2     0           +36.7   0.099     -    33,825 placed, 5,151 um2
+T6    2026-12-22 22:52  (3c1ca47)    top    placement, freeze register fixed  +42.5     0           +34.8   0.099     -    33,946 placed, 5,029 um2
+T7    2026-12-22 22:55  (3c1ca47)    top    placement, lane outline of L7     +51.1     0           +37.8   0.099     -    33,904 placed, 5,158 um2
+T8    2026-12-22 23:00  (3c1ca47)    top    placement, channels closed        +67.6     0           +34.6   0.099     -    33,578 placed, 5,132 um2
+T9    2026-12-22 23:03  (3c1ca47)    top    placement, lane outline of L8     +67.4     0           +35.9   0.099     -    33,700 placed, 5,134 um2
+T10   2026-12-22 23:14  b6a0b08      top    placement, chains, static drop    +34.7     0           +27.7   0.099     -    33,663 placed, 5,135 um2
+====  ================  ===========  =====  ================================  ========  ==========  ======  ========  ===  ===================================
+
+The synthesis slack of L1 and L2 is the synthesis estimate. L3 had about
+9,700 cells at synthesis. L4 to L8 placed 10,160 to 10,313 cells, and L8
+placed 10,297. The lane outline was 51.84 by 58.32 um up to L5, 51.84 by
+58.05 um in L6, 46.656 by 64.53 um in L7 and 47.088 by 65.34 um in L8. The
+top die was 483.4 by 132.6 um in T0 and T1, 482.3 um wide in T2 to T6,
+440.9 by 110.7 um in T7 and T8 and 444.312 by 111.51 um from T9 on.
+
+2. Records
+==========
+
+The runs that decided something have a record of their own, listed below.
+
+=======================================  ==========  ====================================================
+Record                                   Runs        Subject
+=======================================  ==========  ====================================================
+``001_lane_first_placement.rst``         L1 to L6    first synthesis and placement of the lane
+``002_top_first_placement.rst``          T4 to T6    long event path at the top, repaired by sizing
+``003_lane_aspect.rst``                  L7, T7      lane outline for the 4:1 die
+``004_lane_gain_split.rst``              L8, T9      gain multiplier split into nibble products
+``005_ahb_reset.rst``                    bench       transfers lost around ``hresetn`` (F1, F2)
+=======================================  ==========  ====================================================
+
+3. Not run yet
+==============
+
+No clock tree, routing, extraction, GDS or complete sign-off run has been
+recorded at either level. Hold at FF, clock skew and insertion, the Gray
+pointer table and the lane's static drop are therefore not measured yet.
