@@ -37,9 +37,15 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_SDC='$(2)' SYNTH_OUT='$(3)' SYNTH_LIBS='$(4)
 # Place and route
 # ============================================================================
 
+# The router's own clock tree bounds, from a configuration's CTS_MAX_SKEW
+# and CTS_MAX_SLEW (ps), and its hook for repair on extracted wires
+ROUTER_CTS_ARGS    = -max_skew $$(CTS_MAX_SKEW) -max_slew $$(CTS_MAX_SLEW)
+ROUTED_REPAIR_TCL  = $(CURDIR)/tools/routed_repair.tcl
+
 # The stock flow, each stage on the router
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       OPENROAD_EXE=$(ROUTER) NUM_CORES=$(NUM_CORES)
+       OPENROAD_EXE=$(ROUTER) NUM_CORES=$(NUM_CORES) \
+       ROUTER_CTS_ARGS='$(ROUTER_CTS_ARGS)' ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL)
 
 # Scripts run in the router's own Tcl. LAYPNR_RUN is the older name, kept
 # until every make include outside this folder uses ROUTER_RUN.
@@ -60,3 +66,10 @@ prove_equal = EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(NUM_CORES) tools/
 
 # Reader messages of a constraint whose objects or paths match nothing
 SDC_UNMATCHED := not found|does nothing|is dropped
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+# Four-state simulation, compiled and run in one call: -f FILES.f --top TB
+FOURSTATE_SIM ?= poppy sim
