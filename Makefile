@@ -8,8 +8,8 @@ PROJECT_DIR := $(CURDIR)
 BUILD       := $(PROJECT_DIR)/build
 LANE_BUILD  := $(BUILD)/lane
 
-.PHONY: all lane synth-lane floorplan-lane gplace-lane place-lane abstract-lane \
-        ci ci-lane top signoff clean-lane FORCE
+.PHONY: all lane synth-lane floorplan-lane gplace-lane place-lane cts-lane route-lane abstract-lane \
+        grt-lane early-lane ci ci-lane top signoff clean-lane FORCE
 .DELETE_ON_ERROR:
 
 all: lane top
@@ -77,13 +77,32 @@ synth-lane: $(LANE_NETLIST)
 LANE_ORFS_WORK := $(LANE_BUILD)/orfs
 LANE_RESULTS   := $(LANE_ORFS_WORK)/results/asap7/orr_lane/base
 LANE_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
-LANE_FLOW      := flow/lane/config.mk flow/lane/pins.tcl flow/lane/pdn.tcl \
+LANE_FLOW      := flow/lane/config.mk flow/lane/pins.tcl flow/lane/pdn.tcl flow/lane/parasitics.tcl \
                   flow/lane/post_floorplan.tcl flow/lane/post_global_place.tcl \
                   flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
 ORFS_LANE       = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/lane/config.mk \
                   WORK_HOME=$(LANE_ORFS_WORK) PROJECT_DIR=$(PROJECT_DIR) LANE_BUILD=$(LANE_BUILD) \
                   DONT_USE_CELLS='$(LANE_DONT_USE)'
 keep_results    = $(foreach file,$(1),-o $(LANE_RESULTS)/$(file))
+
+# $(call report_clocks,FOLDER,PARASITICS): clock and timing figures of
+# FOLDER/orr_lane.odb, one session for each corner
+report_clock_corner = STAGE_ODB=$(1)/orr_lane.odb REPORT_DIR=$(1) CORNER=$(3) PARASITICS=$(2) \
+                      SDC_FILES='$(LANE_SDC_FUNC)' LIB_FILES='$(call kit_libs,$(3))' PLATFORM_DIR=$(PLATFORM_DIR) \
+                      $(ROUTER_RUN) flow/lane/report_clocks.tcl > $(1)/clocks_$(3).log 2>&1 \
+                      || { tail -20 $(1)/clocks_$(3).log; exit 1; }
+define report_clocks
+	$(call report_clock_corner,$(1),$(2),SS)
+	$(call report_clock_corner,$(1),$(2),FF)
+	cat $(1)/figures_SS.txt $(1)/figures_FF.txt
+endef
+
+# $(call save_image,FOLDER): FOLDER/orr_lane.png from FOLDER/orr_lane.def
+define save_image
+	cd $(1) && printf 'read_lef %s\n' $(KIT_LEFS) > image.tcl && \
+	    printf 'read_def orr_lane.def\nsave_image -resolution 0.1 orr_lane.png\n' >> image.tcl && \
+	    $(OPENROAD_IMAGE) image.tcl > image.log 2>&1
+endef
 
 # $(call write_def,ODB,DEF)
 write_def = printf 'read_db %s\nwrite_def %s\n' $(1) $(2) > $(2).tcl && $(ROUTER_RUN) $(2).tcl > $(2).log 2>&1
@@ -139,8 +158,9 @@ $(LANE_PLACED): $(LANE_BUILD)/stamps/place
 	cp $(LANE_BUILD)/floorplan/orr_lane.sdc $(LANE_RESULTS)/2_floorplan.sdc
 	cp $(LANE_BUILD)/gplace/orr_lane.odb $(LANE_RESULTS)/3_3_place_gp.odb
 	$(ORFS_LANE) $(call keep_results,2_floorplan.odb 2_floorplan.sdc 3_3_place_gp.odb) \
-	    $(LANE_RESULTS)/3_place.odb
+	    $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc
 	cp $(LANE_RESULTS)/3_place.odb $(LANE_BUILD)/place/orr_lane.odb
+	cp $(LANE_RESULTS)/3_place.sdc $(LANE_BUILD)/place/orr_lane.sdc
 	$(call write_def,$(LANE_BUILD)/place/orr_lane.odb,$@.tmp) && mv $@.tmp.log $@.log && mv $@.tmp $@
 	PLACED_ODB=$(LANE_BUILD)/place/orr_lane.odb REPORT_DIR=$(LANE_BUILD)/place SDC_FILES='$(LANE_SDC_FUNC)' \
 	    LIB_FILES='$(LANE_SS_LIBS)' RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
@@ -149,11 +169,90 @@ $(LANE_PLACED): $(LANE_BUILD)/stamps/place
 	    --config flow/lane/config.mk --netlist-libs '$(LANE_SS_LIBS)' \
 	    > $(LANE_BUILD)/place/check_floorplan.log || { cat $(LANE_BUILD)/place/check_floorplan.log; rm -f $@; exit 1; }
 	cat $(LANE_BUILD)/place/check_floorplan.log $(LANE_BUILD)/place/figures.txt
-	cd $(LANE_BUILD)/place && printf 'read_lef %s\n' $(KIT_LEFS) > image.tcl && \
-	    printf 'read_def orr_lane.def\nsave_image -resolution 0.1 orr_lane.png\n' >> image.tcl && \
-	    $(OPENROAD_IMAGE) image.tcl > image.log 2>&1
+	$(call save_image,$(LANE_BUILD)/place)
 
 place-lane: $(LANE_PLACED)
+
+# ============================================================================
+# Lane: clock tree
+# ============================================================================
+
+LANE_CTS := $(LANE_BUILD)/cts/orr_lane.def
+
+$(LANE_BUILD)/stamps/cts: $(LANE_PLACED) FORCE
+	$(call write_stamp,$(LANE_PLACED) $(LANE_BUILD)/place/orr_lane.sdc $(LANE_FLOW) \
+	       $(LANE_SDC_SHIFT) flow/lane/cts.mk flow/lane/pre_cts.tcl flow/lane/post_cts.tcl flow/lane/repair_setup.tcl \
+	       flow/lane/report_clocks.tcl tools/flow.mk)
+
+# The tree, the constraints read again on it, setup and hold repair and
+# detailed placement, then clock and timing figures at SS and FF
+$(LANE_CTS): $(LANE_BUILD)/stamps/cts
+	rm -rf $(LANE_BUILD)/cts $(LANE_RESULTS)/4_* && mkdir -p $(LANE_BUILD)/cts $(LANE_RESULTS)
+	cp $(LANE_BUILD)/place/orr_lane.odb $(LANE_RESULTS)/3_place.odb
+	cp $(LANE_BUILD)/place/orr_lane.sdc $(LANE_RESULTS)/3_place.sdc
+	$(ORFS_LANE) $(call keep_results,3_place.odb 3_place.sdc) $(LANE_RESULTS)/4_cts.sdc
+	cp $(LANE_RESULTS)/4_1_cts.odb $(LANE_BUILD)/cts/orr_lane.odb
+	cp $(LANE_RESULTS)/4_cts.sdc $(LANE_BUILD)/cts/orr_lane.sdc
+	$(call write_def,$(LANE_BUILD)/cts/orr_lane.odb,$@.tmp) && mv $@.tmp.log $@.log && mv $@.tmp $@
+	$(call report_clocks,$(LANE_BUILD)/cts,placement)
+
+cts-lane: $(LANE_CTS)
+
+# ============================================================================
+# Lane: routing
+# ============================================================================
+
+LANE_GRT   := $(LANE_BUILD)/grt/orr_lane.def
+LANE_FINAL := $(LANE_BUILD)/final/orr_lane.def
+LANE_GDS   := $(LANE_BUILD)/final/orr_lane.gds
+
+$(LANE_BUILD)/stamps/grt: $(LANE_CTS) FORCE
+	$(call write_stamp,$(LANE_CTS) $(LANE_BUILD)/cts/orr_lane.sdc $(LANE_FLOW) $(LANE_SDC_SHIFT) flow/lane/cts.mk \
+	       flow/lane/route.mk flow/lane/repair_setup.tcl flow/lane/pre_global_route.tcl flow/lane/report_clocks.tcl tools/flow.mk)
+
+# Global route with repair on its wires, judged before the detailed route
+$(LANE_GRT): $(LANE_BUILD)/stamps/grt
+	rm -rf $(LANE_BUILD)/grt $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_* $(LANE_RESULTS)/route.guide \
+	    && mkdir -p $(LANE_BUILD)/grt $(LANE_RESULTS)
+	cp $(LANE_BUILD)/cts/orr_lane.odb $(LANE_RESULTS)/4_cts.odb
+	cp $(LANE_BUILD)/cts/orr_lane.sdc $(LANE_RESULTS)/4_cts.sdc
+	$(ORFS_LANE) $(call keep_results,4_cts.odb 4_cts.sdc) $(LANE_RESULTS)/5_1_grt.odb
+	cp $(LANE_RESULTS)/5_1_grt.odb $(LANE_BUILD)/grt/orr_lane.odb
+	cp $(LANE_RESULTS)/5_1_grt.sdc $(LANE_BUILD)/grt/orr_lane.sdc
+	cp $(LANE_ORFS_WORK)/logs/asap7/orr_lane/base/5_1_grt.log $(LANE_BUILD)/grt/grt.log
+	$(call write_def,$(LANE_BUILD)/grt/orr_lane.odb,$@.tmp) && mv $@.tmp.log $@.log && mv $@.tmp $@
+	$(call report_clocks,$(LANE_BUILD)/grt,global_routing)
+
+grt-lane: $(LANE_GRT)
+
+$(LANE_BUILD)/stamps/route: $(LANE_GRT) FORCE
+	$(call write_stamp,$(LANE_GRT) $(LANE_BUILD)/grt/orr_lane.sdc $(LANE_FLOW) flow/lane/cts.mk \
+	       flow/lane/route.mk flow/lane/repair_setup.tcl tools/routed_repair.tcl flow/lane/report_clocks.tcl tools/flow.mk)
+
+# Detailed route, filler cells, the final database, DEF and netlist, the
+# GDS streamed with the platform's layer map, and the figures on extracted
+# wires
+$(LANE_FINAL): $(LANE_BUILD)/stamps/route
+	rm -rf $(LANE_BUILD)/route $(LANE_BUILD)/final $(LANE_RESULTS)/5_2_* $(LANE_RESULTS)/5_3_* \
+	    $(LANE_RESULTS)/5_route.* $(LANE_RESULTS)/6_* && mkdir -p $(LANE_BUILD)/route $(LANE_BUILD)/final
+	cp $(LANE_BUILD)/grt/orr_lane.odb $(LANE_RESULTS)/5_1_grt.odb
+	cp $(LANE_BUILD)/grt/orr_lane.sdc $(LANE_RESULTS)/5_1_grt.sdc
+	$(ORFS_LANE) $(call keep_results,4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc) \
+	    $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc
+	cp $(LANE_RESULTS)/5_route.odb $(LANE_BUILD)/route/orr_lane.odb
+	cp $(LANE_RESULTS)/5_route.sdc $(LANE_BUILD)/route/orr_lane.sdc
+	cp $(LANE_ORFS_WORK)/reports/asap7/orr_lane/base/5_route_drc.rpt $(LANE_BUILD)/route/
+	$(ORFS_LANE) $(call keep_results,4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_route.odb 5_route.sdc) \
+	    $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.sdc $(LANE_RESULTS)/6_final.gds
+	cp $(LANE_RESULTS)/6_final.odb $(LANE_BUILD)/final/orr_lane.odb
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_BUILD)/final/orr_lane.sdc
+	cp $(LANE_RESULTS)/6_final.v $(LANE_BUILD)/final/orr_lane.v
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_GDS)
+	$(call write_def,$(LANE_BUILD)/final/orr_lane.odb,$@.tmp) && mv $@.tmp.log $@.log && mv $@.tmp $@
+	$(call report_clocks,$(LANE_BUILD)/final,extracted)
+	$(call save_image,$(LANE_BUILD)/final)
+
+route-lane: $(LANE_FINAL)
 
 # ============================================================================
 # Lane: abstract views
@@ -164,8 +263,8 @@ LANE_CORNERS  := SS TT FF
 
 # The views are timed without the SDC's driving cells, which would count the
 # slow library's buffer into every arc of each corner
-$(LANE_BUILD)/stamps/abstract: $(LANE_PLACED) FORCE
-	$(call write_stamp,$(LANE_PLACED) $(LANE_SDC_FUNC) flow/lane/abstract.tcl tools/flow.mk)
+$(LANE_BUILD)/stamps/abstract: $(LANE_FINAL) FORCE
+	$(call write_stamp,$(LANE_FINAL) $(LANE_SDC_FUNC) flow/lane/abstract.tcl tools/flow.mk)
 
 LANE_VIEWS := $(foreach corner,$(LANE_CORNERS),$(LANE_ABSTRACT)/orr_lane_$(corner).lib) \
               $(LANE_ABSTRACT)/orr_lane.lef
@@ -176,7 +275,7 @@ $(LANE_ABSTRACT)/orr_lane_views.sdc: $(LANE_BUILD)/stamps/abstract
 
 # One session for each corner
 $(LANE_ABSTRACT)/orr_lane_%.lib: $(LANE_ABSTRACT)/orr_lane_views.sdc
-	PLACED_ODB=$(LANE_BUILD)/place/orr_lane.odb CORNER=$* SDC_FILES=$< \
+	STAGE_ODB=$(LANE_BUILD)/final/orr_lane.odb CORNER=$* SDC_FILES=$< PLATFORM_DIR=$(PLATFORM_DIR) \
 	    LIB_FILES='$(call kit_libs,$*)' RC_FILE=$(PLATFORM_DIR)/setRC.tcl OUTPUT_DIR=$(LANE_ABSTRACT) \
 	    $(ROUTER_RUN) flow/lane/abstract.tcl > $(LANE_ABSTRACT)/abstract_$*.log 2>&1 \
 	    || { tail -20 $(LANE_ABSTRACT)/abstract_$*.log; exit 1; }
@@ -185,7 +284,7 @@ $(LANE_ABSTRACT)/orr_lane.lef: $(LANE_ABSTRACT)/orr_lane_SS.lib
 
 abstract-lane: $(LANE_VIEWS)
 
-lane: place-lane abstract-lane
+lane: route-lane abstract-lane
 
 # ============================================================================
 # Lane: continuous integration
@@ -193,7 +292,11 @@ lane: place-lane abstract-lane
 
 LANE_CI := $(LANE_BUILD)/ci
 
-ci-lane: $(LANE_BUILD)/gplace/orr_lane.def
+# Constraints against the limits and the tap rule, on the CI placement
+early-lane: $(LANE_BUILD)/gplace/orr_lane.def
+	signoff run signoff/orr_lane.toml --early $< --out $(BUILD)/signoff/lane_early
+
+ci-lane: $(LANE_BUILD)/gplace/orr_lane.def early-lane
 	rm -rf $(LANE_CI) && mkdir -p $(LANE_CI)
 	for sdc in $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT); do \
 	    mode=$$(basename $$sdc .sdc); \
@@ -214,8 +317,11 @@ ci: ci-lane
 # Top
 # ============================================================================
 
-top:
-	@echo "top: no build yet"
+include flow/top/top.mk
+include flow/checks.mk
+include flow/ci.mk
+
+top: place-top
 
 signoff: all
 

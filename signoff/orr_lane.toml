@@ -7,7 +7,7 @@ design  = "designs/orr_lane.json"
 
 [files]
 synth = "build/lane/synth/orr_lane.v"
-def   = "build/lane/place/orr_lane.def"
+def   = "build/lane/final/orr_lane.def"
 gds   = "build/lane/final/orr_lane.gds"
 
 # ============================================================================
@@ -26,6 +26,17 @@ sdc  = ["constraints/orr_lane_shift.sdc"]
 # Port budgets (plan section 8)
 # ============================================================================
 
+# For each key the first entry that matches a port binds, so the north ports
+# and the chain ports come ahead of the catch-all of their mode.
+
+# North ports: 150 ps inside the partition, against the mean clock arrival
+[[timing.port]]
+name      = ["smp_*", "frz_*", "nbr_*", "snap_*", "reg_*", "core_rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.759]
+output_ns = [0.0, 0.759]
+against   = "mean"
+
 # South sample word, against lane_clk at the pin
 [[timing.port]]
 name      = "*"
@@ -36,13 +47,30 @@ against   = "pin"
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
-# North ports: 150 ps inside the partition, against the mean clock arrival
+# Scan shift: the same 150 ps inside the lane against the 10 ns scan period
 [[timing.port]]
 name      = ["smp_*", "frz_*", "nbr_*", "snap_*", "reg_*", "core_rst_n"]
-modes     = ["func"]
-input_ns  = [0.0, 0.759]
-output_ns = [0.0, 0.759]
+modes     = ["shift"]
+input_ns  = [0.0, 9.85]
+output_ns = [0.0, 9.85]
 against   = "mean"
+
+# Chain ports: half the scan period outside, half for the wire across the lane
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+against   = "mean"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.060, 0.340]
+output_ns = [0.0, 0.340]
+against   = "pin"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
 
 # ============================================================================
 # Scan
@@ -53,3 +81,45 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
+          "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register bus is 32 bits wide and the widest lane register (TRIM_TH) takes bits 19:0"
+
+# ============================================================================
+# Clock domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ebuf.wr_gray", "u_ebuf.rd_gray"]
+reason = "elastic buffer pointers cross Gray coded, one bit changes per write or read, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ebuf.wr_run", "core_reset_n"]
+reason = "run states of the two buffer halves are levels that hold for many cycles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ebuf.overrun_lane"]
+reason = "sticky overrun flag, cleared only while the write side is stopped, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ebuf.mem"]
+to     = ["u_ebuf.rd_word"]
+reason = "an entry is read only once the synchronized write pointer shows it written, at least two core cycles after its write"
+
+[[crossing]]
+scheme = "reset"
+from   = ["lane_rst_n"]
+to     = ["u_lane_rst_sync.stage"]
+modes  = ["func"]
+reason = "lane domain reset, asserted asynchronously and released through the two-flop reset synchronizer"

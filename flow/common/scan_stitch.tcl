@@ -6,12 +6,14 @@
 # SCAN_FIRST_BIT up. A chain takes every scan flop of its clock, the west half
 # from north to south and the east half from south to north, in bands
 # SCAN_BAND um tall that alternate direction. SCAN_FIRST_STAGES matches
-# synchronizer first stages, which never end a chain.
+# synchronizer first stages, which never end a chain. SCAN_PORT_BUFFER is
+# the cell between each chain port and its chain.
 set stitch_block [ord::get_db_block]
 set stitch_dbu [$stitch_block getDbUnitsPerMicron]
 set stitch_band [expr {[info exists ::env(SCAN_BAND)] ? $::env(SCAN_BAND) : 2.16}]
 set stitch_first_stages [expr {[info exists ::env(SCAN_FIRST_STAGES)] ? $::env(SCAN_FIRST_STAGES) : {*u_sync*.meta*}}]
 set stitch_first_bit [expr {[info exists ::env(SCAN_FIRST_BIT)] ? $::env(SCAN_FIRST_BIT) : 0}]
+set ::stitch_port_buffer [expr {[info exists ::env(SCAN_PORT_BUFFER)] ? $::env(SCAN_PORT_BUFFER) : "BUFx2_ASAP7_75t_R"}]
 set stitch_middle [expr {([[$stitch_block getCoreArea] xMin] + [[$stitch_block getCoreArea] xMax]) / 2}]
 
 # ============================================================================
@@ -76,6 +78,25 @@ proc scan_drives_port {flop} {
     return 0
 }
 
+# Buffer between a chain port and the chain, placed in the core row next to
+# the pin, so that no flop meets a port directly. FROM_NET drives the new
+# buffer, whose output net is returned.
+proc scan_port_buffer {block bterm from_net} {
+    set core [$block getCoreArea]
+    set master [[ord::get_db] findMaster $::stitch_port_buffer]
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set net [odb::dbNet_create $block ${name}_buffered]
+    [$buffer findITerm A] connect $from_net
+    [$buffer findITerm Y] connect $net
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
 # ============================================================================
 # Chains
 # ============================================================================
@@ -133,7 +154,7 @@ foreach clock $::env(SCAN_CHAINS) {
         set scan_in_net [odb::dbNet_create $stitch_block "scan_in_$bit"]
         $scan_in connect $scan_in_net
     }
-    set previous_net $scan_in_net
+    set previous_net [scan_port_buffer $stitch_block $scan_in $scan_in_net]
 
     # QN to SI along the chain
     foreach flop $order {
@@ -154,9 +175,14 @@ foreach clock $::env(SCAN_CHAINS) {
                 }
             }
             odb::dbNet_destroy $old_net
+        } elseif {[$old_net getName] eq [$scan_out getName]} {
+            # The constant also feeds other pins and stays. Its net must not
+            # keep the port's name, or a netlist written from the layout
+            # joins it to the chain's last flop.
+            $old_net rename "scan_out_${bit}_constant"
         }
     }
-    $scan_out connect $previous_net
+    $scan_out connect [scan_port_buffer $stitch_block $scan_out $previous_net]
 
     utl::info FLW 923 "scan_stitch.tcl: chain $chain on $clock, [llength $order] flops, ends at [$tail getName]"
     incr chain
@@ -168,3 +194,6 @@ foreach inst [$stitch_block getInsts] {
         utl::error FLW 924 "scan_stitch.tcl: [$inst getName] is on no chain"
     }
 }
+
+# The port buffers join the supply nets
+global_connect

@@ -5,10 +5,17 @@
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
-read_db $::env(PLACED_ODB)
-read_sdc $::env(SDC_FILES)
+read_db $::env(STAGE_ODB)
 source $::env(RC_FILE)
-estimate_parasitics -placement
+
+# Port arcs count from the built tree, on extracted wires. The constraints
+# are read once the wires are, so that the reference register is the one
+# nearest the mean arrival of this corner.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUTPUT_DIR)/orr_lane_$::env(CORNER).spef
+read_spef $::env(OUTPUT_DIR)/orr_lane_$::env(CORNER).spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILES)
 
 set corner [string tolower $::env(CORNER)]
 set output_dir $::env(OUTPUT_DIR)

@@ -22,6 +22,7 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export SYNTH_NETLIST_FILES = $(LANE_BUILD)/synth/orr_lane.v
 # The flow drops SDC_FILE after synthesis, so hooks read FUNC_SDC
 export FUNC_SDC            = $(PROJECT_DIR)/constraints/orr_lane_func.sdc
+export SHIFT_SDC           = $(PROJECT_DIR)/constraints/orr_lane_shift.sdc
 export SDC_FILE            = $(FUNC_SDC)
 
 # ============================================================================
@@ -52,3 +53,36 @@ export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/lane/post_global_place.tcl
 # Scan chains, one per clock domain, in scan_in bit order
 export SCAN_ENABLE = scan_en
 export SCAN_CHAINS = lane_clk core_clk
+
+# ============================================================================
+# Timing
+# ============================================================================
+
+# Repairs see the slow and the fast corner at once, so hold is padded where
+# the fast corner needs it
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
+
+# The platform's clock wire estimate is twice the resistance of M4 and M5,
+# where the tree is routed
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/lane/parasitics.tcl
+
+# The stages' own metric reports are left out; the project's reports follow
+# each stage
+export SKIP_REPORT_METRICS = 1
+
+# Hold keeps 5 ps at both corners: sign-off's extraction reads the north
+# ports up to 3 ps worse than the router's, and flat timing across the
+# hierarchy reads hold inside a block a few ps worse. Setup keeps none,
+# because the north inputs have no more than about 10 ps between setup at
+# SS and hold at FF.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 5
+
+# ============================================================================
+# Later stages
+# ============================================================================
+
+include $(PROJECT_DIR)/flow/lane/cts.mk
+include $(PROJECT_DIR)/flow/lane/route.mk

@@ -1,0 +1,8 @@
+# ============================================================================
+# parasitics.tcl    Lane wire estimates for placement and repair
+# ============================================================================
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Clock nets run on M4 and M5 only
+set_wire_rc -clock -layers {M4 M5}
