@@ -81,7 +81,8 @@
       "+test=reset_core +seed=8",
       "+test=reset_all +seed=9 +verilator+rand+reset+2",
       "+test=regs +seed=10",
-      "+test=skew_zero +seed=11"
+      "+test=skew_zero +seed=11",
+      "+test=long_run +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -299,6 +299,79 @@ def case_skew():
 
 
 # ----------------------------------------------------------------------------
+# long_run
+# ----------------------------------------------------------------------------
+
+# The skew alternates in sign from sub-ADC to sub-ADC, so that every even
+# sub-ADC steps one way and every odd one the other, reversed in lanes 4 to 7.
+# The trims start four codes from the end they step to, hold there until the
+# skew reverses and then step back, and the skew ends at LONG_TRIM_PHASES[1].
+LONG_TRIM_SKEW   = 0.04
+LONG_TRIM_START  = 124
+LONG_TRIM_PHASES = (3072, 8192)
+LONG_FIRST       = model.INTERVAL * (model.SLOTS + 2) + 300
+LONG_SPACING     = 6
+LONG_PERIOD      = 2000
+LONG_CLIPS       = 3
+
+
+def alternating_skew(reversed_lanes):
+    skew = np.zeros(SUB_ADCS)
+    for lane in range(model.LANES):
+        sign = -1.0 if lane in reversed_lanes else 1.0
+        skew[2 * lane] = sign * LONG_TRIM_SKEW
+        skew[2 * lane + 1] = -sign * LONG_TRIM_SKEW
+    return skew
+
+
+def unit_patterns():
+    """Runs of one and two starting at every sample, for the first unit and for the second."""
+    groups = []
+    for sample in range(SUB_ADCS):
+        groups.append([sample])
+        groups.append([sample, sample + 1])
+    for sample in range(4, SUB_ADCS):
+        groups.append([sample - 4, sample])
+        groups.append([sample - 4, sample, sample + 1])
+    return groups
+
+
+def case_long_run():
+    rng = np.random.default_rng(1708)
+    groups = unit_patterns()
+    last_group = LONG_FIRST + LONG_SPACING * len(groups)
+    clips = [last_group + LONG_PERIOD * index for index in range(1, LONG_CLIPS + 1)]
+    n_cycles = stream_cycle(clips[-1]) + 220
+
+    # skew in two phases, then none
+    tone = [(1400.0, SKEW_FREQUENCY, 0.4)]
+    first = alternating_skew(range(4, model.LANES))
+    phases = [analog(n_cycles, tone, skew=skew, noise=2.0, rng=rng) for skew in (first, -first, np.zeros(SUB_ADCS))]
+    signal = phases[2]
+    reverse, end = (stream_cycle(aligned) for aligned in LONG_TRIM_PHASES)
+    signal[:reverse] = phases[0][:reverse]
+    signal[reverse:end] = phases[1][reverse:end]
+    raw = quantize(signal)
+
+    writes = [CONTROL]
+    for lane in range(model.LANES):
+        sign = -1 if lane >= 4 else 1
+        writes.append((INIT_WRITE, lane_address(lane, model.REG_CTRL), 1))
+        writes.append((INIT_WRITE, lane_address(lane, model.REG_TRIM_TH), 200))
+        writes.append((INIT_WRITE, lane_address(lane, model.REG_TRIM[0]), (-sign * LONG_TRIM_START) & 0xFF))
+        writes.append((INIT_WRITE, lane_address(lane, model.REG_TRIM[1]), (sign * LONG_TRIM_START) & 0xFF))
+
+    # unit patterns once all 64 slots have been written, then single clips
+    base = stream_cycle(LONG_FIRST)
+    for index, group in enumerate(groups):
+        for position in group:
+            saturate_flat(raw, signal, SUB_ADCS * (base + LONG_SPACING * index) + position)
+    for aligned in clips:
+        saturate(raw, signal, stream_cycle(aligned), 11)
+    return Case("long_run", raw, writes)
+
+
+# ----------------------------------------------------------------------------
 # repeated_clips (model only)
 # ----------------------------------------------------------------------------
 
@@ -324,6 +397,7 @@ BENCH_CASES = {
     "trim_rollback": case_trim_rollback,
     "skew_zero": case_skew_zero,
     "skew": case_skew,
+    "long_run": case_long_run,
 }
 
 MODEL_CASES = {

@@ -16,8 +16,10 @@ module orr_tb;
   localparam int  MARKER_PERIOD = 128;
   localparam int  ALIGN_DELAY   = 32;
   localparam int  AHB_LIMIT     = 200;       // hclk cycles before an access counts as hung
+  localparam int  PROBES        = 18;        // realignments in the hresetn probe of reset_core
+  localparam int  PROBE_FIRST   = 6;         // lane cycles from the marker to the first probe read
 
-  localparam int  MAX_CYCLES    = 16384;
+  localparam int  MAX_CYCLES    = 131072;
   localparam int  MAX_STATES    = 64;
   localparam int  MAX_WRITES    = 256;
 
@@ -299,6 +301,7 @@ module orr_tb;
   real  lane_target  [8];
   real  lane_drift   [8];
   logic lane_rephase [8];
+  int   lane_delay   [8];       // lane k carries stream cycle c - lane_delay[k] at lane cycle c
   int   lane_cycle   [8];
   real  edge_time    [8][1024];
 
@@ -314,6 +317,7 @@ module orr_tb;
       lane_cycle[k]   = -1;
       lane_rephase[k] = 1'b0;
       lane_drift[k]   = 0.0;
+      lane_delay[k]   = 0;
       wait (clocks_go);
       cycle  = 0;
       t_edge = lane_phase[k];
@@ -323,7 +327,7 @@ module orr_tb;
         lane_cycle[k] = cycle;
         edge_time[k][cycle % 1024] = $realtime;
         #(LANE_SETUP);
-        lane_word[k] = make_word(k, cycle + 1);
+        lane_word[k] = make_word(k, cycle + 1 - lane_delay[k]);
         if (end_armed && cycle == stim_base + n_cycles - 1) begin
           lane_rst_n[k] = 1'b0;
         end
@@ -641,6 +645,7 @@ module orr_tb;
   int      rises        = 0;
   int      falls        = 0;
   int      out_index    = 0;      // valid outputs since the last rise
+  int      valid_total  = 0;      // valid outputs since checking began
   int      last_stream  = 0;
   int      first_stream = -1;
   int      expect_first = -1;
@@ -690,6 +695,7 @@ module orr_tb;
       last_valid = 1'b0;
       return;
     end
+    valid_total++;
     if (!last_valid) begin
       rises++;
       rise_cycle = core_cycles;
@@ -751,7 +757,7 @@ module orr_tb;
     // Entry age in the buffer plus fixed stages, per lane
     if (latency_on) begin
       for (int k = 0; k < 8; k++) begin
-        latency = edge_now - edge_time[k][stream % 1024] - real'(deskew_read[k]) * core_period;
+        latency = edge_now - edge_time[k][(stream + lane_delay[k]) % 1024] - real'(deskew_read[k]) * core_period;
         if (latency < latency_min) latency_min = latency;
         if (latency > latency_max) latency_max = latency;
       end
@@ -862,6 +868,7 @@ module orr_tb;
     int   rises_before;
     int   release_cycle;
     int   release_point;
+    real  common_phase;
     real  drift_total [8];
     logic [31:0] data;
 
@@ -871,17 +878,27 @@ module orr_tb;
     wait_rise(0, 400, "initial alignment");
 
     for (int restart = 1; restart <= 10; restart++) begin
-      // Reset both domains, move every lane to a new phase
+      // Reset both domains, move every lane to a new phase. Restarts 1 to 8
+      // give all lanes one phase, so that equal buffer latencies turn the
+      // stream delays of 0 to 7 cycles into DESKEW values of 7 to 0, each lane
+      // taking every value once.
       falls_before = falls;
       rises_before = rises;
       latency_on   = 1'b0;
       @(posedge core_clk);
       #(0.2);
       core_rst_n = 1'b0;
+      common_phase = (0.2 + 0.6 * random_real()) * core_period;
       for (int k = 0; k < 8; k++) begin
         lane_rst_n[k]   = 1'b0;
         lane_drift[k]   = 0.0;
-        lane_target[k]  = (0.02 + 0.96 * random_real()) * core_period;
+        if (restart <= 8) begin
+          lane_target[k] = common_phase;
+          lane_delay[k]  = (k + 3 * restart) % 8;
+        end else begin
+          lane_target[k] = (0.02 + 0.96 * random_real()) * core_period;
+          lane_delay[k]  = 0;
+        end
         lane_rephase[k] = 1'b1;
       end
       repeat (16) @(posedge core_clk);
@@ -924,6 +941,10 @@ module orr_tb;
         deskew_read[k] = int'(data[2:0]);
         if (data[31:3] != '0) begin
           fail($sformatf("lane %0d DESKEW reads 0x%08h", k, data));
+        end
+        if (restart <= 8 && deskew_read[k] != 7 - lane_delay[k]) begin
+          fail($sformatf("restart %0d: lane %0d DESKEW %0d with its stream %0d cycles late, expected %0d",
+                         restart, k, deskew_read[k], lane_delay[k], 7 - lane_delay[k]));
         end
       end
       latency_on = 1'b1;
@@ -975,6 +996,8 @@ module orr_tb;
     int          falls_before;
     int          rises_before;
     int          assert_cycle;
+    int          boundary;
+    int          fall_delay;
     logic [31:0] data;
     int          resp;
 
@@ -1026,6 +1049,33 @@ module orr_tb;
     if (falls != 8 || rises != 9) begin
       fail($sformatf("output not continuous after the last realignment (falls %0d, rises %0d)", falls, rises));
     end
+
+    // Lane reset while a snapshot is written: the valid outputs stop 8 cycles
+    // after the boundary, and the write must still complete
+    fall_delay   = fall_cycle - assert_cycle;
+    boundary     = ((valid_total + fall_delay) / 1024 + 1) * 1024;
+    lane         = order[0];
+    falls_before = falls;
+    rises_before = rises;
+    wait (valid_total >= boundary + 8 - fall_delay);
+    fork
+      lane_reset_pulse(lane, 8);
+      wait_fall(falls_before, 64, $sformatf("lane %0d reset in a snapshot write", lane));
+    join
+    expect_first = next_marker(newest_lane_cycle()) + ALIGN_DELAY;
+    $display("lane %0d reset: valid outputs stopped %0d cycles after snapshot boundary %0d",
+             lane, valid_total - boundary, boundary);
+    if (valid_total - boundary < 1 || valid_total - boundary > 15) begin
+      fail($sformatf("valid outputs stopped at %0d, outside the snapshot write after boundary %0d",
+                     valid_total, boundary));
+    end
+    wait_rise(rises_before, 400, $sformatf("realignment after lane %0d reset in a snapshot write", lane));
+    wait (valid_total % 1024 == 200);
+    reg_read(REG_STATUS, data);
+    if (data[14:8] != 7'(valid_total / 1024) || data[21:16] != 6'(valid_total / 1024) || data[1:0] != 2'b01) begin
+      fail($sformatf("STATUS 0x%08h after %0d aligned cycles: expected %0d valid slots and next slot %0d",
+                     data, valid_total, valid_total / 1024, valid_total / 1024));
+    end
   endtask
 
   // ==========================================================================
@@ -1039,6 +1089,9 @@ module orr_tb;
     int          falls_before;
     int          rises_before;
     int          waits_reference;
+    int          lane;
+    int          marker;
+    int          refused;
 
     random_phases();
     clocks_go = 1'b1;
@@ -1155,6 +1208,48 @@ module orr_tb;
     check_counters(1, "after hresetn");
     if (falls != falls_before) begin
       fail("hresetn alone dropped out_valid");
+    end
+
+    // hresetn while a lane read waits behind the DESKEW writes of a
+    // realignment, then a new lane read in the first cycle after it. The
+    // start of the first read is swept over the writes, one core cycle later
+    // on each realignment.
+    reg_write(lane_reg(5, LANE_TRIM_TH), 32'h5_0505);
+    reg_write(lane_reg(6, LANE_TRIM_TH), 32'h6_0606);
+    refused = 0;
+    for (int probe = 0; probe < PROBES; probe++) begin
+      lane = probe % 8;
+      wait (lane_cycle[0] % MARKER_PERIOD == 2);
+      falls_before = falls;
+      rises_before = rises;
+      fork
+        lane_reset_pulse(lane, 8);
+        wait_fall(falls_before, 64, $sformatf("lane %0d reset before probe %0d", lane, probe));
+      join
+      marker       = next_marker(newest_lane_cycle());
+      expect_first = marker + ALIGN_DELAY;
+      wait (lane_cycle[0] == marker + PROBE_FIRST + probe);
+      fork
+        begin
+          ahb_xfer(lane_reg(5, LANE_TRIM_TH), 1'b0, 32'h0, 3'd2, data, resp);
+          if (resp != RESP_ABORT) begin
+            fail($sformatf("probe %0d: read cut by hresetn ended with response %0d", probe, resp));
+          end
+        end
+        hclk_reset_in_transfer(2);
+      join
+      ahb_xfer(lane_reg(6, LANE_TRIM_TH), 1'b0, 32'h0, 3'd2, data, resp);
+      if (resp == RESP_ERROR) begin
+        refused++;
+      end else if (resp != RESP_OKAY || data != 32'h6_0606) begin
+        fail($sformatf("probe %0d: lane 6 TRIM_TH right after hresetn: response %0d, data 0x%08h",
+                       probe, resp, data));
+      end
+      wait_rise(rises_before, 400, $sformatf("realignment in probe %0d", probe));
+    end
+    $display("hresetn behind the DESKEW writes: %0d of %0d first reads refused", refused, PROBES);
+    if (refused == 0) begin
+      fail("no probe read met a busy handshake, so the probes missed the DESKEW writes");
     end
   endtask
 
@@ -1815,6 +1910,7 @@ module orr_tb;
       "reset_all":  limit_us = 30.0;
       "rollback":   limit_us = 30.0;
       "regs":       limit_us = 40.0;
+      "long_run":   limit_us = 100.0;
       default:      limit_us = 20.0;
     endcase
     fork
