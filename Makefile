@@ -323,7 +323,16 @@ include flow/ci.mk
 
 top: place-top
 
+# Sign-off of every level, lane first because the top reads its verdict,
+# then the project's own checks. Every step runs, and the target fails at
+# the end if any of them failed.
+SIGNOFF_STEPS := "signoff run signoff/orr_lane.toml" "signoff run signoff/orr_top.toml" "$(MAKE) -k checks"
+
 signoff: all
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; $$step || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "signoff: a step failed"; exit 1; fi
 
 clean-lane:
 	rm -rf $(LANE_BUILD)
