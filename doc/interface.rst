@@ -121,7 +121,7 @@ R     Name      Type  Reset       Bits
 ====  ========  ====  ==========  =====================================================
 0     CTRL      RW    0           0 auto_trim
 1     DESKEW    RW    0           2:0 deskew delay in core cycles
-2     STATUS    RO    -           0 smp_valid, 1 write side running
+2     STATUS    RO    -           0 smp_valid, 1 write side running, 2 overrun, 3 underrun
 3     TRIM_TH   RW    0x00000400  19:0 trim step threshold (unsigned)
 4     GAIN0     RW    0x00004000  15:0 gain of sub-ADC 2k, 1.0 = 0x4000
 5     OFFSET0   RW    0           11:0 offset of sub-ADC 2k (signed)

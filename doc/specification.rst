@@ -2,9 +2,9 @@
 .. specification.rst    ORR functional specification
 .. ===========================================================================
 
-==========================================
+==============================================
 buraidah-ORR overrange and saturation recovery
-==========================================
+==============================================
 
 1. Overview
 ===========
@@ -116,12 +116,20 @@ active. A side that does not run holds its pointer at zero. The two halves
 therefore restart together after a reset of either domain.
 
 The read side waits until the synchronized fill (synchronized write
-pointer minus read pointer) is exactly 2 and then reads one word every core
+pointer minus read pointer) is 2 or more and then reads one word every core
 cycle. The Gray pointer crosses in 2 to 3 core cycles, in which 2 to 3 more
-words are written, so the true fill at the first read is 4 or 5. One cycle
-of phase drift in either direction leaves a fill of 3 to 6, which keeps at
-least 2 entries of margin against both overrun and underrun of the 8
-entries. A read word is marked valid.
+words are written, so the true fill at the first read is 4 or 5. A lane
+edge that passes a core edge during the start can make the synchronized
+pointer step from 1 to 3, so the start accepts any fill from 2 and the
+first read then sees a true fill of up to 6. One cycle of phase drift in
+either direction leaves a fill of 3 to 7, which stays clear of both
+underrun and overrun of the 8 entries. A read word is marked valid.
+
+The write side flags an overrun when its synchronized view of the fill is
+11 or more, and the read side an underrun when its view is -3 or less. The
+synchronized pointers lag by at most 3 words, so either flag means that a
+word was lost or read twice. Both flags are sticky until the side that
+sets them stops, and both are in the lane ``STATUS`` register.
 
 4.2 Deskew and clip detection
 -----------------------------

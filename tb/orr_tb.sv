@@ -18,6 +18,9 @@ module orr_tb;
   localparam int  AHB_LIMIT     = 200;       // hclk cycles before an access counts as hung
   localparam int  PROBES        = 18;        // realignments in the hresetn probe of reset_core
   localparam int  PROBE_FIRST   = 6;         // lane cycles from the marker to the first probe read
+  localparam real EDGE_GAP      = 0.010;     // lane edge after core_clk in the stepped restart
+  localparam real PHASE_STEP    = 0.020;     // one early lane edge in the stepped restart
+  localparam int  STEP_EDGE     = 7;         // lane edges from lane reset release to that step
 
   localparam int  MAX_CYCLES    = 131072;
   localparam int  MAX_STATES    = 64;
@@ -303,6 +306,7 @@ module orr_tb;
   logic lane_rephase [8];
   int   lane_delay   [8];       // lane k carries stream cycle c - lane_delay[k] at lane cycle c
   int   lane_cycle   [8];
+  int   step_cycle   [8];       // lane cycle whose next edge comes PHASE_STEP early
   real  edge_time    [8][1024];
 
   for (genvar k = 0; k < 8; k++) begin : g_lane
@@ -318,6 +322,7 @@ module orr_tb;
       lane_rephase[k] = 1'b0;
       lane_drift[k]   = 0.0;
       lane_delay[k]   = 0;
+      step_cycle[k]   = -1;
       wait (clocks_go);
       cycle  = 0;
       t_edge = lane_phase[k];
@@ -344,6 +349,9 @@ module orr_tb;
           end
         end else begin
           step = lane_drift[k];
+        end
+        if (cycle == step_cycle[k]) begin
+          step = step - PHASE_STEP;
         end
         lane_phase[k] = lane_phase[k] + step;
         t_next = real'(cycle + 1) * core_period + lane_phase[k];
@@ -435,6 +443,14 @@ module orr_tb;
     repeat (edges) wait_lane_edge(lane);
     #(LANE_SETUP);
     lane_rst_n[lane] = 1'b1;
+  endtask
+
+  // Release and move the lane's edge after the given write ahead of core_clk
+  task automatic release_lane_stepped(input int lane, input int edges);
+    repeat (edges) wait_lane_edge(lane);
+    #(LANE_SETUP);
+    lane_rst_n[lane] = 1'b1;
+    step_cycle[lane] = lane_cycle[lane] + STEP_EDGE;
   endtask
 
   wire all_lanes_released = lane_rst_n[0] & lane_rst_n[1] & lane_rst_n[2] & lane_rst_n[3] &
@@ -853,6 +869,13 @@ module orr_tb;
     expect_first = next_marker(newest_lane_cycle()) + ALIGN_DELAY;
   endtask
 
+  // Every lane valid and running, and every unlisted bit 0
+  task automatic check_lane_status(input string when);
+    for (int k = 0; k < 8; k++) begin
+      reg_check(lane_reg(k, LANE_STATUS), 32'h3, $sformatf("lane %0d STATUS %s", k, when));
+    end
+  endtask
+
   task automatic check_counters(input int aligns, input string when);
     reg_check(REG_EVENTS, 32'h0, {"EVENTS ", when});
     reg_check(REG_ALIGNS, aligns, {"ALIGNS ", when});
@@ -881,7 +904,10 @@ module orr_tb;
       // Reset both domains, move every lane to a new phase. Restarts 1 to 8
       // give all lanes one phase, so that equal buffer latencies turn the
       // stream delays of 0 to 7 cycles into DESKEW values of 7 to 0, each lane
-      // taking every value once.
+      // taking every value once. Restart 9 puts every lane edge just after a
+      // core_clk edge and moves one edge shortly after the lane reset ahead of
+      // it, so that the synchronized write pointer skips a value 2 to 3 cycles
+      // after the read has started. The fill only grows by one.
       falls_before = falls;
       rises_before = rises;
       latency_on   = 1'b0;
@@ -892,7 +918,11 @@ module orr_tb;
       for (int k = 0; k < 8; k++) begin
         lane_rst_n[k]   = 1'b0;
         lane_drift[k]   = 0.0;
-        if (restart <= 8) begin
+        step_cycle[k]   = -1;
+        if (restart == 9) begin
+          lane_target[k] = 0.5 * core_period + EDGE_GAP;
+          lane_delay[k]  = 0;
+        end else if (restart <= 8) begin
           lane_target[k] = common_phase;
           lane_delay[k]  = (k + 3 * restart) % 8;
         end else begin
@@ -908,26 +938,50 @@ module orr_tb;
       release_point = random_range(4, 20);
       wait (lane_cycle[0] % MARKER_PERIOD == release_point);
 
-      // Release in random order within a few cycles
-      for (int k = 0; k < 8; k++) begin
-        automatic int lane  = k;
-        automatic int edges = random_range(1, 4);
-        fork
-          release_lane_after(lane, edges);
-        join_none
+      // Release in random order within a few cycles. In restart 9 the core
+      // side runs first, so the lane reset alone sets the write timing.
+      if (restart == 9) begin
+        @(posedge core_clk);
+        #(0.2);
+        core_rst_n = 1'b1;
+        repeat (16) @(posedge core_clk);
+        for (int k = 0; k < 8; k++) begin
+          automatic int lane  = k;
+          automatic int edges = random_range(1, 4);
+          fork
+            release_lane_stepped(lane, edges);
+          join_none
+        end
+      end else begin
+        for (int k = 0; k < 8; k++) begin
+          automatic int lane  = k;
+          automatic int edges = random_range(1, 4);
+          fork
+            release_lane_after(lane, edges);
+          join_none
+        end
+        repeat (random_range(0, 3)) @(posedge core_clk);
+        #(0.2);
+        core_rst_n = 1'b1;
       end
-      repeat (random_range(0, 3)) @(posedge core_clk);
-      #(0.2);
-      core_rst_n = 1'b1;
       wait (all_lanes_released);
       release_cycle = newest_lane_cycle();
       expect_first  = next_marker(release_cycle) + ALIGN_DELAY;
 
-      // Drift of up to one cycle over the active part, exactly one on even restarts
-      for (int k = 0; k < 8; k++) begin
-        drift_total[k] = (restart % 2 == 0) ? 1.0 : random_real();
-        drift_total[k] = drift_total[k] * core_period * ((random_word() & 1) ? 1.0 : -1.0);
-        lane_drift[k]  = drift_total[k] / real'(ACTIVE);
+      // Drift of up to one cycle over the active part, exactly one on even
+      // restarts. Restart 9 keeps filling after its step.
+      if (restart != 9) begin
+        for (int k = 0; k < 8; k++) begin
+          drift_total[k] = (restart % 2 == 0) ? 1.0 : random_real();
+          drift_total[k] = drift_total[k] * core_period * ((random_word() & 1) ? 1.0 : -1.0);
+          lane_drift[k]  = drift_total[k] / real'(ACTIVE);
+        end
+      end else begin
+        for (int k = 0; k < 8; k++) begin
+          wait (lane_cycle[k] > step_cycle[k]);
+          drift_total[k] = -(0.1 + 0.9 * random_real()) * core_period;
+          lane_drift[k]  = (drift_total[k] + PHASE_STEP) / real'(release_cycle + ACTIVE - lane_cycle[k]);
+        end
       end
       if (falls != falls_before + 1) begin
         fail($sformatf("restart %0d: out_valid did not fall exactly once in reset (falls %0d)",
@@ -956,6 +1010,7 @@ module orr_tb;
       if (falls != falls_before + 1 || rises != rises_before + 1) begin
         fail($sformatf("restart %0d: output not continuous after alignment", restart));
       end
+      check_lane_status($sformatf("after restart %0d", restart));
       $display("restart %2d: first valid stream %0d, deskew %0d %0d %0d %0d %0d %0d %0d %0d, drift %5.3f to %5.3f cycles",
                restart, first_stream, deskew_read[0], deskew_read[1], deskew_read[2], deskew_read[3],
                deskew_read[4], deskew_read[5], deskew_read[6], deskew_read[7],
@@ -1076,6 +1131,7 @@ module orr_tb;
       fail($sformatf("STATUS 0x%08h after %0d aligned cycles: expected %0d valid slots and next slot %0d",
                      data, valid_total, valid_total / 1024, valid_total / 1024));
     end
+    check_lane_status("after the lane resets");
   endtask
 
   // ==========================================================================
@@ -1251,6 +1307,7 @@ module orr_tb;
     if (refused == 0) begin
       fail("no probe read met a busy handshake, so the probes missed the DESKEW writes");
     end
+    check_lane_status("after the hresetn probes");
   endtask
 
   // ==========================================================================
@@ -1377,6 +1434,7 @@ module orr_tb;
       fail("hresetn sweep dropped out_valid");
     end
     check_counters(1, "after the hresetn sweep");
+    check_lane_status("after the hresetn sweep");
   endtask
 
   // Poll until core-domain accesses are answered again

@@ -128,7 +128,8 @@ module lane_ebuf (
   // a stopped writer ends the reads before they pass the 3 to 6 words held.
   assign rd_run = core_rst_n & wr_run_core;
   assign fill   = wr_ptr_core - rd_ptr;
-  assign start  = fill == 4'd2;
+  // A phase step can make the synchronized pointer skip from 1 to 3
+  assign start  = fill >= 4'd2;
   assign rd_en  = rd_run & (reading | start);
 
   always_ff @(posedge core_clk) begin
