@@ -90,8 +90,10 @@ set_output_delay {*}$outside -min 0 $outputs
 # AHB-Lite (west edge)
 # ----------------------------------------------------------------------------
 
+# The bus releases hresetn synchronously to hclk and the slave uses it as a
+# synchronous reset, so it is timed like the other AHB inputs.
 set outside [at_mean_arrival hclk]
-set inputs  [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
+set inputs  [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready hresetn}]
 set outputs [get_ports {hrdata[*] hreadyout hresp}]
 set_input_delay  {*}$outside -max 1100 $inputs
 set_input_delay  {*}$outside -min 0    $inputs
@@ -118,7 +120,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 # Asynchronous resets assert at once and are released through the reset
 # synchronizers (the lane resets inside each partition), so only their wires
 # are bounded.
-set resets [get_ports {core_rst_n hresetn lane*_rst_n}]
+set resets [get_ports {core_rst_n lane*_rst_n}]
 set_max_delay 700 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
@@ -127,6 +129,7 @@ set_false_path -hold -from $resets
 # ----------------------------------------------------------------------------
 
 # The scan outputs show the last flop of each chain, which nobody samples in
-# functional mode, so only their wires are bounded.
-set_max_delay 700 -to [get_ports scan_out[*]]
+# functional mode, so only their wires are bounded, by one core period: the
+# chains of lane 7 end 420 um from their west edge pins.
+set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out[*]]
 set_false_path -hold -to [get_ports scan_out[*]]

@@ -71,3 +71,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 set functional_outputs [get_ports {lane*_trim[*] out_sample[*] out_overrange[*] out_valid hrdata[*] hreadyout hresp}]
 set_max_delay $scan_period -to $functional_outputs
 set_false_path -hold -to $functional_outputs
+
+# The lanes' timing views carry no scan_clk arcs, so nothing launches the
+# trim codes in shift. Like the other functional outputs, their top wire is
+# bounded, here from the lane pin, which becomes the paths' start.
+set_max_delay $scan_period -from [get_pins u_lane*/trim_code[*]] -to [get_ports lane*_trim[*]]

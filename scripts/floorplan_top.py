@@ -17,6 +17,9 @@ SRAMS = 4
 LANE_MASTER = "orr_lane"
 SRAM_MASTER = "fakeram7_64x256"
 
+# M4 tracks, along which the router reaches the SRAM's M4 pins
+M4_OFFSET, M4_PITCH = 0.012, 0.048
+
 
 # ----------------------------------------------------------------------------
 # LEF and netlist reading
@@ -39,6 +42,24 @@ def lef_sizes(paths):
             elif macro and words[0] == "END" and words[1:] == [macro]:
                 macro = None
     return sizes, classes
+
+
+def pin_centre(path, macro, pin):
+    inside, found = False, False
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words[:2] == ["MACRO", macro]:
+            inside = True
+        elif inside and words[:2] == ["PIN", pin]:
+            found = True
+        elif found and words and words[0] == "RECT":
+            x0, y0, x1, y1 = (float(word) for word in words[1:5])
+            return (x0 + x1) / 2, (y0 + y1) / 2
+    raise SystemExit(f"floorplan_top: no pin {pin} on {macro} in {path}")
+
+
+def onto_track(value, offset, pitch):
+    return round((offset - value) % pitch, 4)
 
 
 def netlist_cells(path, sizes):
@@ -72,8 +93,6 @@ def derive(args):
     lane_width, lane_height = sizes[LANE_MASTER]
     sram_width, sram_height = sizes[SRAM_MASTER]
 
-    # Turned SRAM: the pin edge faces south
-    sram_turned = (sram_height, sram_width)
 
     counts = netlist_cells(args.netlist, sizes)
     own = {name: count for name, count in counts.items() if classes.get(name) == "CORE"}
@@ -96,7 +115,7 @@ def derive(args):
 
     # North strip: SRAM column or utilization, whichever is taller
     strip_bottom = lane_y + lane_height
-    column = args.hold_rows + sram_turned[1] + args.north_rows
+    column = args.under_rows + sram_height + args.north_rows
     by_utilization = (cell_area + sram_area) / (args.strip_utilization * core_width)
     strip_height = up(max(column, by_utilization), ROW_HEIGHT)
     core_height = up(lane_y - margin_y + lane_height + strip_height, ROW_HEIGHT)
@@ -108,18 +127,28 @@ def derive(args):
     wanted_width = (cell_area + sram_area) / (args.strip_utilization * strip_height)
     wanted_lane = (wanted_width - (LANES - 1) * (pitch - lane_width) - 2 * (lane_x[0] - margin_x)) / LANES
 
-    # SRAM j centred over lanes 2j and 2j+1
-    sram_y = up(strip_bottom + args.hold_rows, ROW_HEIGHT)
-    srams = []
+    # SRAM j centred over lanes 2j and 2j+1, upright, with its pin edge away
+    # from the die centre: the west pair as drawn (R0, pins west), the east
+    # pair mirrored (MY, pins east), so each gap between SRAMs holds one pin
+    # edge and the centre keeps the interpolators. Turned by 90 degrees the
+    # M4 pins would lie along a horizontal edge, where the router finds no
+    # access. The origin is raised a few nm so that the pins sit on M4
+    # tracks. Two rows under each SRAM, between the halos, hold the freeze
+    # register and the core_clk tree's nodes over the lane pairs.
+    _, pin_y = pin_centre(args.sram_lef, SRAM_MASTER, "clk")
+    sram_y = up(strip_bottom + args.under_rows, ROW_HEIGHT)
+    sram_y = round(sram_y + onto_track(sram_y + pin_y, M4_OFFSET, M4_PITCH), 4)
+    srams, orients = [], []
     for index in range(SRAMS):
         centre = (lane_x[2 * index] + lane_x[2 * index + 1] + lane_width) / 2
-        srams.append((near(centre - sram_turned[0] / 2, MACRO_GRID_X), sram_y))
+        srams.append((near(centre - sram_width / 2, MACRO_GRID_X), sram_y))
+        orients.append("R0" if index < SRAMS // 2 else "MY")
 
     return {
         "lane": {"master": LANE_MASTER, "width": lane_width, "height": lane_height,
                  "origins": [(x, lane_y) for x in lane_x], "channels": channels, "end": end},
-        "sram": {"master": SRAM_MASTER, "count": sram_count, "width": sram_turned[0], "height": sram_turned[1],
-                 "orientation": "R90", "origins": srams, "area": round(sram_area, 2)},
+        "sram": {"master": SRAM_MASTER, "count": sram_count, "width": sram_width, "height": sram_height,
+                 "orientations": orients, "origins": srams, "area": round(sram_area, 2)},
         "top": {"cells": cell_count, "cell_area": round(cell_area, 2)},
         "die": {"width": die_width, "height": die_height, "aspect": round(die_width / die_height, 3)},
         "core": {"x0": margin_x, "y0": margin_y, "x1": round(margin_x + core_width, 4), "y1": round(margin_y + core_height, 4)},
@@ -127,7 +156,7 @@ def derive(args):
                   "column": round(column, 3), "by_utilization": round(by_utilization, 3),
                   "target": args.strip_utilization, "utilization": round(utilization, 4),
                   "lane_width_for_target": round(wanted_lane, 2)},
-        "hold_rows": round(sram_y - strip_bottom, 4),
+        "under_rows": round(sram_y - strip_bottom, 4),
         "south_rows": round(lane_y - margin_y, 4),
     }
 
@@ -161,7 +190,7 @@ namespace eval ::floorplan {{
     variable lane_master  {lane['master']}
     variable lane_origins {{{tcl_list(lane['origins'])}}}
     variable sram_master  {sram['master']}
-    variable sram_orient  {sram['orientation']}
+    variable sram_orients {{{' '.join(sram['orientations'])}}}
     variable sram_origins {{{tcl_list(sram['origins'])}}}
     variable strip_y0     {plan['strip']['y0']}
     variable core         {{{plan['core']['x0']} {plan['core']['y0']} {plan['core']['x1']} {plan['core']['y1']}}}
@@ -216,7 +245,7 @@ proc ::floorplan::srams {{}} {{
 proc ::floorplan::place_macros {{}} {{
     variable lane_origins
     variable sram_origins
-    variable sram_orient
+    variable sram_orients
     set lanes [lanes]
     if {{[dict size $lanes] != [llength $lane_origins]}} {{
         error "found [dict size $lanes] lanes, the floorplan has [llength $lane_origins]"
@@ -229,7 +258,8 @@ proc ::floorplan::place_macros {{}} {{
         error "found [dict size $srams] SRAMs, the floorplan has [llength $sram_origins]"
     }}
     dict for {{index inst}} $srams {{
-        place_macro -macro_name [$inst getName] -location [lindex $sram_origins $index] -orientation $sram_orient -exact
+        place_macro -macro_name [$inst getName] -location [lindex $sram_origins $index] \\
+            -orientation [lindex $sram_orients $index] -exact
     }}
 }}
 """
@@ -249,7 +279,7 @@ def report(plan):
         ("Strip by utilization", f"{strip['by_utilization']} um at {strip['target']:.0%}"),
         ("Strip utilization", f"{strip['utilization']:.1%}"),
         ("Lane width for target", f"{strip['lane_width_for_target']} um"),
-        ("Rows under the SRAMs", f"{plan['hold_rows']} um"),
+        ("Rows under the SRAMs", f"{plan['under_rows']} um"),
         ("Rows under the lanes", f"{plan['south_rows']} um"),
     ]
     width = max(len(name) for name, _ in rows)
@@ -265,8 +295,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--strip-utilization", type=float, default=0.53)
     parser.add_argument("--channel", type=float, default=8.0)
-    parser.add_argument("--hold-rows", type=float, default=8.0)
-    parser.add_argument("--north-rows", type=float, default=1.62)
+    parser.add_argument("--under-rows", type=float, default=1.62)
+    parser.add_argument("--north-rows", type=float, default=0.54)
     parser.add_argument("--south-rows", type=float, default=2.16)
     parser.add_argument("--core-margin", type=float, default=0.54)
     args = parser.parse_args()

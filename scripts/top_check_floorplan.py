@@ -12,9 +12,10 @@ from pathlib import Path
 LANE_MASTER = "orr_lane"
 SRAM_MASTER = "fakeram7_64x256"
 MAX_CHANNEL = 12.0
-HOLD_ROWS = 8.0
+SRAM_HALO = 0.54
 SOUTH_GAP = 3.0
-PIN_EDGE_SOUTH = {"W"}        # R90 turns the west pin edge of the SRAM south
+PIN_EDGE_EAST = "FN"          # mirrored (MY): the west pin edge of the SRAM faces east
+PIN_EDGE_WEST = "N"
 REPEATERS = ("BUF", "INV", "HB", "TAPCELL")
 
 
@@ -118,13 +119,15 @@ def check_macros(report, die, components, nets, plan):
     srams = sorted((name, place) for name, place in components.items() if place[0] == SRAM_MASTER)
     report.check(len(srams) == 4, f"four SRAMs, found {len(srams)}")
     lane_top = max(lane[2] for lane in lanes) + lane_height
-    turned_width = plan["sram"]["width"]
+    sram_width = plan["sram"]["width"]
+    die_centre = (die[0] + die[2]) / 2
     for index, (name, (_, x, y, orient)) in enumerate(srams):
         pair = (xs[2 * index] + xs[2 * index + 1] + lane_width) / 2
-        centre = x + turned_width / 2
-        report.check(orient in PIN_EDGE_SOUTH, f"{name} turned {orient}, pin edge south")
+        centre = x + sram_width / 2
+        facing = PIN_EDGE_WEST if centre < die_centre else PIN_EDGE_EAST
+        report.check(orient == facing, f"{name} {orient}, pin edge away from the die centre ({facing})")
         report.check(abs(centre - pair) <= 1.0, f"{name} centre {centre:.2f} um over lanes {2 * index} and {2 * index + 1} ({pair:.2f})")
-        report.check(y - lane_top >= HOLD_ROWS, f"{name} {y - lane_top:.2f} um of rows above the lanes (at least {HOLD_ROWS})")
+        report.check(y - lane_top >= SRAM_HALO, f"{name} {y - lane_top:.2f} um above the lanes (at least {SRAM_HALO})")
     return xs, lane_width, lane_height, lane_top
 
 

@@ -5,9 +5,13 @@
 include = "signoff/orr_top.limits.toml"
 design  = "designs/orr_top.json"
 
+# Lane views that the top is timed with; -D lane_views=FOLDER tries others
+[vars]
+lane_views = "build/lane/abstract"
+
 [files]
 synth = "build/top/synth/orr_top.v"
-def   = "build/top/place/orr_top.def"
+def   = "build/top/final/orr_top.def"
 gds   = "build/top/final/orr_top.gds"
 
 # ============================================================================
@@ -23,6 +27,61 @@ name = "shift"
 sdc  = ["constraints/orr_top_shift.sdc"]
 
 # ============================================================================
+# Port budgets
+# ============================================================================
+
+# Board environment of every port: the SDC drives inputs by a BUFx4 and
+# loads outputs with 4 fF
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Chain ports in shift: half the scan period outside, half for the wire to
+# the first and from the last flop of each chain
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# ============================================================================
+# Supply bumps
+# ============================================================================
+
+# VDD and VSS bumps alternate on a 30 um pitch with 16 um pads, centred on
+# the die; each bump feeds the M9 straps of its own net under its pad
+[power]
+sources.VDD = [
+    ["M9", 16.44, 13.995], ["M9", 5.64, 13.995], ["M9", 70.44, 13.995], ["M9", 135.24, 13.995],
+    ["M9", 124.44, 13.995], ["M9", 200.04, 13.995], ["M9", 189.24, 13.995], ["M9", 254.04, 13.995],
+    ["M9", 318.84, 13.995], ["M9", 308.04, 13.995], ["M9", 372.84, 13.995], ["M9", 437.64, 13.995],
+    ["M9", 426.84, 13.995], ["M9", 48.84, 43.995], ["M9", 38.04, 43.995], ["M9", 102.84, 43.995],
+    ["M9", 167.64, 43.995], ["M9", 156.84, 43.995], ["M9", 221.64, 43.995], ["M9", 286.44, 43.995],
+    ["M9", 275.64, 43.995], ["M9", 340.44, 43.995], ["M9", 405.24, 43.995], ["M9", 394.44, 43.995],
+    ["M9", 16.44, 73.995], ["M9", 5.64, 73.995], ["M9", 70.44, 73.995], ["M9", 135.24, 73.995],
+    ["M9", 124.44, 73.995], ["M9", 200.04, 73.995], ["M9", 189.24, 73.995], ["M9", 254.04, 73.995],
+    ["M9", 318.84, 73.995], ["M9", 308.04, 73.995], ["M9", 372.84, 73.995], ["M9", 437.64, 73.995],
+    ["M9", 426.84, 73.995], ["M9", 48.84, 103.995], ["M9", 38.04, 103.995], ["M9", 102.84, 103.995],
+    ["M9", 167.64, 103.995], ["M9", 156.84, 103.995], ["M9", 221.64, 103.995], ["M9", 286.44, 103.995],
+    ["M9", 275.64, 103.995], ["M9", 340.44, 103.995], ["M9", 405.24, 103.995], ["M9", 394.44, 103.995],
+]
+sources.VSS = [
+    ["M9", 46.24, 13.995], ["M9", 35.44, 13.995], ["M9", 100.24, 13.995], ["M9", 165.04, 13.995],
+    ["M9", 154.24, 13.995], ["M9", 229.84, 13.995], ["M9", 219.04, 13.995], ["M9", 283.84, 13.995],
+    ["M9", 348.64, 13.995], ["M9", 337.84, 13.995], ["M9", 402.64, 13.995], ["M9", 13.84, 43.995],
+    ["M9", 78.64, 43.995], ["M9", 67.84, 43.995], ["M9", 132.64, 43.995], ["M9", 197.44, 43.995],
+    ["M9", 186.64, 43.995], ["M9", 251.44, 43.995], ["M9", 316.24, 43.995], ["M9", 305.44, 43.995],
+    ["M9", 370.24, 43.995], ["M9", 435.04, 43.995], ["M9", 424.24, 43.995], ["M9", 46.24, 73.995],
+    ["M9", 35.44, 73.995], ["M9", 100.24, 73.995], ["M9", 165.04, 73.995], ["M9", 154.24, 73.995],
+    ["M9", 229.84, 73.995], ["M9", 219.04, 73.995], ["M9", 283.84, 73.995], ["M9", 348.64, 73.995],
+    ["M9", 337.84, 73.995], ["M9", 402.64, 73.995], ["M9", 13.84, 103.995], ["M9", 78.64, 103.995],
+    ["M9", 67.84, 103.995], ["M9", 132.64, 103.995], ["M9", 197.44, 103.995], ["M9", 186.64, 103.995],
+    ["M9", 251.44, 103.995], ["M9", 316.24, 103.995], ["M9", 305.44, 103.995], ["M9", 370.24, 103.995],
+    ["M9", 435.04, 103.995], ["M9", 424.24, 103.995],
+]
+
+# ============================================================================
 # Macros
 # ============================================================================
 
@@ -32,9 +91,18 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "orr_lane"
-lef  = "build/lane/abstract/orr_lane.lef"
+lef  = "$lane_views/orr_lane.lef"
 gds  = "build/lane/final/orr_lane.gds"
-lib  = { slow = "build/lane/abstract/orr_lane_SS.lib", typical = "build/lane/abstract/orr_lane_TT.lib", fast = "build/lane/abstract/orr_lane_FF.lib" }
+lib  = { slow = "$lane_views/orr_lane_SS.lib", typical = "$lane_views/orr_lane_TT.lib", fast = "$lane_views/orr_lane_FF.lib" }
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["hburst", "hprot", "htrans[0]"]
+reason = "the slave takes every transfer alone: it ignores HBURST and HPROT, as the interface specification states, and HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
 
 # ============================================================================
 # Scan
@@ -45,3 +113,39 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ============================================================================
+# Clock domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.req", "u_ahb.ctrl", "u_ahb.u_regbus.ack", "u_ahb.u_regbus.busy", "u_ahb.u_regbus.up"]
+reason = "register bus handshake (request, acknowledge, busy), the core side's up flag and the quasi-static CTRL bits, each a level that holds until the other side answers, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.payload_lane", "u_ahb.payload_write", "u_ahb.payload_wdata", "u_ahb.payload_reg", "u_ahb.payload_index"]
+to     = ["u_ahb.u_regbus.access_write", "u_ahb.u_regbus.access_wdata", "u_ahb.u_regbus.access_reg",
+          "u_ahb.u_regbus.access_index", "u_ahb.u_regbus.rdata", "u_ahb.u_regbus.state",
+          "u_ahb.u_regbus.ack", "u_ahb.u_regbus.busy"]
+reason = "the AHB payload stays in its hclk registers from the request until the acknowledge, and the core side reads it only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.u_regbus.rdata"]
+to     = ["u_ahb.hrdata"]
+reason = "read data stays in the core register from the acknowledge on, and the AHB side loads it only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_rst_sync.stage"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["lane*_rst_n"]
+to     = ["u_lane*.lane_rst_n"]
+reason = "each lane reset goes straight to its partition, whose own reset synchronizer releases the lane_clk domain; the lane's sign-off checks that crossing"

@@ -2,7 +2,7 @@
 # config.mk    Top-level settings for the stock flow
 # ============================================================================
 
-# PROJECT_DIR, TOP_BUILD and LANE_VIEWS come from flow/top/top.mk
+# PROJECT_DIR, TOP_BUILD, LANE_BUILD and LANE_VIEWS come from flow/top/top.mk
 export DESIGN_NAME     = orr_top
 export DESIGN_NICKNAME = orr_top
 export PLATFORM        = asap7
@@ -26,6 +26,7 @@ export GDS_ALLOW_EMPTY = fakeram.*
 
 export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/orr_top.v
 export FUNC_SDC            = $(PROJECT_DIR)/constraints/orr_top_func.sdc
+export SHIFT_SDC           = $(PROJECT_DIR)/constraints/orr_top_shift.sdc
 export SDC_FILE            = $(FUNC_SDC)
 
 # ============================================================================
@@ -67,3 +68,33 @@ export TNS_END_PERCENT        = 100
 export SCAN_ENABLE    = scan_en
 export SCAN_CHAINS    = core_clk hclk
 export SCAN_FIRST_BIT = 16
+
+# ============================================================================
+# Timing corners
+# ============================================================================
+
+# Repairs see the slow and the fast corner at once, so that hold into the
+# SRAMs and the lanes is padded where the fast corner needs it. The SRAM has
+# a typical view only; its derates come from the SDC.
+export SRAM_LIB        = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_VIEWS)/orr_lane_SS.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_VIEWS)/orr_lane_FF.lib
+
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/top/parasitics.tcl
+export SKIP_REPORT_METRICS   = 1
+
+# Setup keeps 20 ps in hand before routing, where the global routes read
+# about 60 ps worse than the placement estimate. Hold keeps a few ps at both
+# corners: flat timing across the hierarchy reads hold at the lane pins a
+# little worse than the views do, and sign-off's extraction reads the lane
+# pins up to 10 ps worse than the router's.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN  = 10
+
+# ============================================================================
+# Later stages
+# ============================================================================
+
+include $(PROJECT_DIR)/flow/top/cts.mk
+include $(PROJECT_DIR)/flow/top/route.mk

@@ -45,8 +45,8 @@ define_pdn_grid -macro -name lanes -cells {orr_lane} -voltage_domains CORE -halo
 add_pdn_connect -grid lanes -layers {M5 M6}
 
 # ----------------------------------------------------------------------------
-# SRAMs: turned, so their M4 pins run north and south under the M6 straps
+# SRAMs: upright, so their M4 supply pins run east and west under the M5 straps
 # ----------------------------------------------------------------------------
 
 define_pdn_grid -macro -name srams -cells {fakeram7_64x256} -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid srams -layers {M4 M6}
+add_pdn_connect -grid srams -layers {M4 M5}

@@ -2,9 +2,6 @@
 # place.tcl    Placement settings of orr_top
 # ============================================================================
 
-# Clock nets are estimated on M5, where the tree will run
-set_wire_rc -clock -layer M5
-
 # The channels beside the lanes carry routing only: the band of the lanes is
 # closed to placement, so logic and the repeaters of long nets stay in the
 # strip. Each row piece there keeps its end caps clear of the blockage, and the
@@ -44,12 +41,42 @@ foreach row [$block getRows] {
         set freeze_orient [$row getOrient]
     }
 }
+# Taps already stand in that row; the registers go between them
+set taken {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] == $freeze_y && [$inst isPlaced]} {
+        lappend taken [list [$box xMin] [$box xMax]]
+    }
+}
 foreach inst [$block getInsts] {
     if {[string match u_freeze.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        set width [[$inst getMaster] getWidth]
         set x [expr {[$core xMin] + (($centre_x - [$core xMin]) / $site_width) * $site_width}]
+        foreach span [lsort -integer -index 0 $taken] {
+            lassign $span x0 x1
+            if {$x < $x1 && $x + $width > $x0} {
+                set x [expr {[$core xMin] + (($x1 - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+            }
+        }
         $inst setOrient $freeze_orient
         $inst setLocation $x $freeze_y
         $inst setPlacementStatus FIRM
-        set centre_x [expr {$centre_x + 4 * $site_width}]
+        lappend taken [list $x [expr {$x + $width}]]
+        set centre_x [expr {$x + $width + 3 * $site_width}]
+    }
+}
+
+# The rows between the lanes and each SRAM carry the escape wires of the lane
+# pins below the SRAM, which have no room above on M1 to M4. A soft blockage
+# keeps logic out of them during global placement; the clock tree's nodes and
+# later repair cells may still be legalized there.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+        set box [$inst getBBox]
+        set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - 2 * $dbu}] $band_y1 \
+                          [expr {[$box xMax] + 2 * $dbu}] [$box yMin]]
+        $blockage setSoft
     }
 }

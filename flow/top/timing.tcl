@@ -8,7 +8,7 @@ foreach lib $::env(LIB_FILES) {
 read_db $::env(PLACED_ODB)
 read_sdc $::env(SDC_FILE)
 source $::env(RC_FILE)
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layers {M4 M5}
 estimate_parasitics -placement
 
 # Summary

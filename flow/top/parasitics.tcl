@@ -1,0 +1,8 @@
+# ============================================================================
+# parasitics.tcl    Top wire estimates for placement and repair
+# ============================================================================
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The trunk and the trees run on M4 and M5
+set_wire_rc -clock -layers {M4 M5}

@@ -1,0 +1,8 @@
+# ============================================================================
+# pre_final.tcl    Top mesh resistance for the final report
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance; these are the extraction
+# rules' values
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
