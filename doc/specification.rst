@@ -453,3 +453,12 @@ chains are stitched by location. Each lane has two chains (``scan_in[1:0]``):
 chain 0 for the lane_clk domain and chain 1 for the core_clk domain. The
 top has two chains of its own (core_clk and hclk). A chain never ends on a
 synchronizer's first stage. In the RTL the scan outputs are tied to 0.
+
+12. RTL freeze
+==============
+
+The RTL was frozen at commit 39deba2, with the elastic buffer start rule of
+section 4.1 as its last change. Coverage of the bench reaches 98.9% of lines
+and 97.5% of branches in the lane and 99.2% and 98.3% at the top, and it is
+checked on every landing. A later RTL change needs a reason from a report,
+a review finding or a failing test.
