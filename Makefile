@@ -321,7 +321,7 @@ include flow/top/top.mk
 include flow/checks.mk
 include flow/ci.mk
 
-top: place-top
+top: route-top
 
 # Sign-off of every level, lane first because the top reads its verdict,
 # then the project's own checks. Every step runs, and the target fails at
