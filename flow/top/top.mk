@@ -38,7 +38,7 @@ top_keep        = $(foreach file,$(1),-o $(TOP_RESULTS)/$(file))
 # Top: synthesis
 # ============================================================================
 
-$(TOP_BUILD)/stamps/synth: FORCE
+$(TOP_BUILD)/stamps/synth: $(LANE_VIEWS) FORCE
 	$(call write_stamp,$(TOP_RTL) $(TOP_SDC_FUNC) $(TOP_LANE_VIEWS)/orr_lane_SS.lib $(SYNTH_SCRIPT) \
 	       tools/flow.mk flow/top/top.mk,'$(TOP_SS_LIBS)' '$(SYNTH_DONT_USE)')
 
