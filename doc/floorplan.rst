@@ -9,29 +9,37 @@ ORR floorplan and clocking
 1. Die
 ======
 
-The ORR die is a rectangle of 444.312 by 111.51 um. Eight copies of the lane
-partition ``orr_lane`` abut the south edge in lane order 0 to 7, with the
-sub-ADC pins on their south sides. The north strip above them holds the top
+The ORR die is a rectangle of 444.312 by 117.99 um. Eight copies of the lane
+partition ``orr_lane`` stand in a row along the south edge in lane order 0
+to 7, with the sub-ADC pins on their south sides, on 2.16 um of rows that
+hold the south port buffers. The north strip above them holds the top
 logic, the four snapshot SRAMs and the output registers, and the output bus
-leaves the north edge in lane order. AHB, resets, scan and ``core_clk`` enter
-on the west edge.
+leaves the north edge in lane order. AHB, resets, scan and ``core_clk``
+enter on the west edge.
 
 Each figure below names the run that produced it. Runs are listed in
 ``runs/README.rst``, and section 12 gives the file that holds each figure.
-The main figures are listed below.
+The main figures of the routed layout (lane run L10, top run T16 of commit
+47c619b) are listed below.
 
 =======================  ============================================  =====
 Item                     Value                                         Run
 =======================  ============================================  =====
-Die                      444.312 x 111.51 um, aspect 3.985:1           T10
-Lane outline             47.088 x 65.34 um, 57.8% by synthesis         L8
-Lane row                 origins at y = 2.7 um, pitch 55.296 um        T10
-Channels                 8.208 um (limit 12 um)                        T10
-North strip              443.232 x 42.93 um from y = 68.04 um          T10
-Strip utilization        52.1% by synthesis, 59.7% placed              T10
-SRAMs                    four ``fakeram7_64x256``, R90, y = 76.14 um   T10
-Static drop, top grid    0.86% VDD, 0.89% VSS at a 120 mW bound        T10
+Die                      444.312 x 117.99 um, aspect 3.77:1            T16
+Lane outline             47.088 x 65.61 um, 57.9% by synthesis         L10
+Lane row                 origins at y = 2.7 um, pitch 55.296 um        T16
+Channels                 8.208 um (limit 12 um)                        T16
+North strip              443.232 x 49.14 um from y = 68.31 um          T16
+Strip utilization        45.5% by synthesis, 52.0% placed              T16
+SRAMs                    four ``fakeram7_64x256``, upright,            T16
+                         y = 69.936 um
+Static drop, top grid    1.15% (limit 2%)                              T16
 =======================  ============================================  =====
+
+Two figures miss the plan. The strip is 45.5% full against 53%, because the
+SRAMs stand upright (section 3), and the lanes sit 2.7 um above the die
+edge instead of abutting it (section 4). ``make check-channels`` fails on
+both.
 
 2. Lane outline
 ===============
@@ -47,10 +55,10 @@ area is the cell area at the 58% utilization target.
 =================================  ==============  =====
 Quantity                           Value           Run
 =================================  ==============  =====
-Cells at synthesis                 9,692           L8
-Flops (counted as scan flops)      2,326           L8
-Cell area with scan flops          1,641.5 um2     L8
-Core area at 58%                   2,830.1 um2     L8
+Cells at synthesis                 9,846           L10
+Flops (counted as scan flops)      2,326           L10
+Cell area with scan flops          1,651.6 um2     L10
+Core area at 58%                   2,847.5 um2     L10
 =================================  ==============  =====
 
 2.2 Width from the 4:1 die
@@ -65,11 +73,11 @@ must satisfy
     die width  = 8 x (w + 8.0) + 2 x 0.54
     die height = h + 43.0 + 2.16 + 2 x 0.54
     die width  = 4 x die height
-    (w - 2 x 1.08) x (h - 2 x 1.08) = 2,830.1
+    (w - 2 x 1.08) x (h - 2 x 1.08) = 2,847.5
 
 where 8.0 um is the planned channel, 43.0 um the planned north strip, 2.16 um
 the rows under the lanes, 0.54 um the top's core margin and 1.08 um the
-lane's. The solution is w = 47.37 um. The width is rounded down to the
+lane's. The solution is w = 47.48 um. The width is rounded down to the
 0.432 um grid, which is a multiple of both the 0.054 um site and the 0.048 um
 M4 and M5 track pitch, so that every lane origin and pin lands on the same
 tracks. Rounding down keeps the strip at least as full as planned. The core
@@ -78,15 +86,19 @@ height then follows from the core area in whole rows of 0.27 um.
 =================================  ====================================  =====
 Quantity                           Value                                 Run
 =================================  ====================================  =====
-Width for a 4:1 die                47.37 um                              L8
-Die width on the 0.432 um grid     47.088 um (109 steps)                 L8
-Core width                         44.928 um                             L8
-Core height                        2,830.1 / 44.928 = 62.99 um,          L8
-                                   rounded up to 234 rows = 63.18 um
-Die height                         65.34 um                              L8
-Utilization                        1,641.5 / (44.928 x 63.18) = 57.8%    L8
+Width for a 4:1 die                47.48 um                              L10
+Die width on the 0.432 um grid     47.088 um (109 steps)                 L10
+Core width                         44.928 um                             L10
+Core height                        2,847.5 / 44.928 = 63.38 um,          L10
+                                   rounded up to 235 rows = 63.45 um
+Die height                         65.61 um                              L10
+Utilization                        1,651.6 / (44.928 x 63.45) = 57.9%    L10
+Utilization placed                 62.4% (11,202 cells)                  L10
 =================================  ====================================  =====
 
+The placed figure includes the clock tree, the hold delay cells and the
+port buffers. The derivation assumes the planned strip of 43.0 um, so the
+built die, with its 49.14 um strip, comes out at 3.77:1 (section 4).
 The first outline (51.84 by 58.32 um, runs L3 to L5) had the same area in a squarer
 shape and gave a die of 4.62:1 with the strip 48% full. Record
 ``runs/003_lane_aspect.rst`` describes the change.
@@ -94,34 +106,41 @@ shape and gave a die of 4.62:1 with the strip 48% full. Record
 3. North strip
 ==============
 
-The strip height is set by the SRAM column. Each SRAM is turned so that its
-pin edge faces the lanes, which makes it 33.25 um tall. Below it, on the pin
-side, 8.0 um of rows hold the hold buffers of the SRAM inputs, which need
-about 50 ps of hold at every corner (about five buffers an input). The
-staging registers sit beside each SRAM. Above it, 1.62 um of rows close the
-column. The strip takes the taller of the column and the height that the
-53% target asks for, in whole rows.
+The strip height is set by the SRAM column. Each SRAM stands upright, so it
+is 46.8 um tall, with its pin edge (all pins on one edge, on M4) facing west
+for SRAMs 0 and 1 and east for SRAMs 2 and 3. Below it 1.62 um of rows are
+kept free of placement for routing, and 0.54 um close the column above it.
+The strip takes the taller of the column and the height that the 53% target
+asks for, in whole rows.
+
+The plan turned each SRAM so that its pin edge faced the lanes, which made
+it 33.25 um tall. Turned, its M4 pins lie on a horizontal edge inside the
+macro's M4 obstruction, and the router finds no access point for any of the
+2,084 pins (DRT-0073, run T12), also with the pins on M4 and M5 tracks and
+with vias in the pins. Upright, the pins lie on vertical M4 tracks and are
+reached. With the pin edges facing the die centre global routing overflowed
+811 gcells, and facing away from it 107, so the pin edges face away (run
+T13). The hold buffers of the SRAM inputs (801 after the routed repair) are
+placed in the rows beside the pin edges.
 
 ====================================  ==================================================  =====
 Quantity                              Value                                               Run
 ====================================  ==================================================  =====
-Top cells at synthesis (own)          23,883 cells, 3,683.1 um2                           T10
-SRAM area                             4 x 46.8 x 33.25 = 6,224.4 um2                      T10
-Strip width (top core width)          443.232 um                                          T10
-Height by the SRAM column             8.0 + 33.25 + 1.62 = 42.87 um                       T10
-Height by 53% utilization             (3,683.1 + 6,224.4) / (0.53 x 443.232) = 42.18 um   T10
-Strip height                          159 rows = 42.93 um                                 T10
-Utilization by synthesis              9,907.5 / (443.232 x 42.93) = 52.1%                 T10
-Utilization placed                    59.7% (placement density 66%)                       T10
+Top cells at synthesis (own)          23,785 cells, 3,686.4 um2                           T16
+SRAM area                             4 x 33.25 x 46.8 = 6,224.4 um2                      T16
+Strip width (top core width)          443.232 um                                          T16
+Height by the SRAM column             1.62 + 46.8 + 0.54 = 48.96 um                       T16
+Height by 53% utilization             (3,686.4 + 6,224.4) / (0.53 x 443.232) = 42.19 um   T16
+Strip height                          182 rows = 49.14 um                                 T16
+Utilization by synthesis              9,910.8 / (443.232 x 49.14) = 45.5%                 T16
+Utilization placed                    52.0%                                               T16
 ====================================  ==================================================  =====
 
-The column is taller than the 53% height, so the strip comes out 0.9 points
-under its target. The 58% lane, the 53% strip and the 4:1 die cannot all hold
-with the synthesized areas. A lane 46.09 um wide at the same area would fill
-the strip to 53%, but it would be taller and the die would be about 3.8:1.
-The floorplan keeps 58% and 4:1, and the strip's 52.1% is listed as a miss.
-The placed figure includes the port buffers, the scan flops and the timing
-repair.
+The column is 6.8 um taller than the 53% height, so the strip comes out
+7.5 points under its target, and this is listed as a miss. With turned SRAMs
+the column was 42.87 um and the strip 52.1% full (run T10), but that layout
+cannot be routed. The placed figure includes the port buffers, the scan
+flops, the clock tree and the timing repair.
 
 4. Die size and aspect
 ======================
@@ -149,15 +168,18 @@ Part (south to north)      Height (um)
 =========================  ============
 Core margin                0.54
 Rows under the lanes       2.16
-Lanes                      65.34
-North strip                42.93
+Lanes                      65.61
+North strip                49.14
 Core margin                0.54
-Die height                 111.51
+Die height                 117.99
 =========================  ============
 
-The die is 3.985:1 and has an area of 49,545 um2 (run T10). The rows under
-the lanes hold the buffers of the south ports, which sign-off wants on every
-port.
+The die is 3.77:1 and has an area of 52,424 um2 (run T16). It was 3.99:1
+with turned SRAMs (run T10), and the upright SRAM column adds 6.2 um of
+height. The rows under the lanes hold the buffers of the south ports,
+which sign-off wants on every port, so the lanes sit 2.7 um above the die
+edge and 2.16 um above the lowest row instead of abutting the south edge.
+This is listed as a miss.
 
 5. Channels
 ===========
@@ -214,7 +236,7 @@ North  ``out_sample``, ``out_overrange``,             209    M5     26 slots acr
        ``out_valid``                                                2K (12 bits, then its overrange flag), then
                                                                     sample 2K+1, and ``out_valid`` at the centre
 West   ``hclk``, AHB, ``hresetn``, ``core_rst_n``,    156    M4     north to south in this order, over the strip
-       ``core_clk``, ``test_mode``, ``scan_en``,                    (y = 109.97 to 69.04 um)
+       ``core_clk``, ``test_mode``, ``scan_en``,                    (y = 116.46 to 69.32 um)
        ``scan_clk``, ``scan_in``, ``scan_out``
 =====  =============================================  =====  =====  ==============================================
 
@@ -224,20 +246,19 @@ West   ``hclk``, AHB, ``hresetn``, ``core_rst_n``,    156    M4     north to sou
 ``flow/top/macros.tcl`` places the lanes and SRAMs at the origins that
 ``scripts/floorplan_top.py`` derives. Every lane has the same orientation, so
 every copy has the same clock and port timing. SRAM ``j`` is centred over
-lanes ``2j`` and ``2j+1``, whose snapshot beats it stores, and is turned so
-that its pin edge (all pins on one edge, M4) faces them. Its origin is
-rounded up to whole rows, which leaves 8.1 um of rows between the lanes and
-the SRAM pins.
+lanes ``2j`` and ``2j+1``, whose snapshot beats it stores, on the M4 track
+grid. It stands upright with its pin edge away from the die centre, so
+SRAMs 0 and 1 face west and SRAMs 2 and 3 are mirrored to face east.
 
-===================================  ===================  ======  ======================================  =====
-Instance                             Master               Orient  Origin (um)                             Run
-===================================  ===================  ======  ======================================  =====
-``u_lane0`` to ``u_lane7``           ``orr_lane``         R0      x = 5.184 + 55.296 K, y = 2.7           T10
-``u_snap.g_ram[0].u_ram.u_macro``    ``fakeram7_64x256``  R90     (32.832, 76.14), over lanes 0 and 1     T10
-``u_snap.g_ram[1].u_ram.u_macro``    ``fakeram7_64x256``  R90     (143.424, 76.14), over lanes 2 and 3    T10
-``u_snap.g_ram[2].u_ram.u_macro``    ``fakeram7_64x256``  R90     (254.016, 76.14), over lanes 4 and 5    T10
-``u_snap.g_ram[3].u_ram.u_macro``    ``fakeram7_64x256``  R90     (364.608, 76.14), over lanes 6 and 7    T10
-===================================  ===================  ======  ======================================  =====
+===================================  ===================  ======  ====================  ======================================  =====
+Instance                             Master               Orient  Pin edge              Origin (um)                             Run
+===================================  ===================  ======  ====================  ======================================  =====
+``u_lane0`` to ``u_lane7``           ``orr_lane``         R0      north and south       x = 5.184 + 55.296 K, y = 2.7           T16
+``u_snap.g_ram[0].u_ram.u_macro``    ``fakeram7_64x256``  R0      west                  (39.744, 69.936), over lanes 0 and 1    T16
+``u_snap.g_ram[1].u_ram.u_macro``    ``fakeram7_64x256``  R0      west                  (150.336, 69.936), over lanes 2 and 3   T16
+``u_snap.g_ram[2].u_ram.u_macro``    ``fakeram7_64x256``  MY      east                  (260.928, 69.936), over lanes 4 and 5   T16
+``u_snap.g_ram[3].u_ram.u_macro``    ``fakeram7_64x256``  MY      east                  (371.52, 69.936), over lanes 6 and 7    T16
+===================================  ===================  ======  ====================  ======================================  =====
 
 The flops of the freeze register (``u_freeze``) are fixed by
 ``flow/top/place.tcl`` at the die centre (x = 222.2 um), two rows above the
@@ -270,8 +291,8 @@ M5     vertical    0.12         5.4         VDD and VSS 0.072 um apart,
 
 The top has rails in the strip and the channels, straps on M5 to M7 and a
 mesh on M8 and M9 over the whole die. The lanes are joined by M5 to M6 vias
-over each lane. The SRAMs are turned, so their M4 supply pins run north and
-south under the M6 straps and are joined there. The wide straps get a larger
+over each lane. The SRAMs stand upright, so their M4 supply pins run east
+and west under the M5 straps and are joined there. The wide straps get a larger
 via cut pitch between M6 and M7 and between M8 and M9, as the kit's via
 spacing rules need.
 
@@ -293,18 +314,17 @@ M9     vertical    1.6          10.8        mesh, bump landing
 The 3% static drop is shared as 1% inside the lane and 2% at the top,
 because the two drops add. The bumps alternate VDD and VSS in a checkerboard
 at a 30 um pitch with 16 um pads, as many as fit, centred on the die. On the
-die of run T10 this is 15 columns by 4 rows, 30 bumps of each net, at
-x = 12.156 + 30 i and y = 10.755 + 30 j um, with VDD where i + j is even.
+die of run T16 this is 15 columns by 4 rows, 30 bumps of each net, at
+x = 12.156 + 30 i and y = 13.995 + 30 j um, with VDD where i + j is even.
 Each bump feeds every M9 strap of its own net under its pad, which gives 48
 VDD and 46 VSS feed points. ``make ir-top`` writes them to
 ``build/top/ir/sources.toml``.
 
-The drop is computed by ``flow/top/ir.tcl`` on the placed grid at TT and
-0.7 V, with 10 mW for each lane, 5 mW for each SRAM and 20 mW for the top's
-own cells spread by area. These 120 mW on 0.0495 mm2 are 2.4 W/mm2, or 171 mA
-from 30 VDD bumps (5.7 mA a bump). The budget is a bound, not an estimate,
-because the top's own cells read under 1 mW with default activity before the
-clock tree. The pitch was chosen from the runs below.
+The drop was first computed by ``flow/top/ir.tcl`` on the placed grid at
+TT and 0.7 V, with 10 mW for each lane, 5 mW for each SRAM and 20 mW for
+the top's own cells spread by area. These 120 mW on 0.0495 mm2 are
+2.4 W/mm2, or 171 mA from 30 VDD bumps (5.7 mA a bump). The pitch was chosen
+from the runs below on the die of run T10.
 
 ===========  =====  ==========  ==========
 Pitch (um)   Bumps  VDD drop    VSS drop
@@ -316,9 +336,10 @@ Pitch (um)   Bumps  VDD drop    VSS drop
 ===========  =====  ==========  ==========
 
 Above 30 um the drop depends on whether one or two straps of the bump's net
-fall under its pad, so it does not rise steadily with the pitch. At 30 um the
-top keeps the drop under half of its 2% share at the bound (run T10). The
-lane's own drop is not measured yet.
+fall under its pad, so it does not rise steadily with the pitch. On the
+routed layout sign-off computes the drop from the workload's activity. The
+top reads 1.15% with the bump points of the final die (commit 47c619b), and
+each lane 0.18% inside its own grid (run L10), against shares of 2% and 1%.
 
 9. Clock plan
 =============
@@ -357,15 +378,22 @@ The clock targets are split between the levels as below. Skew and insertion
 are measured at each corner from propagated arrivals without derates, by
 ``make check-clocks`` (``scripts/clock_report.tcl``).
 
-==========  ==========================================  ==========  ===========  ==================
-Clock       Segment                                     Insertion   Skew         Measured
-==========  ==========================================  ==========  ===========  ==================
-core_clk    top pin to the eight lane pins              350 ps      15 ps        not measured yet
-core_clk    lane pin to lane registers                  200 ps      35 ps        not measured yet
-core_clk    top pin to any register, all levels         600 ps      100 ps       not measured yet
-lane_clk    lane pin to lane registers                  350 ps      80 ps        not measured yet
-==========  ==========================================  ==========  ===========  ==================
+==========  ==========================================  ==========  ===========  ==============================
+Clock       Segment                                     Insertion   Skew         Measured at SS (FF)
+==========  ==========================================  ==========  ===========  ==============================
+core_clk    top pin to the eight lane pins              350 ps      15 ps        275 to 285 ps, 10.5 ps
+                                                                                 (197 to 204 ps, 7.6 ps)
+core_clk    lane pin to lane registers                  200 ps      35 ps        124 to 143 ps, 19 ps
+                                                                                 (75 to 86 ps, 11 ps)
+core_clk    top pin to any register, all levels         600 ps      100 ps       365 to 429 ps, 64 ps
+                                                                                 (241 to 291 ps, 50 ps)
+lane_clk    lane pin to lane registers                  350 ps      80 ps        54 to 80 ps, 26 ps
+                                                                                 (33 to 46 ps, 13 ps)
+==========  ==========================================  ==========  ===========  ==============================
 
+The lane figures are from run L10 and the others from commit 47c619b. The
+top's own registers see 365 to 413 ps at SS, balanced to the lane registers
+(399 to 428 ps) by the tree builder and pad buffers at the die centre.
 The top tree and the lane tree add up to 350 + 200 = 550 ps, and the top's
 own registers are balanced to the same total, which leaves 50 ps of the
 600 ps target. Two lane registers differ by at most 15 + 35 = 50 ps, so the
@@ -382,16 +410,16 @@ All budgets are at SS, 0.63 V and 100 C with 5% OCV, setup uncertainty of
 ``core_clk`` skew of up to 100 ps between any two registers. The period at
 1.1 GHz is 909 ps.
 
-==========================================  =============================  ======================================  ======
-Path                                        Budget                         Measured (ideal clocks, placement)      Run
-==========================================  =============================  ======================================  ======
-lane register to north pin, and back        150 ps each                    lane WNS +6.0 ps                        L8
-top wire and logic, lane pin to register    450 ps                         top WNS +34.7 ps                        T10
-top output register to ``out_*``            290 ps, 590 ps outside         included in the top figure              T10
-``laneK_data``, ``laneK_marker``            340 ps max, 60 ps min          +400 ps setup at the lane pins          T10
-AHB inputs and outputs                      1.1 ns outside on each side    +660 ps on hclk                         T10
-Gray pointer bit, launch to capture         700 ps, bus skew 120 ps        not measured yet
-==========================================  =============================  ======================================  ======
+==========================================  =============================  ======================================  ========
+Path                                        Budget                         Measured (routed)                       Run
+==========================================  =============================  ======================================  ========
+lane register to north pin, and back        150 ps each                    lane WNS +3.5 ps                        L10
+top wire and logic, lane pin to register    450 ps                         top WNS +53.8 ps, flat +18.1 ps         T16
+top output register to ``out_*``            290 ps, 590 ps outside         included in the top figure              T16
+``laneK_data``, ``laneK_marker``            340 ps max, 60 ps min          included in the top figure              T16
+AHB inputs and outputs                      1.1 ns outside on each side    included in the top figure              T16
+Gray pointer bit, launch to capture         700 ps, bus skew 120 ps        235.1 ps, 9.1 ps                        47c619b
+==========================================  =============================  ======================================  ========
 
 The budgets follow from the period as below.
 
@@ -432,19 +460,21 @@ The freeze path has a fixed latency of 4 core cycles and crosses the die
 twice, from every lane's ``frz_req`` to the freeze register at the die
 centre and back to every lane's ``frz_hold``. With the register fixed at the
 centre, the path into it had +93.9 ps and the paths out of it at least
-+428 ps (run T6, ideal clocks).
++428 ps (run T6, ideal clocks). ``make check-freeze`` measures the 4 cycles
+in every lane.
 
-11. Figures not measured yet
-============================
+11. Open items
+==============
 
-The clock trees and routing of both levels are not finished, so the figures
-below have no measured value yet.
+The routed layout leaves the items below open. Each stands in
+``signoff/pending`` with its figure.
 
-* Clock insertion and skew of every budget in section 9.2, at SS and FF.
-* Setup and hold with propagated clocks and extracted parasitics, and hold
-  at FF.
-* The Gray pointer table (worst delay and bit-to-bit skew of each bus).
-* The lane's own static drop against its 1% share.
+* Shift-mode hold at FF misses by 2.9 ps inside the lane at ``nbr_data[0]``
+  (run L10) and by 16.9 ps in flat timing at the scan input of
+  ``u_lane0/snap_take_q`` (``doc/timing.rst``).
+* The strip is 45.5% full against 53% (section 3).
+* The lanes sit 2.16 um above the lowest row instead of abutting the south
+  edge (section 4).
 
 12. Figure sources
 ==================
@@ -452,16 +482,18 @@ below have no measured value yet.
 The table gives the file that holds each figure, so that it can be updated
 from a later run.
 
-==================================  ==================================================  =====
+==================================  ==================================================  =======
 Figure                              Source                                              Run
-==================================  ==================================================  =====
-Lane outline, cells, area           ``build/lane/floorplan/floorplan.json``             L8
-Lane placed slack, SLVT share       ``build/lane/place/figures.txt``                    L8
-Lane chains, floorplan checks       ``build/lane/place/check_floorplan.log``            L8
-Die, strip, SRAM and lane origins   ``build/top/floorplan/floorplan_top.json``          T10
-Top placed slack, utilization       ``build/top/place/timing.log``                      T10
-Top floorplan checks                ``build/top/place/check_floorplan.log``             T10
-Bumps and static drop               ``build/top/ir/bumps.json``, ``ir.log``             T10
-Clock insertion and skew            ``build/checks/clocks/*.rpt``                       none
-Gray pointer table                  ``build/checks/gray_table.rst``                     none
-==================================  ==================================================  =====
+==================================  ==================================================  =======
+Lane outline, cells, area           ``build/lane/floorplan/floorplan.json``             L10
+Lane routed slack and clocks        ``build/lane/final/figures_SS.txt``, ``_FF.txt``    L10
+Lane sign-off figures               ``build/signoff/orr_lane/report.json``              L10
+Die, strip, SRAM and lane origins   ``build/top/floorplan/floorplan_top.json``          T16
+Top routed slack and clocks         ``build/top/final/figures_SS.txt``, ``_FF.txt``     T16
+Top floorplan checks                ``build/top/place/check_floorplan.log``             T16
+Bumps                               ``build/top/ir/bumps.json``                         T16
+Clock insertion and skew            ``build/checks/clocks/*.rpt``                       47c619b
+Flat timing, Gray pointer table     ``build/checks/flat/*.txt``,                        47c619b
+                                    ``build/checks/gray_table.rst``
+Lane positions, SRAM pin edges      ``build/checks/channels.rpt``                       47c619b
+==================================  ==================================================  =======

@@ -9,7 +9,7 @@ ORR integration notes
 1. Block
 ========
 
-The ORR block is one hard macro of 444.312 by 111.51 um (run T10) for the
+The ORR block is one hard macro of 444.312 by 117.99 um (commit 47c619b) for the
 ASAP7 kit, and the chip holds one for each of its four ADCs. It contains the
 eight lane partitions ``u_lane0`` to ``u_lane7`` and four
 ``fakeram7_64x256`` SRAMs. The sub-ADC lanes enter on the south edge, the
@@ -21,7 +21,7 @@ in ``doc/floorplan.rst`` section 6.
 ===============================  ==============================================
 Item                             Value
 ===============================  ==============================================
-Outline                          444.312 x 111.51 um (run T10)
+Outline                          444.312 x 117.99 um (commit 47c619b)
 Signal routing                   M2 to M7, top pins on M3, M4 and M5
 Supply grid                      M1 to M7, M8 and M9 for supply only,
                                  bumps on M9
@@ -36,31 +36,33 @@ Corners                          SS 0.63 V 100 C (setup and hold), FF (hold),
 
 The views are built by make from the checkout. The lane is hardened once
 and placed eight times, so its views serve every copy. The table gives the
-file and the make target of each view. GDS and parasitics come with routing,
-which is not finished yet.
+file and the make target of each view, from the routed lane of run L10
+(commit ff1f0cc) and the routed top of commit 47c619b.
 
-=================  ==============================================  ==========================================  =====================================
-View               Lane (``orr_lane``)                              Top (``orr_top``)                            Make target
-=================  ==============================================  ==========================================  =====================================
-Netlist            ``build/lane/synth/orr_lane.v``                  ``build/top/synth/orr_top.v``                ``make synth-lane``, ``make synth-top``
-Placed DEF         ``build/lane/place/orr_lane.def``                ``build/top/place/orr_top.def``              ``make place-lane``, ``make place-top``
-LEF                ``build/lane/abstract/orr_lane.lef``             not built yet                               ``make abstract-lane``
-Liberty            ``build/lane/abstract/orr_lane_SS.lib``,         not built yet                               ``make abstract-lane``
+=================  ==============================================  ==========================================  ========================================
+View               Lane (``orr_lane``)                             Top (``orr_top``)                           Make target
+=================  ==============================================  ==========================================  ========================================
+Netlist            ``build/lane/final/orr_lane.v``                 ``build/top/final/orr_top.v``               ``make route-lane``, ``make route-top``
+DEF                ``build/lane/final/orr_lane.def``               ``build/top/final/orr_top.def``             ``make route-lane``, ``make route-top``
+GDS                ``build/lane/final/orr_lane.gds``               ``build/top/final/orr_top.gds``             ``make route-lane``, ``make route-top``
+SPEF               ``build/lane/final/orr_lane_SS.spef``,          ``build/top/final/orr_top.spef``            ``make route-lane``, ``make route-top``
+                   ``_FF.spef``
+LEF                ``build/lane/abstract/orr_lane.lef``            not built                                   ``make abstract-lane``
+Liberty            ``build/lane/abstract/orr_lane_SS.lib``,        not built                                   ``make abstract-lane``
                    ``_TT.lib``, ``_FF.lib``
-GDS                ``build/lane/final/orr_lane.gds``                ``build/top/final/orr_top.gds``              none yet
-SPEF (SS, FF)      ``build/signoff/orr_lane/parasitics/``           ``build/signoff/orr_top/parasitics/``        sign-off run, none yet
-SDC, func          ``constraints/orr_lane_func.sdc``                ``constraints/orr_top_func.sdc``             source files
-SDC, shift         ``constraints/orr_lane_shift.sdc``               ``constraints/orr_top_shift.sdc``            source files
-Bump sources       none                                             ``build/top/ir/sources.toml``                ``make ir-top``
-=================  ==============================================  ==========================================  =====================================
+SDC, func          ``constraints/orr_lane_func.sdc``               ``constraints/orr_top_func.sdc``            source files
+SDC, shift         ``constraints/orr_lane_shift.sdc``              ``constraints/orr_top_shift.sdc``           source files
+Bump sources       none                                            ``build/top/ir/sources.toml``               ``make ir-top``
+=================  ==============================================  ==========================================  ========================================
 
-The netlists listed are synthesized and carry no scan chains yet. The scan
-flops are swapped after the floorplan and stitched after global placement,
-so the routed netlist will be the one to hand over. The lane's Liberty views
-are written one corner a session from its placement with estimated
-parasitics, from a copy of the functional SDC without its driving cells. They
-will be written again from the routed lane. ``make lane`` builds the lane
-through its views and ``make top`` the top through placement.
+The routed netlists carry the scan chains, the clock trees and the repair
+buffers, so they are the ones to hand over. The lane's abstract is written
+from its routed database with extracted wires, one corner a session, and
+the folder also holds the SPEF of each corner (``orr_lane_SS.spef``,
+``_TT.spef``, ``_FF.spef``) that the top reads. The top's GDS holds the
+lane's GDS, and the SRAM stays an empty cell (section 9). ``make lane``
+builds the lane through its views, ``make top`` the top through placement
+and ``make route-top`` the top through routing and GDS.
 
 The SDC files are in ps and fF. They source the sign-off command's SDC
 procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which counts a
@@ -88,8 +90,11 @@ In the functional mode ``test_mode`` and ``scan_en`` are 0 and ``scan_clk``
 is held low. In the shift mode both are 1, a multiplexer at the root of every
 domain selects ``scan_clk``, and the functional clocks must be stopped. The
 insertion delay targets are 600 ps for ``core_clk`` from the top pin and
-350 ps for ``lane_clkK`` from its pin. Neither is measured yet
-(``doc/floorplan.rst`` section 9).
+350 ps for ``lane_clkK`` from its pin. The routed block has 365 to 429 ps of
+``core_clk`` insertion at SS (241 to 291 ps at FF) and 54 to 80 ps of
+``lane_clkK`` insertion at SS (33 to 46 ps at FF), and chip timing must add
+them to the paths into and out of the block (``doc/floorplan.rst``
+section 9).
 
 4. Resets
 =========
@@ -177,14 +182,15 @@ The channelizer sees the behaviour below.
 
 The block's supply pins are its M9 mesh (1.6 um straps, a VDD and VSS pair
 every 10.8 um). The bumps are planned as a VDD and VSS checkerboard at a
-30 um pitch with 16 um pads, 15 columns by 4 rows on the die of run T10, and
-every M9 strap under a pad is fed by its bump. ``make ir-top`` writes the
-bump places and feed points to ``build/top/ir/bumps.json`` and
+30 um pitch with 16 um pads, 15 columns by 4 rows on the die of commit
+47c619b, and every M9 strap under a pad is fed by its bump. ``make ir-top``
+writes the bump places and feed points to ``build/top/ir/bumps.json`` and
 ``build/top/ir/sources.toml``. The 3% static drop is shared as 2% for the top
-grid and 1% inside each lane. The top grid's drop is 0.86% on VDD and 0.89%
-on VSS at a bound of 120 mW (10 mW for each lane, 5 mW for each SRAM and
-20 mW for the top's own cells), at TT and 0.7 V (run T10). The lanes' own
-drop is not measured yet. ``doc/floorplan.rst`` section 8 derives the pitch.
+grid and 1% inside each lane. Sign-off reads 1.15% at the top (commit
+47c619b) and 0.18% inside the lane (run L10), from the activity of the
+workload at TT and 0.7 V. The workload draws 49.5 mW in the whole block,
+32.4 mW of it in the lanes and SRAMs, and 5.82 mW in one lane (whole
+sign-off runs of commits a196d86 and ff1f0cc). ``doc/floorplan.rst`` section 8 derives the pitch.
 
 8. Scan
 =======
@@ -211,7 +217,8 @@ chain (bit 16) needs 6,945 shift cycles, 69.5 us at 100 MHz. The scan flops
 have only an inverted output, and every stage feeds it to the next scan
 input, so a bit that passes a chain of N flops leaves inverted N times. The
 chains are stitched by location after global placement, so their order
-changes with the placement and is read from the routed netlist. No chain ends
+changes with the placement and is read from the routed netlist. ``make
+check-scan`` shifts all 18 chains on the placed netlists. No chain ends
 on the first stage of a synchronizer.
 
 9. Estimates and limits
@@ -222,17 +229,17 @@ estimates where they do.
 
 * The SRAM has only a typical view. Its delays carry a 10% derate at every
   corner, and every figure that rests on it (the paths into and out of the
-  SRAMs, the hold at their inputs and their 5 mW each) is an estimate. The
-  kit's layout of this SRAM is an empty cell, so the block's GDS will hold no
-  SRAM layout.
-* The lane views come from the placed lane with estimated parasitics, and
-  the top's timing so far is from placement with ideal clocks.
-* The static drop is computed from a power bound, not from activity.
-* The functional SDC still bounds ``hresetn`` as an asynchronous reset (a
-  700 ps wire bound without a hold check), so its release is not yet timed
-  against ``hclk`` as an AHB input.
+  SRAMs, the hold at their inputs and their power) is an estimate. The
+  kit's layout of this SRAM is an empty cell, so the block's GDS holds no
+  SRAM layout, and DRC and LVS treat it as a black box.
+* The SRAMs stand upright with their pin edges facing west (SRAMs 0 and 1)
+  and east (SRAMs 2 and 3), because the router cannot reach their M4 pins
+  when they are turned. The north strip is therefore 49.14 um tall.
 * In the top's shift mode the lane views carry no ``scan_clk`` arcs, so the
-  ``laneK_trim`` outputs have no timed path in that mode.
+  ``laneK_trim`` outputs are bounded only as wires from the lane pins in
+  that mode.
+* Flat timing in the shift mode misses hold at FF by 16.9 ps at the scan
+  input of ``u_lane0/snap_take_q`` (``doc/timing.rst``).
 
-The design is not signed off yet. Each open item stands in
-``signoff/pending`` with its figure.
+The design is not signed off. Each open item stands in ``signoff/pending``
+with its figure.

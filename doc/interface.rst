@@ -12,31 +12,31 @@ ORR ports and registers
 The ports of ``orr_top`` are listed below by edge. ``K`` is the lane index
 0 to 7.
 
-=====================  ====  =====  ========  =====================================================
-Port                   Dir   Width  Clock     Function
-=====================  ====  =====  ========  =====================================================
-lane_clkK              in    1      -         lane K forwarded clock (south)
-laneK_rst_n            in    1      async     lane K reset, active low (south)
-laneK_data             in    24     lane_clkK sub-ADC 2K+1 in 23:12, 2K in 11:0 (south)
-laneK_marker           in    1      lane_clkK SYSREF marker of the word (south)
-laneK_trim             out   16     core_clk  delay trim, sub-ADC 2K+1 in 15:8, 2K in 7:0 (south)
-out_sample             out   192    core_clk  sample s in bits 12s+11 to 12s (north)
-out_overrange          out   16     core_clk  sample s clipped and not replaced (north)
-out_valid              out   1      core_clk  the output word is valid (north)
-core_clk               in    1      -         core clock (west)
-core_rst_n             in    1      async     core reset, active low (west)
-hclk                   in    1      -         AHB clock (west)
-hresetn                in    1      async     AHB reset, active low (west)
-hsel, htrans, hwrite   in    1,2,1  hclk      AHB-Lite (west)
-haddr, hwdata          in    32,32  hclk      AHB-Lite (west)
-hsize, hburst, hprot   in    3,3,4  hclk      AHB-Lite (west); hburst and hprot are ignored
-hready                 in    1      hclk      AHB-Lite (west)
-hrdata                 out   32     hclk      AHB-Lite (west)
-hreadyout, hresp       out   1,1    hclk      AHB-Lite (west)
-scan_clk               in    1      -         scan shift clock (west)
-scan_en, test_mode     in    1,1    -         scan controls (west)
-scan_in, scan_out      in/o  18     scan_clk  bits 2K+1:2K lane K, bits 17:16 top chains (west)
-=====================  ====  =====  ========  =====================================================
+=====================  ====  =====  =========  =====================================================
+Port                   Dir   Width  Clock      Function
+=====================  ====  =====  =========  =====================================================
+lane_clkK              in    1      -          lane K forwarded clock (south)
+laneK_rst_n            in    1      async      lane K reset, active low (south)
+laneK_data             in    24     lane_clkK  sub-ADC 2K+1 in 23:12, 2K in 11:0 (south)
+laneK_marker           in    1      lane_clkK  SYSREF marker of the word (south)
+laneK_trim             out   16     core_clk   delay trim, sub-ADC 2K+1 in 15:8, 2K in 7:0 (south)
+out_sample             out   192    core_clk   sample s in bits 12s+11 to 12s (north)
+out_overrange          out   16     core_clk   sample s clipped and not replaced (north)
+out_valid              out   1      core_clk   the output word is valid (north)
+core_clk               in    1      -          core clock (west)
+core_rst_n             in    1      async      core reset, active low (west)
+hclk                   in    1      -          AHB clock (west)
+hresetn                in    1      async      AHB reset, active low (west)
+hsel, htrans, hwrite   in    1,2,1  hclk       AHB-Lite (west)
+haddr, hwdata          in    32,32  hclk       AHB-Lite (west)
+hsize, hburst, hprot   in    3,3,4  hclk       AHB-Lite (west); hburst and hprot are ignored
+hready                 in    1      hclk       AHB-Lite (west)
+hrdata                 out   32     hclk       AHB-Lite (west)
+hreadyout, hresp       out   1,1    hclk       AHB-Lite (west)
+scan_clk               in    1      -          scan shift clock (west)
+scan_en, test_mode     in    1,1    -          scan controls (west)
+scan_in, scan_out      in/o  18     scan_clk   bits 2K+1:2K lane K, bits 17:16 top chains (west)
+=====================  ====  =====  =========  =====================================================
 
 2. Lane ports
 =============

@@ -11,51 +11,78 @@ ORR runs
 
 Lane runs are named L and top runs T, in the order they were made. Every
 run is timed at SS, 0.63 V and 100 C with 5% OCV and the setup uncertainty
-of the constraints. So far every placement is timed with ideal clocks and
-placement parasitics. The lane figures come from
-``build/lane/place/figures.txt`` and the top figures from
-``build/top/place/timing.log``. Cells are those at synthesis where marked,
-otherwise placed cells (for the top its own cells, without lanes and
+of the constraints. Up to L8 and T10 the placements are timed with ideal
+clocks and placement parasitics, from ``build/lane/place/figures.txt`` and
+``build/top/place/timing.log``. From L9 and T11 on the clocks are
+propagated, hold is given at SS and FF, and routed runs are timed on
+extracted wires (``build/lane/final/figures_*.txt``,
+``build/top/final/figures_*.txt``). Cells are those at synthesis where
+marked, otherwise placed cells (for the top its own cells, without lanes and
 SRAMs).
 
-WNS and TNS are for setup and hold is the worst hold slack, all in ps.
-Overflow is that of global placement, because no run has been routed yet,
-and the DRC column stays empty until routing. The commit holds the RTL of
+WNS and TNS are for setup and hold is the worst hold slack (at SS, then at
+FF where measured), all in ps.
+Overflow is that of global placement up to L8 and T10 and that of global
+routing after them, and DRC gives the router's violations. The commit holds the RTL of
 the run. A commit in parentheses means that the run used files of the work
 tree that were committed later in that commit. The lane flow was committed
 in fef181a and the top flow in b6a0b08, so earlier runs used those scripts
 before their commit.
 
-====  ================  ===========  =====  ================================  ========  ==========  ======  ========  ===  ===================================
-Run   Date              Commit       Level  Stage reached                     WNS       TNS         Hold    Overflow  DRC  Cells, area
-====  ================  ===========  =====  ================================  ========  ==========  ======  ========  ===  ===================================
-L1    2026-12-22 22:26  (bd9e674)    lane   synthesis                         +4 est.   -           -       -         -    9,449 synth, 1,401.5 um2
-L2    2026-12-22 22:28  (bd9e674)    lane   synthesis                         -88 est.  -           -       -         -    9,380 synth, 1,407.5 um2
-L3    2026-12-22 22:36  (bd9e674)    lane   detailed placement                -76.1     -81.5       -9.2    -         -    10,319 placed
-L4    2026-12-22 22:42  bd9e674      lane   placement, views                  -10.6     -10.6       +13.1   0.0985    -    9,733 synth, 1,448.6 um2
-L5    2026-12-22 22:46  bd9e674      lane   placement, views                  -0.5      -0.5        +12.9   0.0993    -    9,733 synth, 10,313 placed
-L6    2026-12-22 22:50  bd9e674      lane   placement, views                  -3.5      -3.5        +12.9   0.0986    -    9,602 synth, 1,441.4 um2
-L7    2026-12-22 23:00  bd9e674      lane   placement, views                  +2.0      0           +12.5   0.0998    -    9,602 synth, 10,160 placed
-L8    2026-12-22 23:08  021778a      lane   placement, views, early sign-off  +6.0      0           +12.8   0.0998    -    9,692 synth, 1,471.9 um2
-T0    2026-12-22 22:32  none         top    detailed placement, stub RTL      +126      0           +37     0.099     -    4,748 placed
-T1    2026-12-22 22:39  (3c1ca47)    top    placement, stub lane              +17.6     0           +36.9   0.099     -    23,799 synth, 3,688 um2
-T2    2026-12-22 22:42  (3c1ca47)    top    placement, stub lane              +12.9     0           +36.9   0.099     -    26,830 placed, 4,421 um2
-T3    2026-12-22 22:46  (3c1ca47)    top    placement, scan swap              -14.2     -22.4       +40.9   0.099     -    26,830 placed
-T4    2026-12-22 22:47  (3c1ca47)    top    placement, lane abstract          -301.1    -20,408     +36.7   0.099     -    33,915 placed, 5,091 um2
-T5    2026-12-22 22:48  (3c1ca47)    top    placement, sizing repair          +44.2     0           +36.7   0.099     -    33,825 placed, 5,151 um2
-T6    2026-12-22 22:52  (3c1ca47)    top    placement, freeze register fixed  +42.5     0           +34.8   0.099     -    33,946 placed, 5,029 um2
-T7    2026-12-22 22:55  (3c1ca47)    top    placement, lane outline of L7     +51.1     0           +37.8   0.099     -    33,904 placed, 5,158 um2
-T8    2026-12-22 23:00  (3c1ca47)    top    placement, channels closed        +67.6     0           +34.6   0.099     -    33,578 placed, 5,132 um2
-T9    2026-12-22 23:03  (3c1ca47)    top    placement, lane outline of L8     +67.4     0           +35.9   0.099     -    33,700 placed, 5,134 um2
-T10   2026-12-22 23:14  b6a0b08      top    placement, chains, static drop    +34.7     0           +27.7   0.099     -    33,663 placed, 5,135 um2
-====  ================  ===========  =====  ================================  ========  ==========  ======  ========  ===  ===================================
+===  ================  =========  =====  ================================  ========  =======  ===========  ========  ===  ===========================
+Run  Date              Commit     Level  Stage reached                     WNS       TNS      Hold         Overflow  DRC  Cells, area
+===  ================  =========  =====  ================================  ========  =======  ===========  ========  ===  ===========================
+L1   2026-12-22 22:26  (bd9e674)  lane   synthesis                         +4 est.   -        -            -         -    9,449 synth, 1,401.5 um2
+L2   2026-12-22 22:28  (bd9e674)  lane   synthesis                         -88 est.  -        -            -         -    9,380 synth, 1,407.5 um2
+L3   2026-12-22 22:36  (bd9e674)  lane   detailed placement                -76.1     -81.5    -9.2         -         -    10,319 placed
+L4   2026-12-22 22:42  bd9e674    lane   placement, views                  -10.6     -10.6    +13.1        0.0985    -    9,733 synth, 1,448.6 um2
+L5   2026-12-22 22:46  bd9e674    lane   placement, views                  -0.5      -0.5     +12.9        0.0993    -    9,733 synth, 10,313 placed
+L6   2026-12-22 22:50  bd9e674    lane   placement, views                  -3.5      -3.5     +12.9        0.0986    -    9,602 synth, 1,441.4 um2
+L7   2026-12-22 23:00  bd9e674    lane   placement, views                  +2.0      0        +12.5        0.0998    -    9,602 synth, 10,160 placed
+L8   2026-12-22 23:08  021778a    lane   placement, views, early sign-off  +6.0      0        +12.8        0.0998    -    9,692 synth, 1,471.9 um2
+L9   2026-12-22 23:47  (296891f)  lane   route, GDS, views, sign-off       +8.0      0        +21.0/+5.4   0         0    10,784 routed, 1,739 um2
+L10  2026-12-23 01:04  ff1f0cc    lane   route, GDS, views, sign-off       +3.5      0        +10.3/+0.9   0         0    9,846 synth, 11,202 routed
+T0   2026-12-22 22:32  none       top    detailed placement, stub RTL      +126      0        +37          0.099     -    4,748 placed
+T1   2026-12-22 22:39  (3c1ca47)  top    placement, stub lane              +17.6     0        +36.9        0.099     -    23,799 synth, 3,688 um2
+T2   2026-12-22 22:42  (3c1ca47)  top    placement, stub lane              +12.9     0        +36.9        0.099     -    26,830 placed, 4,421 um2
+T3   2026-12-22 22:46  (3c1ca47)  top    placement, scan swap              -14.2     -22.4    +40.9        0.099     -    26,830 placed
+T4   2026-12-22 22:47  (3c1ca47)  top    placement, lane abstract          -301.1    -20,408  +36.7        0.099     -    33,915 placed, 5,091 um2
+T5   2026-12-22 22:48  (3c1ca47)  top    placement, sizing repair          +44.2     0        +36.7        0.099     -    33,825 placed, 5,151 um2
+T6   2026-12-22 22:52  (3c1ca47)  top    placement, freeze register fixed  +42.5     0        +34.8        0.099     -    33,946 placed, 5,029 um2
+T7   2026-12-22 22:55  (3c1ca47)  top    placement, lane outline of L7     +51.1     0        +37.8        0.099     -    33,904 placed, 5,158 um2
+T8   2026-12-22 23:00  (3c1ca47)  top    placement, channels closed        +67.6     0        +34.6        0.099     -    33,578 placed, 5,132 um2
+T9   2026-12-22 23:03  (3c1ca47)  top    placement, lane outline of L8     +67.4     0        +35.9        0.099     -    33,700 placed, 5,134 um2
+T10  2026-12-22 23:14  b6a0b08    top    placement, chains, static drop    +34.7     0        +27.7        0.099     -    33,663 placed, 5,135 um2
+T11  2026-12-22 23:41  (47c619b)  top    clock tree, repair                +38.5     0        +17.7/+6.7   -         -    33,996 placed
+T12  2026-12-22 23:53  (47c619b)  top    global route stopped (DRT-0073)   -         -        -            -         -    -
+T13  2026-12-23 00:06  (47c619b)  top    global route, SRAMs upright       +16.5     0        +18.3        0         -    34,070 placed
+T14  2026-12-23 00:10  (47c619b)  top    detailed route, GDS               +39.7     0        +18.6/+7.1   0         0    -
+T15  2026-12-23 00:35  (47c619b)  top    GDS, scan_clk trunk, both modes   +7.8      0        +29.7/+12.6  0         0    -
+T16  2026-12-23 01:02  47c619b    top    GDS, whole sign-off               +49.7     0        +28.1/+10.4  0         0    23,785 synth, 38,966 routed
+===  ================  =========  =====  ================================  ========  =======  ===========  ========  ===  ===========================
 
 The synthesis slack of L1 and L2 is the synthesis estimate. L3 had about
 9,700 cells at synthesis. L4 to L8 placed 10,160 to 10,313 cells, and L8
 placed 10,297. The lane outline was 51.84 by 58.32 um up to L5, 51.84 by
 58.05 um in L6, 46.656 by 64.53 um in L7 and 47.088 by 65.34 um in L8. The
 top die was 483.4 by 132.6 um in T0 and T1, 482.3 um wide in T2 to T6,
-440.9 by 110.7 um in T7 and T8 and 444.312 by 111.51 um from T9 on.
+440.9 by 110.7 um in T7 and T8, 444.312 by 111.51 um in T9 to T12, 444.312
+by 117.0 um in T13 to T15 and 444.312 by 117.99 um in T16. The lane
+outline is 47.088 by 65.61 um in L9 and L10.
+
+Before L9 the lane's clock tree was tried four times, with setup down to
+-10.0 ps and hold at FF down to -21.5 ps, until the clock multiplexers were
+rebuilt beside their pins and the port flops and clock buffers moved to
+SLVT (record 006). L9's whole sign-off run failed ``structure``, ``sdc``,
+``mutants`` and ``record``, and L10's failed only ``slack``, on two
+shift-mode hold misses of -0.5 ps at TT and -2.9 ps at FF. In T12 the
+turned SRAMs left all 2,084 of their pins without router access, so from
+T13 on they stand upright. T16's whole sign-off run gave setup +53.8 ps and
+hold +12.1 ps at FF, and failed ``structure``, ``drc``, ``lvs``, ``levels``
+and ``record``. The first three pass on reruns. A second whole run on
+commit 47c619b with ``--record`` is being made, and its verdict will stand
+in ``signoff/pending``. Routed cells are the logic cells of the final
+layout, without fill and tap cells.
 
 2. Records
 ==========
@@ -70,11 +97,14 @@ Record                                   Runs        Subject
 ``003_lane_aspect.rst``                  L7, T7      lane outline for the 4:1 die
 ``004_lane_gain_split.rst``              L8, T9      gain multiplier split into nibble products
 ``005_ahb_reset.rst``                    bench       transfers lost around ``hresetn`` (F1, F2)
+``006_lane_route_signoff.rst``           L9, L10     lane clock tree, routing and sign-off
+``007_ebuf_start.rst``                   bench       elastic buffer start rule (commit 39deba2)
+``008_mutants.rst``                      bench       mutation runs and the survivors left
 =======================================  ==========  ====================================================
 
 3. Not run yet
 ==============
 
-No clock tree, routing, extraction, GDS or complete sign-off run has been
-recorded at either level. Hold at FF, clock skew and insertion, the Gray
-pointer table and the lane's static drop are therefore not measured yet.
+No whole sign-off run of the top has been recorded with ``--record`` yet,
+and no change on the lane's routed database has been run for its shift-mode
+hold miss at ``nbr_data[0]``.
