@@ -100,6 +100,7 @@ Record                                   Runs        Subject
 ``006_lane_route_signoff.rst``           L9, L10     lane clock tree, routing and sign-off
 ``007_ebuf_start.rst``                   bench       elastic buffer start rule (commit 39deba2)
 ``008_mutants.rst``                      bench       mutation runs and the survivors left
+``009_check_failures.rst``               checks      each project check failing on a bad input
 =======================================  ==========  ====================================================
 
 3. Not run yet
