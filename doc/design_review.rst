@@ -139,3 +139,25 @@ The plan left four points to the design. They were settled as follows.
   because every event discards the snapshots of its last two intervals and
   restores an older one. This is a property of the rollback rule, stated in
   specification section 7.3.
+
+4. Review of the routed design
+==============================
+
+The routed design was reviewed against the requirements in the same way.
+The findings are listed below with the fix and the test or run that covers
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The first synthesis gave about 101,700 cells in all (9,733 for each lane, 23,807 for the top at ``N_INTERP`` = 2) against the planned 171,000.
+     - high
+     - ``N_INTERP`` set to 3, the value in its range of 1 to 3 that comes nearest the planned total (about 4,900 more cells), giving 3 replacements per core cycle. Nothing else was added or removed.
+     - bench ``workload`` (``FIGURE replacements_per_cycle`` 3.0), ``make ci-bench-interp`` (``N_INTERP`` 1 and 2), run record ``010_interp_three.rst``

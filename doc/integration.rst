@@ -26,7 +26,7 @@ Signal routing                   M2 to M7, top pins on M3, M4 and M5
 Supply grid                      M1 to M7, M8 and M9 for supply only,
                                  bumps on M9
 Supplies                         VDD and VSS, one domain
-Size parameter                   ``N_INTERP`` = 2 (replacements per cycle)
+Size parameter                   ``N_INTERP`` = 3 (replacements per cycle)
 Corners                          SS 0.63 V 100 C (setup and hold), FF (hold),
                                  TT 0.7 V (static drop)
 ===============================  ==============================================
@@ -168,7 +168,7 @@ The channelizer sees the behaviour below.
 * Every core cycle with ``out_valid`` at 1 carries 16 new samples in
   sub-ADC order. There is no backpressure, so each word must be taken in its
   own cycle. The workload run of the testbench measured 16.0 samples per core
-  cycle and 2.0 replacements per core cycle (commit 3c1ca47).
+  cycle and 3.0 replacements per core cycle with ``N_INTERP`` = 3.
 * A clipped sample that is not replaced leaves at the full-scale code of its
   side with its ``out_overrange`` bit set. A replaced sample has the bit at
   0.

@@ -38,6 +38,16 @@ scan_en, test_mode     in    1,1    -          scan controls (west)
 scan_in, scan_out      in/o  18     scan_clk   bits 2K+1:2K lane K, bits 17:16 top chains (west)
 =====================  ====  =====  =========  =====================================================
 
+The top has one parameter, listed below. It sets how many clipped samples
+of a core cycle can be replaced (specification, section 5.2), and so which
+samples leave with their ``out_overrange`` bit set.
+
+=========  =======  ======  ==================================================
+Parameter  Default  Range   Function
+=========  =======  ======  ==================================================
+N_INTERP   3        1 to 3  interpolation units, replacements per core cycle
+=========  =======  ======  ==================================================
+
 2. Lane ports
 =============
 

@@ -260,6 +260,11 @@ lane register bus wait.
 5.2 Clip map and replacement
 ----------------------------
 
+The number of interpolation units is the parameter ``N_INTERP`` of
+``orr_top``. The block is built with 3 units, and the RTL accepts 1 to 3.
+Up to ``N_INTERP`` clipped samples are replaced in every core cycle, so the
+block sustains 3 replacements per core cycle.
+
 For the replacement rule a sample of a stream cycle that is not aligned, or
 in which any lane is invalid, counts as clipped. A *run* is a maximal
 sequence of consecutive clipped positions ``a`` to ``b`` of length
@@ -457,8 +462,12 @@ synchronizer's first stage. In the RTL the scan outputs are tied to 0.
 12. RTL freeze
 ==============
 
-The RTL was frozen at commit 39deba2, with the elastic buffer start rule of
-section 4.1 as its last change. Coverage of the bench reaches 98.9% of lines
-and 97.5% of branches in the lane and 99.2% and 98.3% at the top, and it is
-checked on every landing. A later RTL change needs a reason from a report,
-a review finding or a failing test.
+The RTL is frozen at the commit that sets ``N_INTERP`` to 3 (section 5.2),
+and the run table in ``runs/README.rst`` records its hash. That change
+followed finding P1 of the review of the routed design, on its size
+(design review, section 4). The freeze before it was at commit 39deba2,
+with the elastic buffer start rule of section 4.1 as its last change.
+Coverage of the bench reaches 98.9% of lines and 97.5% of branches in the
+lane and 99.2% and 98.3% at the top, and it is checked on every landing. A
+later RTL change needs a reason from a report, a review finding or a
+failing test.

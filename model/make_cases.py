@@ -105,9 +105,13 @@ def stream_cycle(aligned):
 # workload
 # ----------------------------------------------------------------------------
 
+# Every cycle of the window holds at least three replaceable positions for
+# N_INTERP of 3 and two of single runs, so that the window is full for every
+# N_INTERP from 1 to 3. Sample 15 of the first cycle starts a run across the
+# boundary, and the third cycle has a run of three followed by two singles.
 WINDOW_START  = 3200
 WINDOW_LENGTH = 150
-WINDOW_PATTERN = ((6, 15), (0, 8), (3, 11))
+WINDOW_PATTERN = ((3, 8, 15), (0, 7, 12), (0, 1, 2, 6, 10))
 
 
 def case_workload():
@@ -125,11 +129,11 @@ def case_workload():
         writes += correction_writes(sub_adc, gain_code(1.0 / gain[sub_adc]), int(round(offset[sub_adc])))
 
     # long runs that pass flagged
-    for aligned, first, length in ((500, 4, 3), (520, 13, 5), (540, 0, 40), (3450, 7, 24)):
+    for aligned, first, length in ((500, 4, 4), (520, 13, 5), (540, 0, 40), (3450, 7, 24)):
         for position in range(length):
             saturate_flat(raw, signal, SUB_ADCS * stream_cycle(aligned) + first + position)
 
-    # two replaceable runs in every cycle of the window
+    # replaceable runs for every unit in every cycle of the window
     for index in range(WINDOW_LENGTH):
         cycle = stream_cycle(WINDOW_START + index)
         for sample in WINDOW_PATTERN[index % len(WINDOW_PATTERN)]:
@@ -147,14 +151,15 @@ def interp_patterns():
     tap_offsets = (-3, -2, -1, 1, 2, 3)
 
     # clipped sample at each tap position
-    for length in (1, 2):
+    for length in (1, 2, 3):
         for tap in tap_offsets:
             run = [8 + index for index in range(length)]
             extra = run[0] + tap if tap < 0 else run[-1] + tap
             groups.append([(position, None) for position in run + [extra]])
 
     # runs across the cycle boundary
-    for run in ([15], [16], [14], [17], [15, 16], [14, 15], [16, 17], [14, 15, 16], [15, 16, 17], [6, 7, 8]):
+    for run in ([15], [16], [14], [17], [15, 16], [14, 15], [16, 17], [14, 15, 16], [15, 16, 17], [6, 7, 8],
+                [14, 15, 16, 17], [5, 6, 7, 8]):
         groups.append([(position, None) for position in run])
 
     # more replaceable runs than units
@@ -162,6 +167,9 @@ def interp_patterns():
     groups.append([(position, None) for position in (2, 3, 8, 13)])
     groups.append([(position, None) for position in (15, 16, 20, 24)])
     groups.append([(position, None) for position in (3, 7, 15, 16)])
+    groups.append([(position, None) for position in (15, 16, 20, 24, 28)])
+    groups.append([(position, None) for position in (2, 3, 4, 9, 10, 11)])
+    groups.append([(position, None) for position in (1, 5, 9, 10, 11)])
     return groups
 
 
@@ -175,7 +183,7 @@ def gain_patterns(thresholds):
             groups.append([(sub_adc, code)])
         for code in (clip_hi, 2047, -2048, clip_lo):
             fill = 2047 if code > 0 else -2048
-            groups.append([(sub_adc - 1, fill), (sub_adc, code), (sub_adc + 1, fill)])
+            groups.append([(sub_adc - 1, fill), (sub_adc, code), (sub_adc + 1, fill), (sub_adc + 2, fill)])
     return groups
 
 
@@ -325,14 +333,19 @@ def alternating_skew(reversed_lanes):
 
 
 def unit_patterns():
-    """Runs of one and two starting at every sample, for the first unit and for the second."""
+    """Runs of one to three starting at every sample, for the first, second and third unit."""
     groups = []
     for sample in range(SUB_ADCS):
         groups.append([sample])
         groups.append([sample, sample + 1])
+        groups.append([sample, sample + 1, sample + 2])
     for sample in range(4, SUB_ADCS):
         groups.append([sample - 4, sample])
         groups.append([sample - 4, sample, sample + 1])
+        groups.append([sample - 4, sample, sample + 1, sample + 2])
+    for sample in range(8, SUB_ADCS):
+        groups.append([sample - 8, sample - 4, sample])
+        groups.append([sample - 8, sample - 4, sample, sample + 1])
     return groups
 
 
@@ -470,8 +483,8 @@ def state_words(result):
         yield sum(word << (64 * index) for index, word in enumerate(result.states[last].words()))
 
 
-def write_case(case, folder):
-    result = model.run(case.raw, MARKER, case.writes, n_candidates=CANDIDATES)
+def write_case(case, folder, n_interp=model.N_INTERP):
+    result = model.run(case.raw, MARKER, case.writes, n_interp=n_interp, n_candidates=CANDIDATES)
     check_case(case, result)
     os.makedirs(folder, exist_ok=True)
     n_cycles = case.raw.shape[0]
@@ -486,6 +499,7 @@ def write_case(case, folder):
         result.event_count,
         case.replace_window[0],
         case.replace_window[1],
+        n_interp,
     ]
     with open(os.path.join(folder, "meta.hex"), "w") as handle:
         handle.writelines(hex_line(value, 8) for value in meta)
@@ -512,6 +526,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the model cases for the top testbench")
     parser.add_argument("--out", default=CASE_ROOT, help="case root folder")
     parser.add_argument("--only", nargs="*", help="case names")
+    parser.add_argument("--n-interp", type=int, default=model.N_INTERP, choices=(1, 2, 3),
+                        help="interpolation units of the design")
     args = parser.parse_args()
 
     names = args.only or list(BENCH_CASES)
@@ -519,7 +535,7 @@ def main():
         if name not in BENCH_CASES:
             parser.error(f"no bench case {name}")
         case = BENCH_CASES[name]()
-        result = write_case(case, os.path.join(args.out, name))
+        result = write_case(case, os.path.join(args.out, name), args.n_interp)
         print(summary(name, result))
 
 

@@ -30,6 +30,7 @@ FREEZE_FIRST   = 4
 FREEZE_LAST    = 8
 LOAD_DELAY     = 9
 CANCEL_SPAN    = 15
+N_INTERP       = 3
 EVENTS_MAX     = 0xFFFF
 INIT_WRITE     = 0xFFFFFFFF
 
@@ -321,7 +322,7 @@ class Result:
     event_count: int
 
 
-def run(raw, marker_cycle, writes=(), n_interp=2, n_candidates=32):
+def run(raw, marker_cycle, writes=(), n_interp=N_INTERP, n_candidates=32):
     """Run the model on raw samples (n_cycles x 16) with one marker at marker_cycle."""
     raw = np.asarray(raw, dtype=np.int64)
     n_cycles = raw.shape[0]
@@ -440,8 +441,9 @@ def load_case(folder):
     return meta, raw, markers, writes
 
 
-def check_case(folder, n_interp):
+def check_case(folder, n_interp=None):
     meta, raw, markers, writes = load_case(folder)
+    n_interp = meta[10] if n_interp is None else n_interp
     result = run(raw, markers[0], writes, n_interp=n_interp, n_candidates=meta[5])
     expected = read_hex(os.path.join(folder, "exp.hex"))
     state_lines = read_hex(os.path.join(folder, "state.hex"))
@@ -463,7 +465,7 @@ def check_case(folder, n_interp):
 def main():
     parser = argparse.ArgumentParser(description="Rerun the model on a case folder and compare")
     parser.add_argument("case", help="case folder, for example tests/cases/workload")
-    parser.add_argument("--n-interp", type=int, default=2)
+    parser.add_argument("--n-interp", type=int, help="interpolation units (default: the case's own)")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 

@@ -22,6 +22,15 @@ module orr_tb;
   localparam real PHASE_STEP    = 0.020;     // one early lane edge in the stepped restart
   localparam int  STEP_EDGE     = 7;         // lane edges from lane reset release to that step
 
+  // Interpolation units of the design under test. A build that sets
+  // ORR_N_INTERP also passes it to the design, otherwise the design keeps
+  // its own default, which must equal the one below.
+`ifdef ORR_N_INTERP
+  localparam int  N_INTERP      = `ORR_N_INTERP;
+`else
+  localparam int  N_INTERP      = 3;
+`endif
+
   localparam int  MAX_CYCLES    = 131072;
   localparam int  MAX_STATES    = 64;
   localparam int  MAX_WRITES    = 256;
@@ -98,7 +107,11 @@ module orr_tb;
   // Design under test
   // ==========================================================================
 
+`ifdef ORR_N_INTERP
+  orr_top #(.N_INTERP(N_INTERP)) dut (
+`else
   orr_top dut (
+`endif
     .lane_clk0     (lane_clk[0]),
     .lane_clk1     (lane_clk[1]),
     .lane_clk2     (lane_clk[2]),
@@ -1820,6 +1833,10 @@ module orr_tb;
       fail($sformatf("case %s: meta.hex out of range", name));
       return;
     end
+    if (int'(meta[10]) != N_INTERP) begin
+      fail($sformatf("case %s was written for N_INTERP = %0d, the bench is built for %0d", name, meta[10], N_INTERP));
+      return;
+    end
     $readmemh({folder, "stim.hex"}, stim, 0, n_cycles - 1);
     $readmemh({folder, "exp.hex"}, expect_words, 0, n_exp - 1);
     $readmemh({folder, "state.hex"}, states, 0, n_states - 1);
@@ -1830,7 +1847,8 @@ module orr_tb;
       clip_high[s] = 12'sd2047;
       clip_low[s]  = -12'sd2048;
     end
-    $display("case %s: %0d stream cycles, marker %0d, %0d writes", name, n_cycles, meta[1], n_writes);
+    $display("case %s: %0d stream cycles, marker %0d, %0d writes, N_INTERP %0d", name, n_cycles, meta[1], n_writes,
+             N_INTERP);
 
     // Reset, initial writes, then the stimulus from lane cycle 0
     random_phases();
@@ -1920,6 +1938,10 @@ module orr_tb;
       $display("FIGURE samples_per_cycle %0.3f", samples_per_cycle);
       if (replace_length > 0) begin
         $display("FIGURE replacements_per_cycle %0.3f", real'(replaced) / real'(replace_length));
+        if (replaced != N_INTERP * replace_length) begin
+          fail($sformatf("%0d replacements in the %0d-cycle window, expected %0d per cycle",
+                         replaced, replace_length, N_INTERP));
+        end
       end else begin
         fail("workload case has no replacement window");
       end

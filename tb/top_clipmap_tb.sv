@@ -4,7 +4,7 @@
 
 module top_clipmap_tb;
 
-  parameter int N_INTERP = 2;
+  parameter int N_INTERP = 3;
 
   localparam int CYCLES  = 6000;
   localparam int LATENCY = 11;

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module orr_top #(
-  parameter int N_INTERP = 2
+  parameter int N_INTERP = 3
 ) (
   // South edge, lanes 0 to 7
   input  logic         lane_clk0,

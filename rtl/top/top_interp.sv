@@ -3,7 +3,7 @@
 // ============================================================================
 
 module top_interp #(
-  parameter int N_INTERP = 2
+  parameter int N_INTERP = 3
 ) (
   input  logic                clk,
 

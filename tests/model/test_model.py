@@ -117,6 +117,17 @@ def test_units_go_to_lowest_samples_of_each_cycle():
     assert result == [True, True, False, True, True, False]
 
 
+def test_third_unit_takes_third_candidate():
+    cycle = 16 * 5
+    clipped = [cycle + 1, cycle + 5, cycle + 9, cycle + 13, cycle + 17, cycle + 18, cycle + 19, cycle + 23]
+    replaced, overrange, _, start = replace_flat(clipped, n_interp=3)
+    result = [bool(replaced[position - start]) for position in clipped]
+
+    # sample 13 is the fourth candidate, and a run of three fills every unit of its cycle
+    assert result == [True, True, True, False, True, True, True, False]
+    assert overrange[cycle + 13 - start] and overrange[cycle + 23 - start]
+
+
 @pytest.mark.parametrize("run_len", [1, 2, 3])
 def test_replaced_value_follows_table(run_len):
     sets = coefficients.coefficient_sets()
@@ -268,13 +279,23 @@ def test_repeated_clips_keep_restoring_last_good_slot():
     assert len(result.slots) <= model.SLOTS
 
 
+@pytest.mark.parametrize("n_interp", [1, 2, 3])
+def test_workload_window_fills_every_unit(n_interp):
+    case = make_cases.case_workload()
+    result = model.run(case.raw, make_cases.MARKER, case.writes, n_interp=n_interp)
+    start, length = case.replace_window
+    window = result.replaced[make_cases.ALIGNED + start:make_cases.ALIGNED + start + length]
+    assert (window.sum(axis=1) == n_interp).all()
+
+
 def test_workload_window():
     case = make_cases.case_workload()
     result = run_case(case)
+    assert result.n_interp == 3
     start, length = case.replace_window
     assert length >= 100
     window = result.replaced[make_cases.ALIGNED + start:make_cases.ALIGNED + start + length]
-    assert (window.sum(axis=1) == 2).all()
+    assert (window.sum(axis=1) == 3).all()
     across = window[:-1, 15] & window[1:, 0]
     assert across.sum() >= length // 4
     assert result.out_overrange.sum() > 0
