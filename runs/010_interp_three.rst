@@ -92,7 +92,8 @@ expected data:
 3. Freeze
 =========
 
-The RTL freeze moves from commit 39deba2 to the commit of this change.
+The RTL freeze moves from commit 39deba2 to commit 2208f7d, which made
+this change.
 
 4. Not checked
 ==============

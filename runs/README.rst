@@ -101,11 +101,11 @@ Record                                   Runs        Subject
 ``007_ebuf_start.rst``                   bench       elastic buffer start rule (commit 39deba2)
 ``008_mutants.rst``                      bench       mutation runs and the survivors left
 ``009_check_failures.rst``               checks      each project check failing on a bad input
-``010_interp_three.rst``                 bench       ``N_INTERP`` set to 3, the new RTL freeze
+``010_interp_three.rst``                 bench       ``N_INTERP`` set to 3, RTL freeze (commit 2208f7d)
 =======================================  ==========  ====================================================
 
-The RTL is frozen at the commit that sets ``N_INTERP`` to 3 (record 010).
-The freeze before it was at commit 39deba2 (record 007).
+The RTL is frozen at commit 2208f7d, which sets ``N_INTERP`` to 3 (record
+010). The freeze before it was at commit 39deba2 (record 007).
 
 3. Not run yet
 ==============
