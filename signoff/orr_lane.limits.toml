@@ -31,3 +31,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.0]      # the specification gives scan shift a hold margin only
+
+# Outline at RTL freeze: 2,848 um2 of core at 58% utilization (scan flops
+# counted), with the 1.08 um core margin on every side
+[[goal]]
+figure = "die_area_um2"
+max = 3100

@@ -64,3 +64,12 @@ min = 16
 [[goal]]
 figure = "bench_replacements_per_cycle"
 min = 2
+
+# Outline at RTL freeze: eight lane outlines at 58% (3,089 um2 each) on a
+# 55.3 um pitch with 8.2 um channels, the lanes on the south edge, and a north
+# strip at 53% of the top's own cells and the four SRAMs (3,686 um2 of cells
+# at two interpolators, about 830 um2 more for the third, 6,224 um2 of SRAM):
+# 444.3 um wide by 0.54 + 65.6 + 45.7 + 0.54 um high
+[[goal]]
+figure = "die_area_um2"
+max = 50000
