@@ -27,43 +27,32 @@ MARGIN = 1.08
 # Top die around the lanes
 # ============================================================================
 
+# The lane row fills the width at which the top's north strip, at the height
+# of its upright SRAM column, is 53% full. The top's own cell area is that of
+# its synthesis at N_INTERP = 3.
 LANES = 8
-DIE_ASPECT = 4.0
-CHANNEL = 8.0            # plain channel between lanes, half of one at each end
-NORTH_STRIP = 43.0       # turned SRAM column with its hold and staging rows
-SOUTH_ROWS = 2.16        # top rows under the lanes for the port buffers
-TOP_MARGIN = 0.54        # top core to die, each side
+TOP_CELL_AREA = 4401.3   # um2, top's own cells
+SRAM_AREA = 6224.4       # um2, four fakeram7_64x256
+STRIP_HEIGHT = 49.14     # SRAM column in whole rows
+STRIP_TARGET = 0.53
+CHANNEL = 0.432          # nothing crosses the lane band, so one grid step
+END = 0.432              # lane row end, each side
+TOP_MARGIN = 0.54        # top core to die on the west, east and north sides
 
 
 def snap_up(value, step):
     return math.ceil(round(value / step, 6)) * step
 
 
-def snap_down(value, step):
-    return math.floor(round(value / step, 6)) * step
+def snap_near(value, step):
+    return round(value / step) * step
 
 
-def lane_width_for_aspect(core_area):
-    """Lane die width at which the top die is DIE_ASPECT wide for one tall.
-
-    Top width  = LANES * (width + CHANNEL) + 2 * TOP_MARGIN
-    Top height = height + NORTH_STRIP + SOUTH_ROWS + 2 * TOP_MARGIN
-    Lane core  = (width - 2 * MARGIN) * (height - 2 * MARGIN) = core_area
-    """
-    extra_x = LANES * CHANNEL + 2 * TOP_MARGIN
-    extra_y = NORTH_STRIP + SOUTH_ROWS + 2 * TOP_MARGIN
-
-    # width = a * height + b, from the aspect
-    a = DIE_ASPECT / LANES
-    b = (DIE_ASPECT * extra_y - extra_x) / LANES
-
-    # (a * height + b - 2 MARGIN) * (height - 2 MARGIN) = core_area
-    c = b - 2 * MARGIN
-    quad_a = a
-    quad_b = c - 2 * MARGIN * a
-    quad_c = -2 * MARGIN * c - core_area
-    height = (-quad_b + math.sqrt(quad_b ** 2 - 4 * quad_a * quad_c)) / (2 * quad_a)
-    return a * height + b, extra_x, extra_y
+def lane_width_for_strip():
+    """Lane die width at which the lane row spans the 53% strip."""
+    strip_width = (TOP_CELL_AREA + SRAM_AREA) / (STRIP_TARGET * STRIP_HEIGHT)
+    width = (strip_width - (LANES - 1) * CHANNEL - 2 * END) / LANES
+    return width, strip_width
 
 
 def main():
@@ -94,19 +83,19 @@ def main():
         else:
             cell_area += count * areas[cell]
 
-    # Width from the top's aspect, rounded down to the lane pitch grid so that
-    # the strip above stays at least as full as planned
+    # Width from the strip, on the lane pitch grid
     core_area = cell_area / args.utilization
-    exact_width, extra_x, extra_y = lane_width_for_aspect(core_area)
-    die_width = round(snap_down(exact_width, WIDTH_GRID), 4)
+    exact_width, strip_width = lane_width_for_strip()
+    die_width = round(snap_near(exact_width, WIDTH_GRID), 4)
 
     # Core height from the utilization target, in whole rows
     core_width = die_width - 2 * MARGIN
     core_height = snap_up(core_area / core_width, ROW_HEIGHT)
     die_height = round(core_height + 2 * MARGIN, 4)
     utilization = cell_area / (core_width * core_height)
-    top_width = LANES * die_width + extra_x
-    top_height = die_height + extra_y
+    top_core_width = LANES * die_width + (LANES - 1) * CHANNEL + 2 * END
+    top_width = top_core_width + 2 * TOP_MARGIN
+    top_height = die_height + STRIP_HEIGHT + TOP_MARGIN
 
     figures = {
         "cells": sum(counts.values()),
@@ -117,7 +106,8 @@ def main():
         "margin_um": MARGIN,
         "utilization_pct": round(100 * utilization, 2),
         "target_pct": round(100 * args.utilization, 2),
-        "width_for_aspect_um": round(exact_width, 3),
+        "width_for_strip_um": round(exact_width, 3),
+        "strip_width_um": round(strip_width, 3),
         "top_die_um": [round(top_width, 2), round(top_height, 2)],
         "top_aspect": round(top_width / top_height, 3),
     }
@@ -131,8 +121,8 @@ def main():
         f"export CORE_AREA = {core}\n"
     )
     print(f"floorplan_lane: {figures['cells']} cells, {cell_area:.1f} um2 with scan flops, "
-          f"die {die_width:.3f} x {die_height:.2f} um (width {exact_width:.2f} for a {DIE_ASPECT:.0f}:1 top, "
-          f"about {top_width:.0f} x {top_height:.0f} um), utilization {100 * utilization:.1f}%")
+          f"die {die_width:.3f} x {die_height:.2f} um (width {exact_width:.2f} for a {STRIP_TARGET:.0%} strip, "
+          f"top about {top_width:.1f} x {top_height:.1f} um), utilization {100 * utilization:.1f}%")
 
 
 if __name__ == "__main__":

@@ -104,11 +104,12 @@ def derive(args):
     # Lane row along the south edge
     margin_x = up(args.core_margin, SITE_WIDTH * 10)
     margin_y = up(args.core_margin, ROW_HEIGHT)
+    margin_south = up(args.south_margin, ROW_HEIGHT)
     end = up(args.channel / 2, MACRO_GRID_X)
     pitch = up(lane_width + args.channel, MACRO_GRID_X)
     lane_x = [up(margin_x + end, MACRO_GRID_X) + index * pitch for index in range(LANES)]
     lane_x = [round(x, 4) for x in lane_x]
-    lane_y = round(margin_y + up(args.south_rows, ROW_HEIGHT), 4)
+    lane_y = round(margin_south + up(args.south_rows, ROW_HEIGHT), 4)
     channels = [round(lane_x[index + 1] - lane_x[index] - lane_width, 4) for index in range(LANES - 1)]
     core_width = up(lane_x[-1] + lane_width + end - margin_x, MACRO_GRID_X)
     die_width = round(core_width + 2 * margin_x, 4)
@@ -118,9 +119,9 @@ def derive(args):
     column = args.under_rows + sram_height + args.north_rows
     by_utilization = (cell_area + sram_area) / (args.strip_utilization * core_width)
     strip_height = up(max(column, by_utilization), ROW_HEIGHT)
-    core_height = up(lane_y - margin_y + lane_height + strip_height, ROW_HEIGHT)
-    strip_height = round(core_height - (lane_y - margin_y) - lane_height, 4)
-    die_height = round(core_height + 2 * margin_y, 4)
+    core_height = up(lane_y - margin_south + lane_height + strip_height, ROW_HEIGHT)
+    strip_height = round(core_height - (lane_y - margin_south) - lane_height, 4)
+    die_height = round(core_height + margin_south + margin_y, 4)
     utilization = (cell_area + sram_area) / (core_width * strip_height)
 
     # Lane width at which the strip, at its SRAM height, would meet the target
@@ -151,13 +152,14 @@ def derive(args):
                  "orientations": orients, "origins": srams, "area": round(sram_area, 2)},
         "top": {"cells": cell_count, "cell_area": round(cell_area, 2)},
         "die": {"width": die_width, "height": die_height, "aspect": round(die_width / die_height, 3)},
-        "core": {"x0": margin_x, "y0": margin_y, "x1": round(margin_x + core_width, 4), "y1": round(margin_y + core_height, 4)},
+        "core": {"x0": margin_x, "y0": margin_south, "x1": round(margin_x + core_width, 4),
+                 "y1": round(margin_south + core_height, 4)},
         "strip": {"y0": round(strip_bottom, 4), "height": strip_height, "width": core_width,
                   "column": round(column, 3), "by_utilization": round(by_utilization, 3),
                   "target": args.strip_utilization, "utilization": round(utilization, 4),
                   "lane_width_for_target": round(wanted_lane, 2)},
         "under_rows": round(sram_y - strip_bottom, 4),
-        "south_rows": round(lane_y - margin_y, 4),
+        "south_rows": round(lane_y - margin_south, 4),
     }
 
 
@@ -294,11 +296,12 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--strip-utilization", type=float, default=0.53)
-    parser.add_argument("--channel", type=float, default=8.0)
-    parser.add_argument("--under-rows", type=float, default=1.62)
+    parser.add_argument("--channel", type=float, default=0.432)
+    parser.add_argument("--under-rows", type=float, default=1.89)
     parser.add_argument("--north-rows", type=float, default=0.54)
-    parser.add_argument("--south-rows", type=float, default=2.16)
+    parser.add_argument("--south-rows", type=float, default=0.0)
     parser.add_argument("--core-margin", type=float, default=0.54)
+    parser.add_argument("--south-margin", type=float, default=0.0)
     args = parser.parse_args()
 
     plan = derive(args)

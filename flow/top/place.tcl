@@ -2,11 +2,36 @@
 # place.tcl    Placement settings of orr_top
 # ============================================================================
 
-# The channels beside the lanes carry routing only: the band of the lanes is
-# closed to placement, so logic and the repeaters of long nets stay in the
-# strip. Each row piece there keeps its end caps clear of the blockage, and the
-# rows under the lanes stay open for the south port buffers.
 set block [ord::get_db_block]
+
+# ============================================================================
+# South ports
+# ============================================================================
+
+# Every south port lies on the lane pin that it reaches, and the lane has its
+# own port buffer behind that pin. The net is held as it is, so that no top
+# buffer is added on it, which would have to stand in the strip.
+set direct 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {![string match lane* [$bterm getName]] || $net eq "NULL"} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] eq "orr_lane"} {
+        $net setDoNotTouch 1
+        incr direct
+    }
+}
+utl::info FLW 961 "place.tcl: $direct ports held straight on their lane pins"
+
+# ============================================================================
+# Lane band
+# ============================================================================
+
+# The band of the lanes is closed to placement, so logic and the repeaters
+# of long nets stay in the strip. Each row piece there keeps its end caps
+# clear of the blockage.
 set core  [$block getCoreArea]
 set band_y0 [$core yMax]
 set band_y1 [$core yMin]

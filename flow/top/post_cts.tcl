@@ -136,7 +136,8 @@ detailed_placement
 
 # The placement buffers every port but those under case analysis, which are
 # the chain inputs; a chain that starts in a lane meets the lane's pin
-# straight from the port. Each such input gets a buffer beside its pin.
+# straight from the port. Each such input gets a buffer beside its pin. The
+# south ports, held straight on their lane pins, keep none.
 # test_mode and scan_en hold one value in each mode and switch in none.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set hand_made {}
@@ -149,6 +150,9 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set net [$bterm getNet]
+    if {[$net isDoNotTouch]} {
+        continue
+    }
     set bare 0
     foreach iterm [$net getITerms] {
         if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {

@@ -12,51 +12,50 @@ set tree_buffer $::tree_buffer
 set core $::core
 set dbu $::dbu
 
-# Legal spot in the row whose bottom is nearest y, on the site grid and
+# Legal spot in the row piece nearest (x, y), on the site grid and
 # clear of the taps, end caps and clock cells there, held while the rest of
 # the design is legalized around it
 proc place_clock_cell {inst x y} {
     set block [ord::get_db_block]
-    set best ""
+    set width [[$inst getMaster] getWidth]
+    set candidates {}
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {$x < [$box xMin] || $x > [$box xMax]} {
-            continue
-        }
-        set distance [expr {abs([$box yMin] - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $row]
-        }
+        set outside [expr {max(0, [$box xMin] - $x, $x + $width - [$box xMax])}]
+        lappend candidates [list [expr {abs([$box yMin] - $y) + $outside}] $row]
     }
-    set row [lindex $best 1]
-    set box [$row getBBox]
-    set site [[$row getSite] getWidth]
-    set width [[$inst getMaster] getWidth]
-    set taken {}
-    foreach other [$block getInsts] {
-        if {[$other getPlacementStatus] in {FIRM LOCKED FIXED} && $other ne $inst} {
-            set other_box [$other getBBox]
-            if {[$other_box yMin] == [$box yMin]} {
-                lappend taken [list [$other_box xMin] [$other_box xMax]]
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 19] {
+        set row [lindex $candidate 1]
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set taken {}
+        foreach other [$block getInsts] {
+            if {[$other getPlacementStatus] in {FIRM LOCKED FIXED} && $other ne $inst} {
+                set other_box [$other getBBox]
+                if {[$other_box yMin] == [$box yMin]} {
+                    lappend taken [list [$other_box xMin] [$other_box xMax]]
+                }
+            }
+        }
+        set near [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+        set start [expr {[$box xMin] + (($near - [$box xMin]) / $site) * $site}]
+        foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 12 -12 14 -14 16 -16 20 -20} {
+            set spot [expr {$start + $step * $site}]
+            set free [expr {$spot >= [$box xMin] && $spot + $width <= [$box xMax]}]
+            foreach span $taken {
+                if {$spot < [lindex $span 1] && $spot + $width > [lindex $span 0]} {
+                    set free 0
+                }
+            }
+            if {$free} {
+                $inst setOrient [$row getOrient]
+                $inst setLocation $spot [$box yMin]
+                $inst setPlacementStatus FIRM
+                return
             }
         }
     }
-    set start [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
-    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 12 -12 14 -14 16 -16 20 -20} {
-        set x [expr {$start + $step * $site}]
-        set free [expr {$x >= [$box xMin] && $x + $width <= [$box xMax]}]
-        foreach span $taken {
-            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
-                set free 0
-            }
-        }
-        if {$free} {
-            break
-        }
-    }
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x [$box yMin]
-    $inst setPlacementStatus FIRM
+    utl::error FLW 941 "pre_cts.tcl: no free spot for [$inst getName] near $x $y"
 }
 
 # The output net is not named like its buffer: a parasitics file writes a
