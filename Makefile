@@ -9,7 +9,7 @@ BUILD       := $(PROJECT_DIR)/build
 LANE_BUILD  := $(BUILD)/lane
 
 .PHONY: all lane synth-lane floorplan-lane gplace-lane place-lane cts-lane route-lane abstract-lane \
-        grt-lane early-lane ci ci-lane top signoff clean-lane FORCE
+        grt-lane eco-lane final-lane early-lane ci ci-lane top signoff clean-lane FORCE
 .DELETE_ON_ERROR:
 
 all: lane top
@@ -227,22 +227,76 @@ grt-lane: $(LANE_GRT)
 
 $(LANE_BUILD)/stamps/route: $(LANE_GRT) FORCE
 	$(call write_stamp,$(LANE_GRT) $(LANE_BUILD)/grt/orr_lane.sdc $(LANE_FLOW) flow/lane/cts.mk \
-	       flow/lane/route.mk flow/lane/repair_setup.tcl tools/routed_repair.tcl flow/lane/report_clocks.tcl tools/flow.mk)
+	       flow/lane/route.mk flow/lane/repair_setup.tcl tools/routed_repair.tcl tools/flow.mk)
 
-# Detailed route, filler cells, the final database, DEF and netlist, the
-# GDS streamed with the platform's layer map, and the figures on extracted
-# wires
-$(LANE_FINAL): $(LANE_BUILD)/stamps/route
-	rm -rf $(LANE_BUILD)/route $(LANE_BUILD)/final $(LANE_RESULTS)/5_2_* $(LANE_RESULTS)/5_3_* \
-	    $(LANE_RESULTS)/5_route.* $(LANE_RESULTS)/6_* && mkdir -p $(LANE_BUILD)/route $(LANE_BUILD)/final
+LANE_ROUTED := $(LANE_BUILD)/route/orr_lane.odb
+
+# Detailed route with the flow's repair on extracted wires, before fill
+$(LANE_ROUTED): $(LANE_BUILD)/stamps/route
+	rm -rf $(LANE_BUILD)/route $(LANE_RESULTS)/5_2_* $(LANE_RESULTS)/5_3_* \
+	    $(LANE_RESULTS)/5_route.* $(LANE_RESULTS)/6_* && mkdir -p $(LANE_BUILD)/route
 	cp $(LANE_BUILD)/grt/orr_lane.odb $(LANE_RESULTS)/5_1_grt.odb
 	cp $(LANE_BUILD)/grt/orr_lane.sdc $(LANE_RESULTS)/5_1_grt.sdc
-	$(ORFS_LANE) $(call keep_results,4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc) \
-	    $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc
-	cp $(LANE_RESULTS)/5_route.odb $(LANE_BUILD)/route/orr_lane.odb
-	cp $(LANE_RESULTS)/5_route.sdc $(LANE_BUILD)/route/orr_lane.sdc
+	$(ORFS_LANE) $(call keep_results,4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc) $(LANE_RESULTS)/5_2_route.odb
 	cp $(LANE_ORFS_WORK)/reports/asap7/orr_lane/base/5_route_drc.rpt $(LANE_BUILD)/route/
-	$(ORFS_LANE) $(call keep_results,4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_route.odb 5_route.sdc) \
+	cp $(LANE_RESULTS)/5_2_route.odb $@
+
+route-lane: $(LANE_ROUTED)
+
+# ============================================================================
+# Lane: timing ECO
+# ============================================================================
+
+# Repair on extracted wires again, with each corner's port budgets counted
+# from the register that sign-off picks at that corner alone. The flow's own
+# repair loads both corners at once and so counts from one register for both.
+LANE_ECO         := $(LANE_BUILD)/eco
+LANE_ECO_CORNERS := SS TT FF
+LANE_ECO_SETUP   := 1
+LANE_ECO_HOLD    := 10
+
+$(LANE_BUILD)/stamps/eco: $(LANE_ROUTED) FORCE
+	$(call write_stamp,$(LANE_ROUTED) $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT) flow/lane/eco.tcl flow/lane/eco_modes.tcl \
+	       flow/lane/eco_reference.tcl flow/lane/parasitics.tcl tools/routed_repair.tcl tools/flow.mk,\
+	       '$(LANE_ECO_CORNERS)' $(LANE_ECO_SETUP) $(LANE_ECO_HOLD))
+
+LANE_ECO_ENV = PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS='$(LANE_DONT_USE)' \
+               FUNC_SDC=$(PROJECT_DIR)/$(LANE_SDC_FUNC) SHIFT_SDC=$(PROJECT_DIR)/$(LANE_SDC_SHIFT) \
+               REFERENCE_FILE=$(LANE_ECO)/references.txt ECO_CORNERS='$(LANE_ECO_CORNERS)' \
+               $(foreach corner,$(LANE_ECO_CORNERS),LIB_FILES_$(corner)='$(call kit_libs,$(corner))')
+
+$(LANE_ECO)/orr_lane.odb: $(LANE_BUILD)/stamps/eco
+	rm -rf $(LANE_ECO) && mkdir -p $(LANE_ECO)
+	for corner in $(LANE_ECO_CORNERS); do for mode in func shift; do \
+	    $(LANE_ECO_ENV) ECO_INPUT=$(LANE_ROUTED) CORNER=$$corner MODE=$$mode \
+	        LIB_FILES="$$(echo '$(call kit_libs,SS)' | sed "s/_SS_/_$${corner}_/g")" \
+	        $(ROUTER_RUN) flow/lane/eco_reference.tcl > $(LANE_ECO)/reference_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(LANE_ECO)/reference_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cat $(LANE_ECO)/references.txt
+	$(LANE_ECO_ENV) ECO_INPUT=$(LANE_ROUTED) ECO_OUTPUT=$@ REPORT_DIR=$(LANE_ECO) \
+	    ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) ROUTED_SETUP_MARGIN=$(LANE_ECO_SETUP) ROUTED_HOLD_MARGIN=$(LANE_ECO_HOLD) \
+	    $(ROUTER_RUN) flow/lane/eco.tcl > $(LANE_ECO)/eco.log 2>&1 || { tail -20 $(LANE_ECO)/eco.log; exit 1; }
+	cat $(LANE_ECO)/figures.txt
+
+eco-lane: $(LANE_ECO)/orr_lane.odb
+
+# ============================================================================
+# Lane: fill and final views
+# ============================================================================
+
+$(LANE_BUILD)/stamps/final: $(LANE_ECO)/orr_lane.odb FORCE
+	$(call write_stamp,$(LANE_ECO)/orr_lane.odb $(LANE_BUILD)/grt/orr_lane.sdc $(LANE_FLOW) \
+	       flow/lane/report_clocks.tcl tools/flow.mk)
+
+# Filler cells, the final database, DEF and netlist, the GDS streamed with
+# the platform's layer map, and the figures on extracted wires
+$(LANE_FINAL): $(LANE_BUILD)/stamps/final
+	rm -rf $(LANE_BUILD)/final $(LANE_RESULTS)/5_3_* $(LANE_RESULTS)/5_route.* $(LANE_RESULTS)/6_* \
+	    && mkdir -p $(LANE_BUILD)/final
+	cp $(LANE_ECO)/orr_lane.odb $(LANE_RESULTS)/5_2_route.odb
+	cp $(LANE_BUILD)/grt/orr_lane.sdc $(LANE_RESULTS)/5_1_grt.sdc
+	$(ORFS_LANE) $(call keep_results,4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_2_route.odb) \
 	    $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.sdc $(LANE_RESULTS)/6_final.gds
 	cp $(LANE_RESULTS)/6_final.odb $(LANE_BUILD)/final/orr_lane.odb
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_BUILD)/final/orr_lane.sdc
@@ -252,7 +306,8 @@ $(LANE_FINAL): $(LANE_BUILD)/stamps/route
 	$(call report_clocks,$(LANE_BUILD)/final,extracted)
 	$(call save_image,$(LANE_BUILD)/final)
 
-route-lane: $(LANE_FINAL)
+final-lane: $(LANE_FINAL)
+
 
 # ============================================================================
 # Lane: abstract views
@@ -264,27 +319,45 @@ LANE_CORNERS  := SS TT FF
 # The views are timed without the SDC's driving cells, which would count the
 # slow library's buffer into every arc of each corner
 $(LANE_BUILD)/stamps/abstract: $(LANE_FINAL) FORCE
-	$(call write_stamp,$(LANE_FINAL) $(LANE_SDC_FUNC) flow/lane/abstract.tcl tools/flow.mk)
+	$(call write_stamp,$(LANE_FINAL) $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT) flow/lane/abstract.tcl \
+	       scripts/merge_lane_views.py tools/flow.mk)
 
-LANE_VIEWS := $(foreach corner,$(LANE_CORNERS),$(LANE_ABSTRACT)/orr_lane_$(corner).lib) \
+# Views of each mode in func/ and shift/, and the view that the top reads,
+# with the arcs of both, in the folder itself
+LANE_VIEWS := $(foreach corner,$(LANE_CORNERS),$(LANE_ABSTRACT)/orr_lane_$(corner).lib \
+                $(LANE_ABSTRACT)/func/orr_lane_$(corner).lib $(LANE_ABSTRACT)/shift/orr_lane_$(corner).lib) \
               $(LANE_ABSTRACT)/orr_lane.lef
 
-$(LANE_ABSTRACT)/orr_lane_views.sdc: $(LANE_BUILD)/stamps/abstract
-	rm -rf $(LANE_ABSTRACT) && mkdir -p $(LANE_ABSTRACT)
+$(LANE_ABSTRACT)/func/orr_lane_views.sdc: $(LANE_BUILD)/stamps/abstract
+	rm -rf $(LANE_ABSTRACT) && mkdir -p $(LANE_ABSTRACT)/func $(LANE_ABSTRACT)/shift
 	grep -v '^set_driving_cell' $(LANE_SDC_FUNC) > $@
+	grep -v '^set_driving_cell' $(LANE_SDC_SHIFT) > $(LANE_ABSTRACT)/shift/orr_lane_views.sdc
 
-# One session for each corner
-$(LANE_ABSTRACT)/orr_lane_%.lib: $(LANE_ABSTRACT)/orr_lane_views.sdc
-	STAGE_ODB=$(LANE_BUILD)/final/orr_lane.odb CORNER=$* SDC_FILES=$< PLATFORM_DIR=$(PLATFORM_DIR) \
-	    LIB_FILES='$(call kit_libs,$*)' RC_FILE=$(PLATFORM_DIR)/setRC.tcl OUTPUT_DIR=$(LANE_ABSTRACT) \
-	    $(ROUTER_RUN) flow/lane/abstract.tcl > $(LANE_ABSTRACT)/abstract_$*.log 2>&1 \
-	    || { tail -20 $(LANE_ABSTRACT)/abstract_$*.log; exit 1; }
+$(LANE_ABSTRACT)/shift/orr_lane_views.sdc: $(LANE_ABSTRACT)/func/orr_lane_views.sdc
 
-$(LANE_ABSTRACT)/orr_lane.lef: $(LANE_ABSTRACT)/orr_lane_SS.lib
+# One session for each corner and mode
+lane_view = STAGE_ODB=$(LANE_BUILD)/final/orr_lane.odb CORNER=$(1) SDC_FILES=$(2)/orr_lane_views.sdc \
+            VIEW_NAME=$(3) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES='$(call kit_libs,$(1))' \
+            RC_FILE=$(PLATFORM_DIR)/setRC.tcl OUTPUT_DIR=$(2) \
+            $(ROUTER_RUN) flow/lane/abstract.tcl > $(2)/abstract_$(1).log 2>&1 \
+            || { tail -20 $(2)/abstract_$(1).log; exit 1; }
+
+$(LANE_ABSTRACT)/func/orr_lane_%.lib: $(LANE_ABSTRACT)/func/orr_lane_views.sdc
+	$(call lane_view,$*,$(LANE_ABSTRACT)/func,orr_lane)
+
+$(LANE_ABSTRACT)/shift/orr_lane_%.lib: $(LANE_ABSTRACT)/shift/orr_lane_views.sdc
+	$(call lane_view,$*,$(LANE_ABSTRACT)/shift,orr_lane_shift)
+
+$(LANE_ABSTRACT)/orr_lane_%.lib: $(LANE_ABSTRACT)/func/orr_lane_%.lib $(LANE_ABSTRACT)/shift/orr_lane_%.lib \
+                                  scripts/merge_lane_views.py
+	$(PYTHON) scripts/merge_lane_views.py --func $< --shift $(word 2,$^) --out $@
+
+$(LANE_ABSTRACT)/orr_lane.lef: $(LANE_ABSTRACT)/func/orr_lane_SS.lib
+	cp $(LANE_ABSTRACT)/func/orr_lane.lef $@
 
 abstract-lane: $(LANE_VIEWS)
 
-lane: route-lane abstract-lane
+lane: final-lane abstract-lane
 
 # ============================================================================
 # Lane: continuous integration
@@ -320,6 +393,7 @@ ci: ci-lane
 include flow/top/top.mk
 include flow/checks.mk
 include flow/ci.mk
+include flow/views.mk
 
 top: route-top
 

@@ -67,6 +67,12 @@ set_false_path -hold -from [get_ports lane_rst_n]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
+# A repair that loads several corners at once picks one register for all of
+# them. The ECO names the register that each corner alone picks.
+if {[info exists ::port_reference]} {
+    set core_outside [list -clock core_clk -reference_pin [get_pins $::port_reference]]
+}
+
 set north_inputs [get_ports {core_rst_n frz_hold nbr_data[*] snap_take snap_load
                              snap_rdata[*] reg_sel reg_wr reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$core_outside -max [expr {$period - $north_inner}] $north_inputs

@@ -70,6 +70,12 @@ set_false_path -hold -to [get_ports {trim_code[*]}]
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
 
+# A repair that loads several corners at once picks one register for all of
+# them. The ECO names the register that each corner alone picks.
+if {[info exists ::port_reference]} {
+    set scan_outside [list -clock scan_clk -reference_pin [get_pins $::port_reference]]
+}
+
 set north_inputs [get_ports {core_rst_n frz_hold nbr_data[*] snap_take snap_load
                              snap_rdata[*] reg_sel reg_wr reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$scan_outside -max [expr {$period - $north_inner}] $north_inputs

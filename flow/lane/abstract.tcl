@@ -20,9 +20,9 @@ read_sdc $::env(SDC_FILES)
 set corner [string tolower $::env(CORNER)]
 set output_dir $::env(OUTPUT_DIR)
 
-write_timing_model -library_name orr_lane_$corner $output_dir/orr_lane_$::env(CORNER).lib
+write_timing_model -library_name $::env(VIEW_NAME)_$corner $output_dir/orr_lane_$::env(CORNER).lib
 
-# The outline and pins are the same at every corner
-if {$::env(CORNER) eq "SS"} {
+# The outline and pins are the same at every corner and in every mode
+if {$::env(CORNER) eq "SS" && $::env(VIEW_NAME) eq "orr_lane"} {
     write_abstract_lef -bloat_occupied_layers $output_dir/orr_lane.lef
 }
