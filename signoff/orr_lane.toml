@@ -123,3 +123,25 @@ from   = ["lane_rst_n"]
 to     = ["u_lane_rst_sync.stage"]
 modes  = ["func"]
 reason = "lane domain reset, asserted asynchronously and released through the two-flop reset synchronizer"
+
+# ============================================================================
+# Committed views
+# ============================================================================
+
+# The LEF and Liberty in views/ are copies of those that make views writes,
+# put there by make views-commit
+[[rebuilt]]
+committed = "views/orr_lane/orr_lane.lef"
+built     = "build/views/orr_lane/orr_lane.lef"
+
+[[rebuilt]]
+committed = "views/orr_lane/func/*.lib"
+built     = "build/views/orr_lane/func/*.lib"
+
+[[rebuilt]]
+committed = "views/orr_lane/shift/*.lib"
+built     = "build/views/orr_lane/shift/*.lib"
+
+[[rebuilt]]
+committed = "views/orr_lane/*.lib"
+built     = "build/views/orr_lane/*.lib"

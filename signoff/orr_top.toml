@@ -50,35 +50,34 @@ output_ns = [0.0, 5.0]
 # ============================================================================
 
 # VDD and VSS bumps alternate on a 30 um pitch with 16 um pads, centred on
-# the die; each bump feeds the M9 straps of its own net under its pad
+# the die; each bump feeds the M9 straps of its own net under its pad. The
+# points are those that make ir-top writes (scripts/top_bumps.py) to
+# build/top/ir/sources.toml for the placed die.
 [power]
 sources.VDD = [
-    ["M9", 16.44, 13.995], ["M9", 5.64, 13.995], ["M9", 70.44, 13.995], ["M9", 135.24, 13.995],
-    ["M9", 124.44, 13.995], ["M9", 200.04, 13.995], ["M9", 189.24, 13.995], ["M9", 254.04, 13.995],
-    ["M9", 318.84, 13.995], ["M9", 308.04, 13.995], ["M9", 372.84, 13.995], ["M9", 437.64, 13.995],
-    ["M9", 426.84, 13.995], ["M9", 48.84, 43.995], ["M9", 38.04, 43.995], ["M9", 102.84, 43.995],
-    ["M9", 167.64, 43.995], ["M9", 156.84, 43.995], ["M9", 221.64, 43.995], ["M9", 286.44, 43.995],
-    ["M9", 275.64, 43.995], ["M9", 340.44, 43.995], ["M9", 405.24, 43.995], ["M9", 394.44, 43.995],
-    ["M9", 16.44, 73.995], ["M9", 5.64, 73.995], ["M9", 70.44, 73.995], ["M9", 135.24, 73.995],
-    ["M9", 124.44, 73.995], ["M9", 200.04, 73.995], ["M9", 189.24, 73.995], ["M9", 254.04, 73.995],
-    ["M9", 318.84, 73.995], ["M9", 308.04, 73.995], ["M9", 372.84, 73.995], ["M9", 437.64, 73.995],
-    ["M9", 426.84, 73.995], ["M9", 48.84, 103.995], ["M9", 38.04, 103.995], ["M9", 102.84, 103.995],
-    ["M9", 167.64, 103.995], ["M9", 156.84, 103.995], ["M9", 221.64, 103.995], ["M9", 286.44, 103.995],
-    ["M9", 275.64, 103.995], ["M9", 340.44, 103.995], ["M9", 405.24, 103.995], ["M9", 394.44, 103.995],
+    ["M9", 16.44, 10.485], ["M9", 5.64, 10.485], ["M9", 70.44, 10.485], ["M9", 135.24, 10.485],
+    ["M9", 124.44, 10.485], ["M9", 189.24, 10.485], ["M9", 254.04, 10.485], ["M9", 243.24, 10.485],
+    ["M9", 308.04, 10.485], ["M9", 372.84, 10.485], ["M9", 362.04, 10.485], ["M9", 38.04, 40.485],
+    ["M9", 102.84, 40.485], ["M9", 92.04, 40.485], ["M9", 167.64, 40.485], ["M9", 156.84, 40.485],
+    ["M9", 221.64, 40.485], ["M9", 286.44, 40.485], ["M9", 275.64, 40.485], ["M9", 340.44, 40.485],
+    ["M9", 405.24, 40.485], ["M9", 394.44, 40.485], ["M9", 16.44, 70.485], ["M9", 5.64, 70.485],
+    ["M9", 70.44, 70.485], ["M9", 135.24, 70.485], ["M9", 124.44, 70.485], ["M9", 189.24, 70.485],
+    ["M9", 254.04, 70.485], ["M9", 243.24, 70.485], ["M9", 308.04, 70.485], ["M9", 372.84, 70.485],
+    ["M9", 362.04, 70.485], ["M9", 38.04, 100.485], ["M9", 102.84, 100.485], ["M9", 92.04, 100.485],
+    ["M9", 167.64, 100.485], ["M9", 156.84, 100.485], ["M9", 221.64, 100.485], ["M9", 286.44, 100.485],
+    ["M9", 275.64, 100.485], ["M9", 340.44, 100.485], ["M9", 405.24, 100.485], ["M9", 394.44, 100.485],
 ]
 sources.VSS = [
-    ["M9", 46.24, 13.995], ["M9", 35.44, 13.995], ["M9", 100.24, 13.995], ["M9", 165.04, 13.995],
-    ["M9", 154.24, 13.995], ["M9", 229.84, 13.995], ["M9", 219.04, 13.995], ["M9", 283.84, 13.995],
-    ["M9", 348.64, 13.995], ["M9", 337.84, 13.995], ["M9", 402.64, 13.995], ["M9", 13.84, 43.995],
-    ["M9", 78.64, 43.995], ["M9", 67.84, 43.995], ["M9", 132.64, 43.995], ["M9", 197.44, 43.995],
-    ["M9", 186.64, 43.995], ["M9", 251.44, 43.995], ["M9", 316.24, 43.995], ["M9", 305.44, 43.995],
-    ["M9", 370.24, 43.995], ["M9", 435.04, 43.995], ["M9", 424.24, 43.995], ["M9", 46.24, 73.995],
-    ["M9", 35.44, 73.995], ["M9", 100.24, 73.995], ["M9", 165.04, 73.995], ["M9", 154.24, 73.995],
-    ["M9", 229.84, 73.995], ["M9", 219.04, 73.995], ["M9", 283.84, 73.995], ["M9", 348.64, 73.995],
-    ["M9", 337.84, 73.995], ["M9", 402.64, 73.995], ["M9", 13.84, 103.995], ["M9", 78.64, 103.995],
-    ["M9", 67.84, 103.995], ["M9", 132.64, 103.995], ["M9", 197.44, 103.995], ["M9", 186.64, 103.995],
-    ["M9", 251.44, 103.995], ["M9", 316.24, 103.995], ["M9", 305.44, 103.995], ["M9", 370.24, 103.995],
-    ["M9", 435.04, 103.995], ["M9", 424.24, 103.995],
+    ["M9", 46.24, 10.485], ["M9", 35.44, 10.485], ["M9", 100.24, 10.485], ["M9", 165.04, 10.485],
+    ["M9", 154.24, 10.485], ["M9", 219.04, 10.485], ["M9", 283.84, 10.485], ["M9", 273.04, 10.485],
+    ["M9", 337.84, 10.485], ["M9", 402.64, 10.485], ["M9", 13.84, 40.485], ["M9", 3.04, 40.485],
+    ["M9", 67.84, 40.485], ["M9", 132.64, 40.485], ["M9", 197.44, 40.485], ["M9", 186.64, 40.485],
+    ["M9", 251.44, 40.485], ["M9", 316.24, 40.485], ["M9", 305.44, 40.485], ["M9", 370.24, 40.485],
+    ["M9", 46.24, 70.485], ["M9", 35.44, 70.485], ["M9", 100.24, 70.485], ["M9", 165.04, 70.485],
+    ["M9", 154.24, 70.485], ["M9", 219.04, 70.485], ["M9", 283.84, 70.485], ["M9", 273.04, 70.485],
+    ["M9", 337.84, 70.485], ["M9", 402.64, 70.485], ["M9", 13.84, 100.485], ["M9", 3.04, 100.485],
+    ["M9", 67.84, 100.485], ["M9", 132.64, 100.485], ["M9", 197.44, 100.485], ["M9", 186.64, 100.485],
+    ["M9", 251.44, 100.485], ["M9", 316.24, 100.485], ["M9", 305.44, 100.485], ["M9", 370.24, 100.485],
 ]
 
 # ============================================================================
@@ -149,3 +148,21 @@ scheme = "other"
 from   = ["lane*_rst_n"]
 to     = ["u_lane*.lane_rst_n"]
 reason = "each lane reset goes straight to its partition, whose own reset synchronizer releases the lane_clk domain; the lane's sign-off checks that crossing"
+
+# ============================================================================
+# Committed views
+# ============================================================================
+
+# The LEF and Liberty in views/ are copies of those that make views writes,
+# put there by make views-commit
+[[rebuilt]]
+committed = "views/orr_top/orr_top.lef"
+built     = "build/views/orr_top/orr_top.lef"
+
+[[rebuilt]]
+committed = "views/orr_top/func/*.lib"
+built     = "build/views/orr_top/func/*.lib"
+
+[[rebuilt]]
+committed = "views/orr_top/shift/*.lib"
+built     = "build/views/orr_top/shift/*.lib"
