@@ -14,9 +14,10 @@ STA       ?= sta
 CHECK_THREADS ?= 3
 
 .PHONY: checks check-fourstate check-freeze check-vt check-channels \
-        check-clocks check-flat check-scan
+        check-clocks check-flat check-scan check-restart-netlist
 
-checks: check-fourstate check-freeze check-vt check-channels check-clocks check-flat check-scan
+checks: check-fourstate check-freeze check-vt check-channels check-clocks check-flat check-scan \
+        check-restart-netlist
 
 # $(call require_files,FILES)
 define require_files
@@ -88,9 +89,9 @@ check-freeze:
 # Physical checks
 # ============================================================================
 
-# The placed databases until the routed ones exist
-CHECK_LANE_DEF ?= $(LANE_BUILD)/place/orr_lane.def
-CHECK_TOP_DEF  ?= $(TOP_BUILD)/place/orr_top.def
+# The routed databases
+CHECK_LANE_DEF ?= $(LANE_BUILD)/final/orr_lane.def
+CHECK_TOP_DEF  ?= $(TOP_BUILD)/final/orr_top.def
 CHECK_LANE_LEF ?= $(LANE_BUILD)/abstract/orr_lane.lef
 CHECK_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
@@ -268,3 +269,50 @@ check-scan: $(SCAN_DIR)/cells.v
 	    --chains 18 --own 16,17 --block-log $(SCAN_DIR)/lane_sim.log --block-chains 2 || failed=1; \
 	[ $$failed -eq 0 ] || { echo "$@: FAIL"; exit 1; }
 	@echo "$@: PASS"
+
+# ============================================================================
+# Restart run on the routed netlists
+# ============================================================================
+
+RESTART_DIR          ?= $(CHECKS)/restart_netlist
+RESTART_SEEDS        ?= 21 22 23
+RESTART_COUNT        := 10
+RESTART_LANE_NETLIST ?= $(LANE_BUILD)/final/orr_lane.v
+RESTART_TOP_NETLIST  ?= $(TOP_BUILD)/final/orr_top.v
+RESTART_BENCH        := tb/orr_tb.sv
+
+# The top netlist holds orr_lane as a black box, so the lane netlist
+# supplies it. Both are copied first, so that a rebuild during the run
+# cannot mix two versions. Flops start from random values.
+RESTART_NETLISTS = $(RESTART_DIR)/orr_lane.v $(RESTART_DIR)/orr_top.v
+
+check-restart-netlist:
+	$(call require_tool,$(VERILATOR))
+	$(call require_tool,$(PYTHON))
+	$(call require_files,$(RESTART_LANE_NETLIST) $(RESTART_TOP_NETLIST) $(CHECK_SRAM_MODEL) $(RESTART_BENCH) \
+	    $(SCAN_LIBS) tests/scan/cell_models.py tests/restart/restart_summary.py)
+	rm -rf $(RESTART_DIR) && mkdir -p $(RESTART_DIR)
+	cp -p $(RESTART_LANE_NETLIST) $(RESTART_DIR)/orr_lane.v
+	cp -p $(RESTART_TOP_NETLIST) $(RESTART_DIR)/orr_top.v
+	for file in $(RESTART_NETLISTS); do \
+	    echo "netlist $$(date -r $$file +%Y-%m-%d.%H:%M:%S) md5 $$(md5sum < $$file | cut -c1-12) $$(basename $$file)"; \
+	done > $(RESTART_DIR)/netlists.txt
+	$(PYTHON) tests/scan/cell_models.py $(addprefix --lib ,$(SCAN_LIBS)) $(addprefix --netlist ,$(RESTART_NETLISTS)) \
+	    --out $(RESTART_DIR)/cells.v > $(RESTART_DIR)/cells.log 2>&1 \
+	    || { cat $(RESTART_DIR)/cells.log; echo "$@: FAIL cell models"; exit 1; }
+	$(VERILATOR) --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module orr_tb --Mdir $(RESTART_DIR)/obj -o sim $(RESTART_DIR)/cells.v \
+	    $(RESTART_NETLISTS) $(CHECK_SRAM_MODEL) $(RESTART_BENCH) \
+	    > $(RESTART_DIR)/build.log 2>&1 || { tail -20 $(RESTART_DIR)/build.log; echo "$@: FAIL build"; exit 1; }
+	@for seed in $(RESTART_SEEDS); do \
+	    { $(RESTART_DIR)/obj/sim +test=restart +seed=$$seed +verilator+seed+$$seed +verilator+rand+reset+2 \
+	        > $(RESTART_DIR)/seed_$$seed.log 2>&1; echo $$? > $(RESTART_DIR)/seed_$$seed.exit; } & \
+	done; wait
+	@cat $(RESTART_DIR)/netlists.txt
+	@failed=0; for seed in $(RESTART_SEEDS); do \
+	    status=$$(cat $(RESTART_DIR)/seed_$$seed.exit 2>/dev/null); \
+	    [ "$$status" = 0 ] || { echo "RESTART seed $$seed: FAIL simulation exit $$status"; failed=1; }; \
+	    $(PYTHON) tests/restart/restart_summary.py --log $(RESTART_DIR)/seed_$$seed.log --seed $$seed \
+	        --restarts $(RESTART_COUNT) || failed=1; \
+	done; [ $$failed -eq 0 ] || { echo "$@: FAIL"; exit 1; }
+	@echo "$@: PASS $(words $(RESTART_SEEDS)) seeds of $(RESTART_COUNT) restarts"

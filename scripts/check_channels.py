@@ -51,14 +51,17 @@ def read_lef(path):
                 raise InputError(f"{path}:{number}: unparsed SIZE")
             macro["size"] = (float(words[1]), float(words[3]))
         elif words[0] == "PIN" and len(words) == 2:
-            pin, use = words[1], "SIGNAL"
-            macro["pins"][pin] = {"use": use, "rects": []}
+            pin, use, layer = words[1], "SIGNAL", None
+            macro["pins"][pin] = {"use": use, "rects": [], "shapes": []}
+        elif words[0] == "LAYER" and pin is not None:
+            layer = words[1]
         elif words[0] == "USE" and pin is not None:
             macro["pins"][pin]["use"] = words[1]
         elif words[0] == "RECT" and pin is not None:
             if len(words) != 5:
                 raise InputError(f"{path}:{number}: unparsed RECT")
             macro["pins"][pin]["rects"].append(tuple(float(value) for value in words[1:]))
+            macro["pins"][pin]["shapes"].append((layer, *(float(value) for value in words[1:])))
         elif words[0] == "END" and len(words) == 2 and words[1] == pin:
             pin = None
         elif words[0] == "END" and len(words) == 2 and words[1] in macros:
@@ -101,6 +104,33 @@ def read_def(path):
         raise InputError(f"{path}: no ROW statements")
     lowest_row = min(int(y) for _, y in rows) / scale
 
+    # Top ports: layer and shape of each, placed upright
+    ports = {}
+    pins = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.M | re.S)
+    for statement in (pins.group(1).split(";") if pins else []):
+        statement = " ".join(statement.split())
+        name = re.match(r"^- (\S+)", statement)
+        shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if not name:
+            continue
+        if not shape or not place or place.group(3) != "N":
+            ports[name.group(1)] = None
+            continue
+        x, y = int(place.group(1)), int(place.group(2))
+        x0, y0, x1, y1 = (int(value) for value in shape.groups()[1:])
+        ports[name.group(1)] = (shape.group(1), (x + x0) / scale, (y + y0) / scale, (x + x1) / scale, (y + y1) / scale)
+
+    # Nets that join a top port: the instance pins on each
+    port_nets = {}
+    nets = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)
+    for statement in (nets.group(1).split(";") if nets else []):
+        statement = " ".join(statement.split())
+        members = re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0])
+        named = [pin for kind, pin in members if kind == "PIN"]
+        if named:
+            port_nets[named[0]] = [(kind, pin) for kind, pin in members if kind != "PIN"]
+
     components = {}
     for statement in section.group(2).split(";"):
         statement = " ".join(statement.split())
@@ -116,7 +146,7 @@ def read_def(path):
         components[match.group(1)] = (match.group(2), location)
     if len(components) != int(section.group(1)):
         raise InputError(f"{path}: {len(components)} components read, header says {section.group(1)}")
-    return die_box, lowest_row, components
+    return die_box, lowest_row, components, ports, port_nets
 
 
 def footprint(size, location):
@@ -125,6 +155,11 @@ def footprint(size, location):
     if orient in ("W", "E", "FW", "FE"):
         width, height = height, width
     return (x, y, x + width, y + height)
+
+
+def lane_macro_shapes(macro, pin):
+    found = macro["pins"].get(pin)
+    return found["shapes"] if found else []
 
 
 def facing(edge, orient):
@@ -163,7 +198,7 @@ def main():
         for master in (args.lane, args.sram):
             if master not in macros or macros[master]["size"] is None:
                 raise InputError(f"no LEF MACRO with SIZE for {master}")
-        die, lowest_row, components = read_def(args.def_file)
+        die, lowest_row, components, ports, port_nets = read_def(args.def_file)
     except (InputError, OSError, ValueError) as error:
         print(f"check_channels: FAIL {error}")
         return 1
@@ -199,11 +234,32 @@ def main():
     if len(orientations) > 1:
         failures.append(f"lanes in {len(orientations)} orientations {sorted(orientations)}")
 
-    # A lane abuts the south edge when no row of the core lies under it
+    # A lane abuts the south edge when its outline starts on the die edge
     for name in by_x:
-        if boxes[name][1] > lowest_row + 1e-6:
+        if boxes[name][1] > die[1] + 1e-6:
             failures.append(f"{name} south edge at y = {boxes[name][1]:.3f} um, "
-                            f"{boxes[name][1] - lowest_row:.3f} um above the lowest row")
+                            f"{boxes[name][1] - die[1]:.3f} um above the die edge")
+
+    # Each south port lies on the lane pin that its net joins, on the same
+    # layer, with nothing else on the net
+    on_pin = 0
+    for port in sorted(name for name in ports if name.startswith("lane")):
+        members = port_nets.get(port, [])
+        shape = ports[port]
+        if shape is None or len(members) != 1 or members[0][0] not in lanes:
+            failures.append(f"port {port} does not go straight to one lane pin ({members})")
+            continue
+        instance, pin = members[0]
+        x, y, _ = lanes[instance]
+        touching = [
+            lef for lef in lane_macro_shapes(macros[args.lane], pin)
+            if lef[0] == shape[0] and x + lef[1] <= shape[3] and shape[1] <= x + lef[3]
+            and y + lef[2] <= shape[4] and shape[2] <= y + lef[4]]
+        if not touching:
+            failures.append(f"port {port} ({shape[0]}) does not touch {instance}/{pin}")
+        else:
+            on_pin += 1
+    say(f"South ports on their lane pins: {on_pin}")
 
     # Lane ports toward the sub-ADCs face south in the placed orientation
     lane_macro = macros[args.lane]

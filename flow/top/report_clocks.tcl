@@ -65,7 +65,8 @@ proc spread {values} {
 proc sink_arrivals {clock} {
     set groups [dict create own {} sram {} lane {}]
     foreach pin [all_registers -rise_clock $clock -clock_pins] {
-        if {[lsearch -exact [get_property [get_property $pin clocks] name] $clock] < 0} {
+        set pin_clocks [get_property $pin clocks]
+        if {![llength $pin_clocks] || [lsearch -exact [get_property $pin_clocks name] $clock] < 0} {
             continue
         }
         set arrival [get_property $pin arrival_max_rise]
@@ -112,4 +113,35 @@ figure core_clk_lane_registers_ps [format "%.1f %.1f" $lane_low $lane_high]
 figure core_clk_insertion_ps [format %.1f $all_high]
 figure core_clk_skew_all_ps [format %.1f [expr {$all_high - $all_low}]]
 puts $everything
+
+# ============================================================================
+# SRAM inputs
+# ============================================================================
+
+# Clock arrival of the registers that launch into the SRAM inputs, against
+# the SRAM clock pins, and the hold buffers that the inputs carry
+set launch_arrivals {}
+set hold_cells {}
+set sram_inputs 0
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"] -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+        continue
+    }
+    incr sram_inputs
+    foreach start [get_fanin -to $pin -startpoints_only -trace_arcs timing] {
+        if {[get_property $start is_clock]} {
+            dict set launch_arrivals [get_full_name $start] [get_property $start arrival_max_rise]
+        }
+    }
+    foreach cell [get_fanin -to $pin -only_cells -trace_arcs timing] {
+        if {[string match hold* [get_full_name $cell]]} {
+            dict set hold_cells [get_full_name $cell] 1
+        }
+    }
+}
+if {[dict size $launch_arrivals]} {
+    lassign [spread [dict values $launch_arrivals]] low high mean
+    figure sram_launch_registers_ps [format "%.1f %.1f (mean %.1f, %d)" $low $high $mean [dict size $launch_arrivals]]
+}
+figure sram_input_hold_buffers [format "%d on %d inputs" [dict size $hold_cells] $sram_inputs]
 close $figures
