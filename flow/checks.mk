@@ -216,8 +216,8 @@ SCAN_DIR  := $(CHECKS)/scan
 SCAN_TB   := tests/scan/scan_shift.sv
 SCAN_LIBS  = $(call kit_libs,SS)
 
-# The placed netlists until the routed ones are signed off
-CHECK_NETLIST_STAGE ?= placed
+# The routed netlists that sign-off writes; placed ones on request
+CHECK_NETLIST_STAGE ?= final
 ifeq ($(CHECK_NETLIST_STAGE),final)
 SCAN_LANE_NETLIST := $(CHECK_LANE_NETLIST)
 SCAN_TOP_NETLIST  := $(CHECK_TOP_NETLIST)

@@ -18,7 +18,10 @@ foreach cell [get_fanout -from [get_ports {lane_data[*] lane_marker}] -endpoints
         lappend capture $inst
     }
 }
-set mux [[lindex [[[$block findBTerm lane_clk] getNet] getITerms] 0] getInst]
+# The mux that pre_cts.tcl rebuilt. The tree may have put a root buffer
+# between the pin and the mux, and the branch must come after the mux, or
+# the capture flops never see scan_clk.
+set mux [$block findInst $::clock_mux(lane_clk)]
 set mux_net [[$mux findITerm Y] getNet]
 
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] capture_clock_buffer]

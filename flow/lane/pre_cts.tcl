@@ -58,6 +58,7 @@ foreach port {core_clk lane_clk} {
         set mux [rebuild_clock_mux $block $mux $clock]
         utl::info FLW 934 "pre_cts.tcl: $port mux [$mux getName] rebuilt as [[$mux getMaster] getName]"
     }
+    set ::clock_mux($port) [$mux getName]
     set pin_box [$bterm getBBox]
     set north [expr {[$pin_box yMin] > ([$core yMin] + [$core yMax]) / 2}]
     set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$mux getMaster] getWidth]) / 2}]
