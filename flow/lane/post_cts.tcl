@@ -6,10 +6,12 @@
 # Capture branch
 # ============================================================================
 
-# The flops that capture lane_data and lane_marker get their own buffer
-# straight from the lane_clk mux, ahead of the balanced tree. Their input
-# delay cells are sized to this short insertion, so the hold padding on the
-# sample word stays small at both corners.
+# The flops that capture lane_data and lane_marker get a branch of their
+# own, ahead of the balanced tree: a copy of the lane_clk root mux beside
+# them, with the mux's own inputs, and a buffer. Their input delay cells are
+# sized to this short insertion, so the hold padding on the sample word
+# stays small at both corners. The copy keeps scan_clk on the branch in
+# shift, and being fed like the mux it stays clear of the tree's loads.
 set block [ord::get_db_block]
 set capture {}
 foreach cell [get_fanout -from [get_ports {lane_data[*] lane_marker}] -endpoints_only -only_cells] {
@@ -18,16 +20,19 @@ foreach cell [get_fanout -from [get_ports {lane_data[*] lane_marker}] -endpoints
         lappend capture $inst
     }
 }
-# The mux that pre_cts.tcl rebuilt. The tree may have put a root buffer
-# between the pin and the mux, and the branch must come after the mux, or
-# the capture flops never see scan_clk.
 set mux [$block findInst $::clock_mux(lane_clk)]
-set mux_net [[$mux findITerm Y] getNet]
+set copy [odb::dbInst_create $block [$mux getMaster] capture_clock_mux]
+foreach pin {A1 A2 B1 B2} {
+    [$copy findITerm $pin] connect [[$mux findITerm $pin] getNet]
+}
+set copy_net [odb::dbNet_create $block capture_clock_root]
+$copy_net setSigType CLOCK
+[$copy findITerm Y] connect $copy_net
 
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] capture_clock_buffer]
 set branch [odb::dbNet_create $block capture_clock]
 $branch setSigType CLOCK
-[$buffer findITerm A] connect $mux_net
+[$buffer findITerm A] connect $copy_net
 [$buffer findITerm Y] connect $branch
 
 set x_sum 0
@@ -42,6 +47,8 @@ foreach flop $capture {
 }
 $buffer setLocation [expr {$x_sum / [llength $capture]}] $y_min
 $buffer setPlacementStatus PLACED
+$copy setLocation [expr {$x_sum / [llength $capture] - [[$copy getMaster] getWidth]}] $y_min
+$copy setPlacementStatus PLACED
 global_connect
 detailed_placement
 utl::info FLW 932 "post_cts.tcl: [llength $capture] capture flops on capture_clock_buffer"
