@@ -402,7 +402,7 @@ top: route-top
 # the end if any of them failed.
 SIGNOFF_STEPS := "signoff run signoff/orr_lane.toml" "signoff run signoff/orr_top.toml" "$(MAKE) -k checks"
 
-signoff: all
+signoff: all views
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	    echo "== $$step"; $$step || failed=1; \
 	done; \

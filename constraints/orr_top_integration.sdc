@@ -23,11 +23,11 @@ set lanes       {0 1 2 3 4 5 6 7}
 
 # Mean propagated arrival at the block's registers, from an ideal edge at
 # the pin and without derates, measured by make check-integration-sdc on the
-# routed top of build/top/final dated 04:21. The output, AHB and scan
+# routed top of run T22. The output, AHB and scan
 # budgets count from these registers, so they are moved to the pin below.
-set core_insertion [dict get {SS 340.8 FF 217.0} $::orr_corner]
-set ahb_insertion  [dict get {SS  93.5 FF  54.0} $::orr_corner]
-set scan_insertion [dict get {SS 353.5 FF 226.3} $::orr_corner]
+set core_insertion [dict get {SS 379.6 FF 240.5} $::orr_corner]
+set ahb_insertion  [dict get {SS 109.9 FF  67.8} $::orr_corner]
+set scan_insertion [dict get {SS 388.6 FF 246.2} $::orr_corner]
 
 if {$::orr_mode eq "func"} {
 
