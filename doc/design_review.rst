@@ -161,3 +161,80 @@ each.
      - high
      - ``N_INTERP`` set to 3, the value in its range of 1 to 3 that comes nearest the planned total (about 4,900 more cells), giving 3 replacements per core cycle. Nothing else was added or removed.
      - bench ``workload`` (``FIGURE replacements_per_cycle`` 3.0), ``make ci-bench-interp`` (``N_INTERP`` 1 and 2), run record ``010_interp_three.rst``
+   * - P2
+     - The lanes sit 2.7 um above the south edge on 2.16 um of rows that hold top port buffers.
+     - medium
+     - Lanes placed on the die edge, each top south port on its lane pin with no top buffer; the lane's own port buffer stands behind every south pin. Sign-off's port-buffer check and extraction read these 344 ports as bare and unwired, which stands in ``signoff/pending`` with the report lines.
+     - ``make check-channels`` (lanes at y = 0, 344 ports on their lane pins), run record ``013_top_second_floorplan.rst``
+   * - P3
+     - The die is 52,424 um2 and 3.77:1 against the 50,000 um2 goal, and the strip is 45.5% full against 53%.
+     - medium
+     - Channels sized to what crosses them (nothing, so 0.432 um), lane reshaped to 50.544 by 61.02 um so that the lane row fills the 53% strip. Die 45,470 um2, 3.69:1, strip 52.7%. The upright SRAM column rules out 4:1 together with 53% (``doc/floorplan.rst`` section 2.3).
+     - ``make top`` floorplan check, ``make check-channels``, run T21
+   * - P4
+     - Shift-mode hold at the lane's north inputs misses by 2.9 ps at FF and 0.5 ps at TT, because the flow's repair counts the port budgets from another reference register than sign-off's.
+     - medium
+     - ECO stage on the routed lane that finds each corner's reference register and repairs every mode and corner at once (``make eco-lane``). The lane's sign-off passes (L15). The north inputs keep +2.1 ps of hold in the shift mode at FF, under the 6 ps asked for, because of their narrow window; flat timing reads +10.5 ps there.
+     - lane sign-off (SIGNOFF PASS), run record ``012_lane_outline_eco.rst``, ``make check-flat``
+   * - P5
+     - The lane Liberty has no ``scan_clk`` arcs, so the top's shift mode bounds the lane's scan and trim ports only by its own constraints, and flat timing missed shift-mode hold by 16.9 ps at lane 0's scan input.
+     - medium
+     - Lane views for each mode at SS, TT and FF, and a view with both modes' arcs that the top and its sign-off read (``scripts/merge_lane_views.py``).
+     - ``make check-flat`` in both modes at SS and FF, top sign-off
+   * - P6
+     - 801 hold buffers sit on the SRAM inputs after the routed repair.
+     - low
+     - The SRAM clock pins already hang on copies of the register tree's leaves (T22 at SS: SRAM pins 374.6 to 427.7 ps, launching registers 373.4 to 425.4 ps, mean 392.6 ps). The buffers come from the SRAM model's 50 ps hold at every input and corner. Clocking the SRAMs two tree levels earlier cut them from 1,433 to 1,019 (T19, T20) but raised the skew across all sinks to 141.7 ps, so it was not kept. T22 has 2,057 on the 1,056 inputs.
+     - ``build/top/final/figures_*.txt`` (``sram_*``), run record ``013_top_second_floorplan.rst``
+   * - P7
+     - The lane closes setup with +3.5 ps.
+     - low
+     - The worst lane paths are the north inputs, bounded by the window between setup at SS and shift-mode hold at FF; what bounds them and what comes next is in run record ``012_lane_outline_eco.rst``.
+     - lane sign-off, run record ``012_lane_outline_eco.rst``
+
+5. Review of the second floorplan
+=================================
+
+The second floorplan (lanes on the south edge, 0.432 um channels, lane row
+as wide as the 53% strip) was reviewed before it was built, against the
+requirements, the plan and its derivation only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With no top buffer on the south ports, sign-off's port-buffer check fails on the 336 switching south ports, since it reads the lane as a macro.
+     - high
+     - Kept as planned: each port goes straight to a lane pin behind which the lane's own port buffer stands. Listed in ``signoff/pending`` with the report line, and the lane's electrical check stands in.
+     - top sign-off, ``make check-channels``
+   * - F2
+     - The gap between SRAMs 1 and 2, where the interpolators and the clip map sit, loses 11% of its area while the third unit adds about 715 um2 there.
+     - medium (estimate)
+     - Read at placement: no overflow at global route beyond 67 gcell edges with free tracks, and the worst routed path is unit 0's, at +2.4 ps.
+     - run T19 and T21
+   * - F3
+     - Lane origins at 0.972 um would be off the M5 track grid.
+     - low
+     - The floorplan script puts every lane origin on the 0.432 um grid (x = 1.296 + 50.976 K).
+     - ``build/top/floorplan/floorplan_top.json``
+   * - F4
+     - Both utilizations land just under target (52.97% and 57.99%).
+     - low
+     - The checks take 1% either side of the target; the built strip is 52.7% and the lane 58.0%.
+     - ``make top`` floorplan check, lane floorplan check
+   * - F5
+     - The lane area counts flops at their scan size, the top's area does not.
+     - low
+     - Not changed: the strip check and the derivation both use the synthesized area, as the strip target is stated.
+     - ``scripts/top_check_floorplan.py``
+   * - F6
+     - The arithmetic of the 4:1 argument in the draft was wrong (56.6 um, not 54 um, and the lane margins left out).
+     - low
+     - Corrected in ``doc/floorplan.rst`` section 2.3; the conclusion stands.
+     - document

@@ -9,37 +9,31 @@ ORR floorplan and clocking
 1. Die
 ======
 
-The ORR die is a rectangle of 444.312 by 117.99 um. Eight copies of the lane
-partition ``orr_lane`` stand in a row along the south edge in lane order 0
-to 7, with the sub-ADC pins on their south sides, on 2.16 um of rows that
-hold the south port buffers. The north strip above them holds the top
-logic, the four snapshot SRAMs and the output registers, and the output bus
-leaves the north edge in lane order. AHB, resets, scan and ``core_clk``
-enter on the west edge.
+The ORR die is a rectangle of 409.752 by 110.97 um. Eight copies of the lane
+partition ``orr_lane`` stand in a row on the south edge in lane order 0 to 7,
+with the sub-ADC pins on their south sides on the die edge. The north strip
+above them holds the top logic, the four snapshot SRAMs and the output
+registers, and the output bus leaves the north edge in lane order. AHB,
+resets, scan and ``core_clk`` enter on the west edge.
 
 Each figure below names the run that produced it. Runs are listed in
-``runs/README.rst``, and section 12 gives the file that holds each figure.
-The main figures of the routed layout (lane run L10, top run T16 of commit
-47c619b) are listed below.
+``runs/README.rst``. The outline follows from the synthesis at
+``N_INTERP`` = 3 (lane run L15, top run T22).
 
 =======================  ============================================  =====
 Item                     Value                                         Run
 =======================  ============================================  =====
-Die                      444.312 x 117.99 um, aspect 3.77:1            T16
-Lane outline             47.088 x 65.61 um, 57.9% by synthesis         L10
-Lane row                 origins at y = 2.7 um, pitch 55.296 um        T16
-Channels                 8.208 um (limit 12 um)                        T16
-North strip              443.232 x 49.14 um from y = 68.31 um          T16
-Strip utilization        45.5% by synthesis, 52.0% placed              T16
-SRAMs                    four ``fakeram7_64x256``, upright,            T16
-                         y = 69.936 um
-Static drop, top grid    1.15% (limit 2%)                              T16
+Die                      409.752 x 110.97 um = 45,470 um2, 3.69:1      T22
+Lane outline             50.544 x 61.02 um = 3,084.2 um2, 58.0%        L15
+Lane row                 origins at y = 0, x = 1.296 + 50.976 K um     T22
+Channels and ends        0.432 um                                      T22
+North strip              408.672 x 49.41 um from y = 61.02 um          T22
+Strip utilization        52.6% by synthesis                            T22
+SRAMs                    four ``fakeram7_64x256``, upright,            T22
+                         y = 62.928 um
 =======================  ============================================  =====
 
-Two figures miss the plan. The strip is 45.5% full against 53%, because the
-SRAMs stand upright (section 3), and the lanes sit 2.7 um above the die
-edge instead of abutting it (section 4). ``make check-channels`` fails on
-both.
+The die area goals are 3,100 um2 for the lane and 50,000 um2 for the top.
 
 2. Lane outline
 ===============
@@ -55,63 +49,69 @@ area is the cell area at the 58% utilization target.
 =================================  ==============  =====
 Quantity                           Value           Run
 =================================  ==============  =====
-Cells at synthesis                 9,846           L10
-Flops (counted as scan flops)      2,326           L10
-Cell area with scan flops          1,651.6 um2     L10
-Core area at 58%                   2,847.5 um2     L10
+Cells at synthesis                 9,846           L15
+Flops (counted as scan flops)      2,326           L15
+Cell area with scan flops          1,651.6 um2     L15
+Core area at 58%                   2,847.5 um2     L15
 =================================  ==============  =====
 
-2.2 Width from the 4:1 die
---------------------------
+2.2 Width from the strip
+------------------------
 
-The lane width is chosen so that the whole die comes out at 4:1. With ``w``
-and ``h`` the lane's die width and height in um, the die and the lane core
-must satisfy
+The SRAM column sets the height of the north strip (section 3), so the strip
+meets 53% only at one width, and the lane row is made to fill that width.
+With the top's own cells at 4,401.3 um2 (synthesis at ``N_INTERP`` = 3) and
+the SRAMs at 6,224.4 um2, a strip of 49.14 um is 53% full at
 
 ::
 
-    die width  = 8 x (w + 8.0) + 2 x 0.54
-    die height = h + 43.0 + 2.16 + 2 x 0.54
-    die width  = 4 x die height
-    (w - 2 x 1.08) x (h - 2 x 1.08) = 2,847.5
+    S = (4,401.3 + 6,224.4) / (0.53 x 49.14) = 407.99 um
 
-where 8.0 um is the planned channel, 43.0 um the planned north strip, 2.16 um
-the rows under the lanes, 0.54 um the top's core margin and 1.08 um the
-lane's. The solution is w = 47.48 um. The width is rounded down to the
-0.432 um grid, which is a multiple of both the 0.054 um site and the 0.048 um
-M4 and M5 track pitch, so that every lane origin and pin lands on the same
-tracks. Rounding down keeps the strip at least as full as planned. The core
-height then follows from the core area in whole rows of 0.27 um.
+The lane row fills it with seven channels and two ends of 0.432 um, so the
+lane is (407.99 - 9 x 0.432) / 8 = 50.51 um wide, taken to the nearest step of
+the 0.432 um grid. The grid is a multiple of both the 0.054 um site and the
+0.048 um M4 and M5 track pitch, so that every lane origin and pin lands on the
+same tracks. The core height then follows from the core area in whole rows
+of 0.27 um.
 
 =================================  ====================================  =====
 Quantity                           Value                                 Run
 =================================  ====================================  =====
-Width for a 4:1 die                47.48 um                              L10
-Die width on the 0.432 um grid     47.088 um (109 steps)                 L10
-Core width                         44.928 um                             L10
-Core height                        2,847.5 / 44.928 = 63.38 um,          L10
-                                   rounded up to 235 rows = 63.45 um
-Die height                         65.61 um                              L10
-Utilization                        1,651.6 / (44.928 x 63.45) = 57.9%    L10
-Utilization placed                 62.4% (11,202 cells)                  L10
+Width for a 53% strip              50.51 um                              L15
+Die width on the 0.432 um grid     50.544 um (117 steps)                 L15
+Core width                         48.384 um                             L15
+Core height                        2,847.5 / 48.384 = 58.85 um,          L15
+                                   rounded up to 218 rows = 58.86 um
+Die height                         61.02 um                              L15
+Die area                           3,084.2 um2 (goal 3,100 um2)          L15
+Utilization                        1,651.6 / (48.384 x 58.86) = 58.0%    L15
+Utilization placed                 63.3% (11,399 cells)                  L15
 =================================  ====================================  =====
 
-The placed figure includes the clock tree, the hold delay cells and the
-port buffers. The derivation assumes the planned strip of 43.0 um, so the
-built die, with its 49.14 um strip, comes out at 3.77:1 (section 4).
-The first outline (51.84 by 58.32 um, runs L3 to L5) had the same area in a squarer
-shape and gave a die of 4.62:1 with the strip 48% full. Record
-``runs/003_lane_aspect.rst`` describes the change.
+The placed figure includes the clock tree, the hold delay cells and the port
+buffers. The outline before (47.088 by 65.61 um, runs L9 and L10) was taken
+for a 4:1 die with planned 8 um channels and a 43 um strip.
+
+2.3 Why the die is not 4:1
+--------------------------
+
+At 53% the strip is about 408 um wide whatever the lanes do. A 4:1 die of
+that width is 102.3 um high, which leaves 52.65 um for the lanes below a
+49.68 um strip and margin. A lane that short needs a core 56.4 um wide
+(2,847.5 / 50.49), so a lane of 58.56 um, and eight of them need about 472 um.
+The die-area goal, 53% and 4:1 therefore cannot all hold with the upright
+SRAM column (section 3). The outline meets the area goal and 53%, and comes
+out at 3.69:1. The widest lane that keeps the strip within 1% of 53% gives
+about 3.79:1. The project's floorplan check takes 3.5 to 4.5 as about 4:1.
 
 3. North strip
 ==============
 
 The strip height is set by the SRAM column. Each SRAM stands upright, so it
 is 46.8 um tall, with its pin edge (all pins on one edge, on M4) facing west
-for SRAMs 0 and 1 and east for SRAMs 2 and 3. Below it 1.62 um of rows are
-kept free of placement for routing, and 0.54 um close the column above it.
-The strip takes the taller of the column and the height that the 53% target
-asks for, in whole rows.
+for SRAMs 0 and 1 and east for SRAMs 2 and 3. Below it 1.89 um are kept for
+rows, and 0.54 um close the column above it. The strip takes the taller of
+the column and the height that the 53% target asks for, in whole rows.
 
 The plan turned each SRAM so that its pin edge faced the lanes, which made
 it 33.25 um tall. Turned, its M4 pins lie on a horizontal edge inside the
@@ -120,79 +120,84 @@ macro's M4 obstruction, and the router finds no access point for any of the
 with vias in the pins. Upright, the pins lie on vertical M4 tracks and are
 reached. With the pin edges facing the die centre global routing overflowed
 811 gcells, and facing away from it 107, so the pin edges face away (run
-T13). The hold buffers of the SRAM inputs (801 after the routed repair) are
-placed in the rows beside the pin edges.
+T13).
+
+The rows under the SRAMs are cut by the flow's macro halos, so the tree
+nodes that were planned there stand in the row pieces between the SRAMs
+nearest to their place (run T22).
 
 ====================================  ==================================================  =====
 Quantity                              Value                                               Run
 ====================================  ==================================================  =====
-Top cells at synthesis (own)          23,785 cells, 3,686.4 um2                           T16
-SRAM area                             4 x 33.25 x 46.8 = 6,224.4 um2                      T16
-Strip width (top core width)          443.232 um                                          T16
-Height by the SRAM column             1.62 + 46.8 + 0.54 = 48.96 um                       T16
-Height by 53% utilization             (3,686.4 + 6,224.4) / (0.53 x 443.232) = 42.19 um   T16
-Strip height                          182 rows = 49.14 um                                 T16
-Utilization by synthesis              9,910.8 / (443.232 x 49.14) = 45.5%                 T16
-Utilization placed                    52.0%                                               T16
+Top cells at synthesis (own)          28,757 cells, 4,405.7 um2                           T22
+SRAM area                             4 x 33.25 x 46.8 = 6,224.4 um2                      T22
+Strip width (top core width)          408.672 um                                          T22
+Height by the SRAM column             1.89 + 46.8 + 0.54 = 49.23 um                       T22
+Height by 53% utilization             (4,405.7 + 6,224.4) / (0.53 x 408.672) = 49.08 um   T22
+Strip height                          183 rows = 49.41 um                                 T22
+Utilization by synthesis              10,630.1 / (408.672 x 49.41) = 52.6%                T22
+Utilization placed                    59.1%                                               T22
 ====================================  ==================================================  =====
 
-The column is 6.8 um taller than the 53% height, so the strip comes out
-7.5 points under its target, and this is listed as a miss. With turned SRAMs
-the column was 42.87 um and the strip 52.1% full (run T10), but that layout
-cannot be routed. The placed figure includes the port buffers, the scan
-flops, the clock tree and the timing repair.
+The placed figure includes the port buffers, the scan flops, the clock tree
+and the timing repair.
 
 4. Die size and aspect
 ======================
 
-The die width is made of the lane row and its margins. The ends are half a
-channel, rounded up to the 0.432 um grid, and the core width is rounded up to
-the same grid, which leaves the west end a little wider than the east end.
+The die width is made of the lane row and its margins. The lane origins lie
+on the 0.432 um grid, which leaves the west end a little wider than the east
+end.
 
 =========================  ============
 Part (west to east)        Width (um)
 =========================  ============
 Core margin                0.54
-West end                   4.644
-Eight lanes                376.704
-Seven channels             57.456
-East end                   4.428
+West end                   0.756
+Eight lanes                404.352
+Seven channels             3.024
+East end                   0.54
 Core margin                0.54
-Die width                  444.312
+Die width                  409.752
 =========================  ============
 
-The die height is made of the rows under the lanes, the lanes and the strip.
+The die height is made of the lanes and the strip. The lanes abut the south
+edge, so the core starts at the die edge there.
 
 =========================  ============
 Part (south to north)      Height (um)
 =========================  ============
+Lanes                      61.02
+North strip                49.41
 Core margin                0.54
-Rows under the lanes       2.16
-Lanes                      65.61
-North strip                49.14
-Core margin                0.54
-Die height                 117.99
+Die height                 110.97
 =========================  ============
 
-The die is 3.77:1 and has an area of 52,424 um2 (run T16). It was 3.99:1
-with turned SRAMs (run T10), and the upright SRAM column adds 6.2 um of
-height. The rows under the lanes hold the buffers of the south ports,
-which sign-off wants on every port, so the lanes sit 2.7 um above the die
-edge and 2.16 um above the lowest row instead of abutting the south edge.
-This is listed as a miss.
+The die is 3.69:1 and has an area of 45,470 um2 (run T22), against the goal
+of 50,000 um2.
+
+Every south port of the top lies on the lane pin that it reaches, on the same
+track and layer (M3), and its net is held as it is, so the port meets the lane
+pin with no top buffer. The lane's own port buffer sits behind every south
+pin. The rows under the lanes that held top port buffers before (run T16) are
+gone.
 
 5. Channels
 ===========
 
-The lane pitch is the lane width plus the planned 8 um channel, rounded up to
-the 0.432 um grid. This gives 55.296 um (128 steps) and a channel of
-8.208 um between every pair of lanes, against the limit of 12 um. The rows
-in the band of the lanes are closed to placement apart from their end caps,
-so the channels carry routing only and the repeaters of long nets stand in
-the strip. The lane abstract blocks M1 to M5 over the whole block, so top
-signals cross the lanes on M6 and M7. ``scripts/top_check_floorplan.py``
-(in ``make top``) and ``scripts/check_channels.py`` check the widths, the
-lane order and the orientations.
+Nothing has to cross the band of the lanes. Every lane pin lies on the north
+or the south edge, the south pins go straight to the die edge, the north pins
+face the strip, and the lane abstract blocks M1 to M5, so top nets that pass
+over a lane use M6 and M7. At global route of the layout before (run T16,
+8.208 um channels), the channel guides held only the wires of top repeaters
+and port buffers that the placer had put in the rows of the lane band (11 to
+31 nets on M2 and up to 121 on M6 in each channel), none of which needed the
+channel. The channels are therefore one step of the lane grid, 0.432 um,
+against the limit of 12 um. With the 0.54 um row halo round every macro no
+row lies in a channel or at either end, so nothing is placed there.
+``scripts/top_check_floorplan.py`` (in ``make top``) and
+``scripts/check_channels.py`` check the widths, the lane order and the
+orientations.
 
 6. Pin plan
 ===========
@@ -253,11 +258,11 @@ SRAMs 0 and 1 face west and SRAMs 2 and 3 are mirrored to face east.
 ===================================  ===================  ======  ====================  ======================================  =====
 Instance                             Master               Orient  Pin edge              Origin (um)                             Run
 ===================================  ===================  ======  ====================  ======================================  =====
-``u_lane0`` to ``u_lane7``           ``orr_lane``         R0      north and south       x = 5.184 + 55.296 K, y = 2.7           T16
-``u_snap.g_ram[0].u_ram.u_macro``    ``fakeram7_64x256``  R0      west                  (39.744, 69.936), over lanes 0 and 1    T16
-``u_snap.g_ram[1].u_ram.u_macro``    ``fakeram7_64x256``  R0      west                  (150.336, 69.936), over lanes 2 and 3   T16
-``u_snap.g_ram[2].u_ram.u_macro``    ``fakeram7_64x256``  MY      east                  (260.928, 69.936), over lanes 4 and 5   T16
-``u_snap.g_ram[3].u_ram.u_macro``    ``fakeram7_64x256``  MY      east                  (371.52, 69.936), over lanes 6 and 7    T16
+``u_lane0`` to ``u_lane7``           ``orr_lane``         R0      north and south       x = 1.296 + 50.976 K, y = 0             T22
+``u_snap.g_ram[0].u_ram.u_macro``    ``fakeram7_64x256``  R0      west                  (35.424, 62.928), over lanes 0 and 1    T22
+``u_snap.g_ram[1].u_ram.u_macro``    ``fakeram7_64x256``  R0      west                  (137.376, 62.928), over lanes 2 and 3   T22
+``u_snap.g_ram[2].u_ram.u_macro``    ``fakeram7_64x256``  MY      east                  (239.328, 62.928), over lanes 4 and 5   T22
+``u_snap.g_ram[3].u_ram.u_macro``    ``fakeram7_64x256``  MY      east                  (341.28, 62.928), over lanes 6 and 7    T22
 ===================================  ===================  ======  ====================  ======================================  =====
 
 The flops of the freeze register (``u_freeze``) are fixed by
@@ -314,17 +319,16 @@ M9     vertical    1.6          10.8        mesh, bump landing
 The 3% static drop is shared as 1% inside the lane and 2% at the top,
 because the two drops add. The bumps alternate VDD and VSS in a checkerboard
 at a 30 um pitch with 16 um pads, as many as fit, centred on the die. On the
-die of run T16 this is 15 columns by 4 rows, 30 bumps of each net, at
-x = 12.156 + 30 i and y = 13.995 + 30 j um, with VDD where i + j is even.
-Each bump feeds every M9 strap of its own net under its pad, which gives 48
-VDD and 46 VSS feed points. ``make ir-top`` writes them to
-``build/top/ir/sources.toml``.
+die of run T22 this is 14 columns by 4 rows, 28 bumps of each net. Each bump
+feeds every M9 strap of its own net under its pad, which gives 44 VDD and 40
+VSS feed points. ``make ir-top`` writes them to ``build/top/ir/sources.toml``,
+and they stand in ``signoff/orr_top.toml``.
 
 The drop was first computed by ``flow/top/ir.tcl`` on the placed grid at
 TT and 0.7 V, with 10 mW for each lane, 5 mW for each SRAM and 20 mW for
-the top's own cells spread by area. These 120 mW on 0.0495 mm2 are
-2.4 W/mm2, or 171 mA from 30 VDD bumps (5.7 mA a bump). The pitch was chosen
-from the runs below on the die of run T10.
+the top's own cells spread by area. On the die of run T22 these 120 mW give
+1.07% on the worse net. The pitch was chosen from the runs below on the die
+of run T10.
 
 ===========  =====  ==========  ==========
 Pitch (um)   Bumps  VDD drop    VSS drop
@@ -337,9 +341,8 @@ Pitch (um)   Bumps  VDD drop    VSS drop
 
 Above 30 um the drop depends on whether one or two straps of the bump's net
 fall under its pad, so it does not rise steadily with the pitch. On the
-routed layout sign-off computes the drop from the workload's activity. The
-top reads 1.15% with the bump points of the final die (commit 47c619b), and
-each lane 0.18% inside its own grid (run L10), against shares of 2% and 1%.
+routed layout sign-off computes the drop from the workload's activity
+(section 11).
 
 9. Clock plan
 =============
@@ -364,9 +367,10 @@ are SLVT.
 Each ``lane_clkK`` enters under its lane and goes straight to the middle of
 the lane's south edge. Inside the lane a balanced tree clocks the write side
 of the elastic buffer. The flops that capture ``lane_data`` and
-``lane_marker`` get their own buffer straight from the multiplexer, ahead of
-the balanced tree, so their insertion is short and their hold delay cells
-stay small at both corners.
+``lane_marker`` get a branch of their own ahead of the balanced tree: a copy
+of the multiplexer beside them, fed like it, and a buffer. Their insertion
+is short, so their hold delay cells stay small at both corners, and in shift
+they take ``scan_clk`` like every other flop (run record 014).
 
 ``hclk`` enters on the west edge and clocks only the AHB block at the west
 end (124 flops, run T10). It has no insertion target.
@@ -381,26 +385,25 @@ are measured at each corner from propagated arrivals without derates, by
 ==========  ==========================================  ==========  ===========  ==============================
 Clock       Segment                                     Insertion   Skew         Measured at SS (FF)
 ==========  ==========================================  ==========  ===========  ==============================
-core_clk    top pin to the eight lane pins              350 ps      15 ps        275 to 285 ps, 10.5 ps
-                                                                                 (197 to 204 ps, 7.6 ps)
-core_clk    lane pin to lane registers                  200 ps      35 ps        124 to 143 ps, 19 ps
-                                                                                 (75 to 86 ps, 11 ps)
-core_clk    top pin to any register, all levels         600 ps      100 ps       365 to 429 ps, 64 ps
-                                                                                 (241 to 291 ps, 50 ps)
-lane_clk    lane pin to lane registers                  350 ps      80 ps        54 to 80 ps, 26 ps
-                                                                                 (33 to 46 ps, 13 ps)
+core_clk    top pin to the eight lane pins              350 ps      15 ps        243.5 to 265.3 ps, 21.8 ps
+                                                                                 (162.8 to 179.6 ps, 16.8 ps)
+core_clk    lane pin to lane registers                  200 ps      35 ps        120.4 to 140.5 ps, 20.1 ps
+                                                                                 (73.2 to 84.0 ps, 10.9 ps)
+core_clk    top pin to any register, all levels         600 ps      100 ps       360.8 to 429.8 ps, 69.0 ps
+                                                                                 (227.9 to 281.9 ps, 54.0 ps)
+lane_clk    lane pin to lane registers                  350 ps      80 ps        54.4 to 95.7 ps, 41.2 ps
+                                                                                 (32.8 to 55.1 ps, 22.3 ps)
 ==========  ==========================================  ==========  ===========  ==============================
 
-The lane figures are from run L10 and the others from commit 47c619b. The
-top's own registers see 365 to 413 ps at SS, balanced to the lane registers
-(399 to 428 ps) by the tree builder and pad buffers at the die centre.
-The top tree and the lane tree add up to 350 + 200 = 550 ps, and the top's
-own registers are balanced to the same total, which leaves 50 ps of the
-600 ps target. Two lane registers differ by at most 15 + 35 = 50 ps, so the
-100 ps target across all levels keeps 50 ps for the top's own registers. The
-5% derate on the clock path that two registers do not share (up to about
-45 ps) is carried in the timing budgets of section 10 as part of the slack,
-not in the skew.
+The figures are from lane run L15 and top run T22. The lane pins spread by
+21.8 ps at SS, over the plan's 15 ps share, and the top's own registers
+(360.8 to 429.8 ps) are balanced to the lane registers by the tree builder
+at the die centre, so the 100 ps target across all levels holds with 31 ps
+to spare. The top tree and the lane tree add up to 350 + 200 = 550 ps, and
+the top's own registers are balanced to the same total, which leaves 50 ps
+of the 600 ps target. The 5% derate on the clock path that two registers do
+not share (up to about 45 ps) is carried in the timing budgets of section
+10 as part of the slack, not in the skew.
 
 10. Timing budgets
 ==================
@@ -413,12 +416,12 @@ All budgets are at SS, 0.63 V and 100 C with 5% OCV, setup uncertainty of
 ==========================================  =============================  ======================================  ========
 Path                                        Budget                         Measured (routed)                       Run
 ==========================================  =============================  ======================================  ========
-lane register to north pin, and back        150 ps each                    lane WNS +3.5 ps                        L10
-top wire and logic, lane pin to register    450 ps                         top WNS +53.8 ps, flat +18.1 ps         T16
-top output register to ``out_*``            290 ps, 590 ps outside         included in the top figure              T16
-``laneK_data``, ``laneK_marker``            340 ps max, 60 ps min          included in the top figure              T16
-AHB inputs and outputs                      1.1 ns outside on each side    included in the top figure              T16
-Gray pointer bit, launch to capture         700 ps, bus skew 120 ps        235.1 ps, 9.1 ps                        47c619b
+lane register to north pin, and back        150 ps each                    lane WNS +2.8 ps                        L15
+top wire and logic, lane pin to register    450 ps                         top WNS +10.9 ps, flat +12.6 ps         T22
+top output register to ``out_*``            290 ps, 590 ps outside         included in the top figure              T22
+``laneK_data``, ``laneK_marker``            340 ps max, 60 ps min          included in the top figure              T22
+AHB inputs and outputs                      1.1 ns outside on each side    included in the top figure              T22
+Gray pointer bit, launch to capture         700 ps, bus skew 120 ps        243.3 ps, 19.7 ps                       T22
 ==========================================  =============================  ======================================  ========
 
 The budgets follow from the period as below.
@@ -466,15 +469,17 @@ in every lane.
 11. Open items
 ==============
 
-The routed layout leaves the items below open. Each stands in
+The routed layouts leave the items below open. Each stands in
 ``signoff/pending`` with its figure.
 
-* Shift-mode hold at FF misses by 2.9 ps inside the lane at ``nbr_data[0]``
-  (run L10) and by 16.9 ps in flat timing at the scan input of
-  ``u_lane0/snap_take_q`` (``doc/timing.rst``).
-* The strip is 45.5% full against 53% (section 3).
-* The lanes sit 2.16 um above the lowest row instead of abutting the south
-  edge (section 4).
+* The SRAM pin edges face west and east, not the lanes, because the SRAMs
+  stand upright (section 3).
+* The south ports meet their lane pins with no top buffer and no wire
+  (section 4), which the top's sign-off reads as bare, unextracted ports.
+* Inside the lane the north inputs keep +2.1 ps of hold in the shift mode at
+  FF, under the 6 ps margin asked for flat timing, which reads +10.5 ps.
+* The die is 3.69:1, since 4:1 and 53% cannot hold together with the
+  upright SRAM column (section 2.3).
 
 12. Figure sources
 ==================
@@ -485,15 +490,15 @@ from a later run.
 ==================================  ==================================================  =======
 Figure                              Source                                              Run
 ==================================  ==================================================  =======
-Lane outline, cells, area           ``build/lane/floorplan/floorplan.json``             L10
-Lane routed slack and clocks        ``build/lane/final/figures_SS.txt``, ``_FF.txt``    L10
-Lane sign-off figures               ``build/signoff/orr_lane/report.json``              L10
-Die, strip, SRAM and lane origins   ``build/top/floorplan/floorplan_top.json``          T16
-Top routed slack and clocks         ``build/top/final/figures_SS.txt``, ``_FF.txt``     T16
-Top floorplan checks                ``build/top/place/check_floorplan.log``             T16
-Bumps                               ``build/top/ir/bumps.json``                         T16
-Clock insertion and skew            ``build/checks/clocks/*.rpt``                       47c619b
-Flat timing, Gray pointer table     ``build/checks/flat/*.txt``,                        47c619b
+Lane outline, cells, area           ``build/lane/floorplan/floorplan.json``             L15
+Lane routed slack and clocks        ``build/lane/final/figures_SS.txt``, ``_FF.txt``    L15
+Lane sign-off figures               ``build/signoff/orr_lane/report.json``              L15
+Die, strip, SRAM and lane origins   ``build/top/floorplan/floorplan_top.json``          T22
+Top routed slack and clocks         ``build/top/final/figures_SS.txt``, ``_FF.txt``     T22
+Top floorplan checks                ``build/top/place/check_floorplan.log``             T22
+Bumps                               ``build/top/ir/bumps.json``                         T22
+Clock insertion and skew            ``build/checks/clocks/*.rpt``                       T22
+Flat timing, Gray pointer table     ``build/checks/flat/*.txt``,                        T22
                                     ``build/checks/gray_table.rst``
-Lane positions, SRAM pin edges      ``build/checks/channels.rpt``                       47c619b
+Lane positions, SRAM pin edges      ``build/checks/channels.rpt``                       T22
 ==================================  ==================================================  =======

@@ -1,83 +1,78 @@
 .. ===========================================================================
-.. integration.rst    ORR notes for chip integration
+.. integration.rst    ORR integration datasheet
 .. ===========================================================================
 
-=====================
-ORR integration notes
-=====================
+=========================
+ORR integration datasheet
+=========================
 
 1. Block
 ========
 
-The ORR block is one hard macro of 444.312 by 117.99 um (commit 47c619b) for the
-ASAP7 kit, and the chip holds one for each of its four ADCs. It contains the
-eight lane partitions ``u_lane0`` to ``u_lane7`` and four
-``fakeram7_64x256`` SRAMs. The sub-ADC lanes enter on the south edge, the
-output bus to the channelizer leaves on the north edge, and AHB, resets,
-scan and ``core_clk`` enter on the west edge. Ports and registers are
-specified in the interface document (``doc/interface.rst``) and the pin plan
-in ``doc/floorplan.rst`` section 6.
+ORR is one hard macro for the ASAP7 kit, and the chip holds one for each of
+its four ADCs. It contains the eight lane partitions ``u_lane0`` to
+``u_lane7`` along the south edge and the top logic with four
+``fakeram7_64x256`` SRAMs in the north strip. The sub-ADC lanes enter on the
+south edge, the output bus to the channelizer leaves on the north edge, and
+AHB, resets, scan and ``core_clk`` enter on the west edge. Ports and
+registers are specified in the interface document (``doc/interface.rst``),
+and the floorplan in ``doc/floorplan.rst``.
 
-===============================  ==============================================
+The main data of the block are listed below. Every figure in this document
+that comes from a layout was measured on the final layouts, lane run L15 and
+top run T22.
+
+===============================  ==================================================
 Item                             Value
-===============================  ==============================================
-Outline                          444.312 x 117.99 um (commit 47c619b)
-Signal routing                   M2 to M7, top pins on M3, M4 and M5
-Supply grid                      M1 to M7, M8 and M9 for supply only,
-                                 bumps on M9
+===============================  ==================================================
+Outline                          409.752 x 110.97 um, aspect 3.69:1 (T22)
+Lane outline                     50.544 x 61.02 um (L15)
+Signal routing                   M2 to M7 in the top, M2 to M5 in the lanes
+Signal pins                      M3 (south), M4 (west), M5 (north)
+Supply pins                      VDD and VSS straps on M9, bumps on M9
 Supplies                         VDD and VSS, one domain
 Size parameter                   ``N_INTERP`` = 3 (replacements per cycle)
 Corners                          SS 0.63 V 100 C (setup and hold), FF (hold),
                                  TT 0.7 V (static drop)
-===============================  ==============================================
+===============================  ==================================================
 
-2. Hand-off views
-=================
+2. Pins
+=======
 
-The views are built by make from the checkout. The lane is hardened once
-and placed eight times, so its views serve every copy. The table gives the
-file and the make target of each view, from the routed lane of run L10
-(commit ff1f0cc) and the routed top of commit 47c619b.
+Every signal pin lies on the die edge. The table gives the pins of each
+edge as the top's LEF abstract places them (T22). The order along
+each edge is set by ``flow/top/pins.tcl`` (``doc/floorplan.rst``
+section 6).
 
-=================  ==============================================  ==========================================  ========================================
-View               Lane (``orr_lane``)                             Top (``orr_top``)                           Make target
-=================  ==============================================  ==========================================  ========================================
-Netlist            ``build/lane/final/orr_lane.v``                 ``build/top/final/orr_top.v``               ``make route-lane``, ``make route-top``
-DEF                ``build/lane/final/orr_lane.def``               ``build/top/final/orr_top.def``             ``make route-lane``, ``make route-top``
-GDS                ``build/lane/final/orr_lane.gds``               ``build/top/final/orr_top.gds``             ``make route-lane``, ``make route-top``
-SPEF               ``build/lane/final/orr_lane_SS.spef``,          ``build/top/final/orr_top.spef``            ``make route-lane``, ``make route-top``
-                   ``_FF.spef``
-LEF                ``build/lane/abstract/orr_lane.lef``            not built                                   ``make abstract-lane``
-Liberty            ``build/lane/abstract/orr_lane_SS.lib``,        not built                                   ``make abstract-lane``
-                   ``_TT.lib``, ``_FF.lib``
-SDC, func          ``constraints/orr_lane_func.sdc``               ``constraints/orr_top_func.sdc``            source files
-SDC, shift         ``constraints/orr_lane_shift.sdc``              ``constraints/orr_top_shift.sdc``           source files
-Bump sources       none                                            ``build/top/ir/sources.toml``               ``make ir-top``
-=================  ==============================================  ==========================================  ========================================
+=====  ==============================================  =====  =====  ==============================================
+Edge   Ports                                           Pins   Layer  Placement
+=====  ==============================================  =====  =====  ==============================================
+South  ``lane_clkK``, ``laneK_rst_n``,                 344    M3     under the lane pin of lane K that each
+       ``laneK_data``, ``laneK_marker``,                             reaches, lanes 0 to 7 from west to east
+       ``laneK_trim``
+North  ``out_sample``, ``out_overrange``,              209    M5     in lane order, samples 2K and 2K+1 over
+       ``out_valid``                                                 lane K, ``out_valid`` at the centre
+West   ``hclk``, AHB, ``hresetn``, ``core_rst_n``,     156    M4     over the north strip, from north to south
+       ``core_clk``, ``test_mode``, ``scan_en``,                     in this order
+       ``scan_clk``, ``scan_in``, ``scan_out``
+=====  ==============================================  =====  =====  ==============================================
 
-The routed netlists carry the scan chains, the clock trees and the repair
-buffers, so they are the ones to hand over. The lane's abstract is written
-from its routed database with extracted wires, one corner a session, and
-the folder also holds the SPEF of each corner (``orr_lane_SS.spef``,
-``_TT.spef``, ``_FF.spef``) that the top reads. The top's GDS holds the
-lane's GDS, and the SRAM stays an empty cell (section 9). ``make lane``
-builds the lane through its views, ``make top`` the top through placement
-and ``make route-top`` the top through routing and GDS.
-
-The SDC files are in ps and fF. They source the sign-off command's SDC
-procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which counts a
-port delay from the mean arrival of its clock at the block's registers.
-Every timing exception in them carries its reason.
+The east edge has no pins. The abstract blocks every layer from M1 to M9
+over the whole outline, so chip routing must not cross the block.
 
 3. Clocks
 =========
 
-The clocks at the top ports are listed below. All four are asynchronous to
-each other, and the eight lane clocks are asynchronous to one another too.
+3.1 Clocks at the pins
+----------------------
+
+The block has the clocks below. In the functional mode the four kinds are
+asynchronous to each other, and the eight lane clocks are asynchronous to
+one another too.
 
 =============  ======  =========  ======  =================================================  ================
 Port           Edge    Frequency  Period  Relation                                           Uncertainty
-                                                                                              setup / hold
+                                                                                             setup / hold
 =============  ======  =========  ======  =================================================  ================
 core_clk       west    1.1 GHz    909 ps  sampling PLL divided by 16, main clock             30 / 8 ps
 lane_clk0-7    south   1.1 GHz    909 ps  forwarded by each sub-ADC pair, phase unknown      30 / 8 ps
@@ -87,20 +82,113 @@ scan_clk       west    100 MHz    10 ns   tester, shift mode only               
 =============  ======  =========  ======  =================================================  ================
 
 In the functional mode ``test_mode`` and ``scan_en`` are 0 and ``scan_clk``
-is held low. In the shift mode both are 1, a multiplexer at the root of every
-domain selects ``scan_clk``, and the functional clocks must be stopped. The
-insertion delay targets are 600 ps for ``core_clk`` from the top pin and
-350 ps for ``lane_clkK`` from its pin. The routed block has 365 to 429 ps of
-``core_clk`` insertion at SS (241 to 291 ps at FF) and 54 to 80 ps of
-``lane_clkK`` insertion at SS (33 to 46 ps at FF), and chip timing must add
-them to the paths into and out of the block (``doc/floorplan.rst``
-section 9).
+is held low. In the shift mode both are 1, a multiplexer at the root of
+every domain selects ``scan_clk``, and the functional clocks must be
+stopped.
 
-4. Resets
+3.2 Insertion delay
+-------------------
+
+The block's own trees run from each clock pin to its registers. The table
+gives the propagated arrival at the registers on extracted wires without
+derates, measured on lane run L15 and top run T22. The ranges are from the
+flow's reports (``build/top/final/figures_SS.txt`` and ``_FF.txt``,
+``build/lane/final/figures_SS.txt`` and ``_FF.txt``), which drive each
+clock pin by a ``BUFx4_ASAP7_75t_R``. The means are from
+``make check-integration-sdc``, which starts from an ideal edge at the pin.
+
+=============================================  ==================  ==================  =====================
+Segment                                        SS range (ps)       FF range (ps)       Mean SS / FF (ps)
+=============================================  ==================  ==================  =====================
+``core_clk`` pin to top registers              371.3 to 430.6      230.7 to 280.1      379.6 / 240.5
+``core_clk`` pin to lane ``core_clk`` pins     251.4 to 261.3      165.3 to 174.6
+``core_clk`` pin to lane registers             357.3 to 396.7      231.8 to 257.0
+``hclk`` pin to AHB registers                  132.3 to 134.5      76.1 to 78.1        109.9 / 67.8
+``scan_clk`` pin to chain flops                                                        388.6 / 246.2
+``lane_clkK`` pin to lane registers            55.0 to 94.9        33.1 to 54.5
+=============================================  ==================  ==================  =====================
+
+The ``core_clk`` insertion across all levels is at most 430.6 ps at SS
+against the specification's 600 ps, and the skew across the top's and the
+lanes' registers is 73.3 ps at SS and 55.4 ps at FF against 100 ps. The
+``lane_clkK`` insertion is at most 94.9 ps against 350 ps.
+
+3.3 Skew budget of the chip tree
+--------------------------------
+
+The output bus and the AHB budgets count from the mean arrival of
+``core_clk`` and ``hclk`` at the block's registers, not from the pin.
+The chip's ``core_clk`` tree must therefore clock the channelizer's capture
+flops at the block pin's arrival plus the block's mean insertion (379.6 ps
+at SS, 240.5 ps at FF on top run T22). Any difference between that arrival
+and the channelizer's flops is skew, and it comes out of the 591 ps that the
+block leaves outside (section 4). The spread of the block's own registers
+(59.3 ps at SS, 49.5 ps at FF) is already inside the block's budget.
+The same holds for ``hclk`` and the 1.1 ns outside on each AHB side.
+
+The sample words are timed against ``lane_clkK`` at the pin, so the lane
+clocks need no balancing against ``core_clk`` or each other. The board and
+package must keep each ``laneK_data`` and ``laneK_marker`` between 60 and
+340 ps after its ``lane_clkK`` edge at the pin.
+
+4. Port timing
+==============
+
+The budgets of the specification are listed below, with the delays that
+``constraints/orr_top_integration.sdc`` sets against each clock at the pin.
+Budgets that count from the mean register arrival are moved to the pin by
+the insertion of section 3.2, so they differ by corner.
+
+==========================================  =========  ======================  ============================  ============================
+Ports                                       Clock      Budget outside          At the pin, SS (ps)           At the pin, FF (ps)
+==========================================  =========  ======================  ============================  ============================
+``laneK_data``, ``laneK_marker``            lane_clkK  340 ps max, 60 ps min   input 340 max, 60 min         input 340 max, 60 min
+``out_sample``, ``out_overrange``,          core_clk   591 ps max (65%),       output 211.25 max,            output 350.35 max,
+``out_valid``                                          0 min, from registers   -379.6 min                    -240.5 min
+``hsel``, ``haddr``, ``htrans``,            hclk       1.1 ns max, 0 min,      input 1209.9 max, 109.9 min   input 1167.8 max, 67.8 min
+``hwrite``, ``hsize``, ``hburst``,                     from registers
+``hprot``, ``hwdata``, ``hready``,
+``hresetn``
+``hrdata``, ``hreadyout``, ``hresp``        hclk       1.1 ns max, 0 min,      output 990.1 max, -109.9 min  output 1032.2 max, -67.8 min
+                                                       from registers
+``scan_in``, shift mode                     scan_clk   5 ns max, 0 min,        input 5388.6 max, 388.6 min   input 5246.2 max, 246.2 min
+                                                       from registers
+``scan_out``, shift mode                    scan_clk   5 ns max, 0 min,        output 4611.4 max, -388.6     output 4753.8 max, -246.2
+                                                       from registers          min                           min
+``laneK_trim``                              none       700 ps wire bound       no hold                       no hold
+``core_rst_n``, ``laneK_rst_n``             none       700 ps wire bound       no hold                       no hold
+==========================================  =========  ======================  ============================  ============================
+
+The trim codes drive the analog delay lines of the front end, which follow
+them at their own pace, so only their wires are bounded. The asynchronous
+resets are released through synchronizers inside the block. ``hresetn`` is
+released synchronously to ``hclk`` and is timed as an AHB input.
+
+``constraints/orr_top_integration.sdc`` holds these constraints with the
+clocks and the asynchronous clock groups of both modes. It reads the Tcl
+variables ``::orr_mode`` (``func`` or ``shift``) and ``::orr_corner``
+(``SS`` or ``FF``), which default to ``func`` and ``SS``. It sets no
+derate, driving cell or load, which belong to the chip. Every exception in
+it carries its reason. ``make check-integration-sdc`` reads it in both
+modes at SS and FF on the final top and fails on any error, any object that
+matches nothing, or an insertion figure more than 5 ps off the measured
+mean. On top run T22 it passes with the worst slacks below, which are taken
+with ideal port transitions and no derate.
+
+=====  ======  ================  ===============
+Mode   Corner  Setup slack (ps)  Hold slack (ps)
+=====  ======  ================  ===============
+func   SS      +48.6             +27.9
+func   FF      +177.7            +12.1
+shift  SS      +3843.5           +27.9
+shift  FF      +4381.0           +12.1
+=====  ======  ================  ===============
+
+5. Resets
 =========
 
 Each clock domain has its own active-low reset, so each can be reset alone.
-The minimum lengths are those of the specification, section 3.2.
+The minimum lengths below are those of the specification, section 3.2.
 
 =============  ======  ======================================  ====================  =====================================
 Reset          Edge    Assertion and release                   Minimum length        Clears
@@ -112,134 +200,240 @@ laneK_rst_n    south   asynchronous, released through a        8 lane_clkK cycle
 hresetn        west    released synchronously to hclk          4 hclk cycles         AHB slave and its register file
 =============  ======  ======================================  ====================  =====================================
 
-``core_rst_n`` and the lane resets may be asserted at any time. Each is
-released through a two-flop reset synchronizer, and ``core_rst_n`` reaches
-all eight lanes as a registered signal of equal latency, so every lane leaves
-reset in the same core cycle. ``hresetn`` must be released synchronously to
-``hclk``, as AHB-Lite requires, because the slave uses it directly as a
-synchronous reset. It accepts a transfer in the first ``hclk`` cycle after
-the release. While ``test_mode`` is 1 every reset synchronizer output is held
-inactive.
+At power-up every reset is asserted with its clock running, for at least its
+minimum length. ``hresetn`` is then released synchronously to ``hclk``, and
+the slave accepts a transfer in the first ``hclk`` cycle after the release.
+``core_rst_n`` and the lane resets may be released in any order.
+``core_rst_n`` reaches all eight lanes as a registered signal of equal
+latency, so every lane leaves reset in the same core cycle. Once all lanes
+have seen a marker, ``out_valid`` rises 32 core cycles after the marked
+cycle (specification, section 5.1).
 
 A reset of one domain alone has the effects given in the specification,
-section 10. In short, a lane reset drops ``out_valid`` until the block has
-realigned, a core reset answers core-domain AHB accesses with ERROR until the
-core side is up again, and an ``hresetn`` in the address phase or in the
-first two data-phase cycles of a core-domain access may drop that access.
-
-5. Port timing
-==============
-
-Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs see 4 fF in the
-constraints. The budgets of the functional mode are listed below.
-
-==========================================  =========  ================================  ================================
-Ports                                       Clock      Budget outside the block          Counted from
-==========================================  =========  ================================  ================================
-``laneK_data``, ``laneK_marker``            lane_clkK  input 340 ps max, 60 ps min       ``lane_clkK`` at the pin
-``out_sample``, ``out_overrange``,          core_clk   output 591 ps max (65%), 0 min    mean ``core_clk`` arrival at
-``out_valid``                                                                            the output registers
-``hsel``, ``haddr``, ``htrans``,            hclk       input 1.1 ns max, 0 min           mean ``hclk`` arrival
-``hwrite``, ``hsize``, ``hburst``,
-``hprot``, ``hwdata``, ``hready``
-``hrdata``, ``hreadyout``, ``hresp``        hclk       output 1.1 ns max, 0 min          mean ``hclk`` arrival
-``laneK_trim``                              core_clk   700 ps wire bound, no hold        quasi-static level
-``core_rst_n``, ``laneK_rst_n``             none       700 ps wire bound, no hold        asynchronous assertion
-==========================================  =========  ================================  ================================
-
-The sample word of each lane is timed against its own forwarded clock at the
-pin, so the board and package must keep ``laneK_data`` and ``laneK_marker``
-within 60 to 340 ps after ``lane_clkK`` there. The output budget counts from
-the mean ``core_clk`` arrival inside the block, so chip timing must add the
-block's ``core_clk`` insertion to the channelizer's path. The trim codes
-drive the analog delay lines of the front end, which follow them at their
-own pace, so only their wires are bounded.
+section 10. A lane reset drops ``out_valid`` until the block has realigned,
+a core reset answers core-domain AHB accesses with ERROR until the core
+side is up again, and an ``hresetn`` in the address phase or in the first
+two data-phase cycles of a core-domain access may drop that access. While
+``test_mode`` is 1 every reset synchronizer output is held inactive.
 
 6. Output to the channelizer
 ============================
 
 The output word and its coding are given in the specification, section 5.4.
-The channelizer sees the behaviour below.
-
-* ``out_valid`` rises exactly 32 core cycles after the marked cycle, the
-  stream cycle that holds the latest lane marker seen during alignment
-  (specification, section 5.1). The marked sample therefore leaves 512
-  samples before the first valid one.
-* Every core cycle with ``out_valid`` at 1 carries 16 new samples in
-  sub-ADC order. There is no backpressure, so each word must be taken in its
-  own cycle. The workload run of the testbench measured 16.0 samples per core
-  cycle and 3.0 replacements per core cycle with ``N_INTERP`` = 3.
-* A clipped sample that is not replaced leaves at the full-scale code of its
-  side with its ``out_overrange`` bit set. A replaced sample has the bit at
-  0.
-* While ``out_valid`` is 0 the samples and flags are 0. ``out_valid`` falls
-  when any lane becomes invalid (a lane or core reset) and rises again
-  32 cycles after the marked cycle of the next alignment (specification,
-  section 10).
+Every core cycle with ``out_valid`` at 1 carries 16 new samples in sub-ADC
+order, and there is no backpressure, so each word must be taken in its own
+cycle. A clipped sample that is not replaced leaves at the full-scale code
+of its side with its ``out_overrange`` bit set, and a replaced sample has
+the bit at 0. While ``out_valid`` is 0 the samples and flags are 0.
 
 7. Supply
 =========
 
-The block's supply pins are its M9 mesh (1.6 um straps, a VDD and VSS pair
-every 10.8 um). The bumps are planned as a VDD and VSS checkerboard at a
-30 um pitch with 16 um pads, 15 columns by 4 rows on the die of commit
-47c619b, and every M9 strap under a pad is fed by its bump. ``make ir-top``
-writes the bump places and feed points to ``build/top/ir/bumps.json`` and
-``build/top/ir/sources.toml``. The 3% static drop is shared as 2% for the top
-grid and 1% inside each lane. Sign-off reads 1.15% at the top (commit
-47c619b) and 0.18% inside the lane (run L10), from the activity of the
-workload at TT and 0.7 V. The workload draws 49.5 mW in the whole block,
-32.4 mW of it in the lanes and SRAMs, and 5.82 mW in one lane (whole
-sign-off runs of commits a196d86 and ff1f0cc). ``doc/floorplan.rst`` section 8 derives the pitch.
+The block's supply pins are its M9 straps (1.6 um wide, a VDD and VSS pair
+every 10.8 um, 38 of each net on top run T22). The bumps form a VDD and VSS
+checkerboard at a 30 um pitch with 16 um pads, centred on the die, and every
+M9 strap under a pad is fed by its bump. ``make ir-top`` writes the bump
+places and feed points to ``build/top/ir/bumps.json`` and
+``build/top/ir/sources.toml``. ``doc/floorplan.rst`` section 8 derives the
+pitch.
+
+The specification's 3% static drop is shared as 2% for the top grid and 1%
+inside each lane, because the two drops add. The chip's own grid and
+package drop come on top of these. The table gives the bumps of top run T22
+and the static drop that sign-off computes at TT and 0.7 V from the
+workload's activity, with ideal supplies at the feed points.
+
+==============================  ====================================================
+Item                            Value
+==============================  ====================================================
+Bumps                           14 columns by 4 rows, 28 VDD and 28 VSS
+Feed points                     44 VDD, 40 VSS
+Block power at TT               98.7 mW
+Static drop, top                1.24% (VSS), 1.14% (VDD), against 2%
+Static drop, lane               0.31% (lane run L15), against 1%
+==============================  ====================================================
 
 8. Scan
 =======
 
 Scan has one chain for each clock domain of each level, so no chain crosses
-a clock domain and none needs a lockup latch. Lane K's chains use
-``scan_in[2K+1:2K]`` and ``scan_out[2K+1:2K]``, and the top's own chains use
-bits 17 and 16.
+a clock domain and none needs a lockup latch. The chains use the bits of
+``scan_in`` and ``scan_out`` below. The lengths are those of lane run L15
+and top run T22, and every scan flop of both levels is on a chain.
 
-========================  ===========  ===========  ================  =====
-Bit of scan_in/scan_out   Level        Domain       Flops             Run
-========================  ===========  ===========  ================  =====
-2K                        lane K       lane_clkK    245               L8
-2K+1                      lane K       core_clk     2,081             L8
-16                        top          core_clk     6,945             T10
-17                        top          hclk         124               T10
-========================  ===========  ===========  ================  =====
+========================  ===========  ===========  ===========  ==================
+Bit of scan_in/scan_out   Level        Domain       Flops        Leaves inverted
+========================  ===========  ===========  ===========  ==================
+2K                        lane K       lane_clkK    245          yes
+2K+1                      lane K       core_clk     2,081        yes
+16                        top          core_clk     7,611        yes
+17                        top          hclk         124          no
+========================  ===========  ===========  ===========  ==================
 
 In the shift mode ``test_mode`` and ``scan_en`` are 1, the functional clocks
 are stopped, the functional inputs are held steady and the resets are
 released. ``scan_in`` and ``scan_out`` have half the 10 ns shift period
-outside the block, counted from the mean ``scan_clk`` arrival. The longest
-chain (bit 16) needs 6,945 shift cycles, 69.5 us at 100 MHz. The scan flops
-have only an inverted output, and every stage feeds it to the next scan
-input, so a bit that passes a chain of N flops leaves inverted N times. The
-chains are stitched by location after global placement, so their order
-changes with the placement and is read from the routed netlist. ``make
-check-scan`` shifts all 18 chains on the placed netlists. No chain ends
-on the first stage of a synchronizer.
+outside the block, counted from the mean ``scan_clk`` arrival at the chain
+flops (section 4). The scan flops have only an inverted output, and every
+stage feeds it to the next scan input, so a bit that passes a chain of N
+flops leaves inverted N times. The chains are stitched by location after
+global placement, so their order and length change with the placement and
+are read from the routed netlist. The longest chain (bit 16) takes 7,611
+shift cycles, or 76.1 us at the 10 ns shift period, to load or unload.
+``make check-scan`` shifts all 18 chains. No chain ends on the first stage of
+a synchronizer.
 
-9. Estimates and limits
-=======================
+9. Registers
+============
+
+The AHB-Lite slave decodes the address map of the interface document,
+section 3. The top registers are listed in its section 4 and the 64 word
+registers of each lane in section 5. Section 6 gives the outcome where
+requests meet on one address or resource.
+
+10. Hand-off views
+==================
+
+10.1 Building the views
+-----------------------
+
+``make views`` copies and writes the views below into ``build/views``. It
+reads the final databases as they stand and starts no flow stage, so
+``make lane`` and ``make top`` must have run first. Each level's views are
+rebuilt when the content of its databases changes.
+
+=============  ================================================  ================================================
+View           ``build/views/orr_lane/``                         ``build/views/orr_top/``
+=============  ================================================  ================================================
+GDS            ``orr_lane.gds``                                  ``orr_top.gds``, with the lanes' layout merged
+LEF            ``orr_lane.lef``                                  ``orr_top.lef``
+Liberty        ``func/orr_lane_{SS,TT,FF}.lib``,                 ``func/orr_top_{SS,TT,FF}.lib``,
+               ``shift/orr_lane_{SS,TT,FF}.lib``                 ``shift/orr_top_{SS,TT,FF}.lib``
+Netlist        ``orr_lane.v``                                    ``orr_top.v``
+SPEF           ``orr_lane_{SS,TT,FF}.spef``                      ``orr_top_{SS,TT,FF}.spef``
+SDC            ``orr_lane_func.sdc``, ``orr_lane_shift.sdc``     ``orr_top_func.sdc``, ``orr_top_shift.sdc``,
+                                                                 ``orr_top_integration.sdc``
+=============  ================================================  ================================================
+
+The routed netlists carry the scan chains, the clock trees and the repair
+buffers. The lane folder also holds ``orr_lane_{SS,TT,FF}.lib``, the view
+with both modes' arcs that the top is timed with. The top's Liberty views
+are written by ``flow/top/abstract.tcl``, one session for each corner and
+mode, from the top's SDC without its driving cells, with the top's wires
+extracted in that session and the lanes and SRAMs by their Liberty views.
+The LEF is written from the routed top at SS. The block SDC files source
+the sign-off command's procedures (``/opt/signoff/sdc.tcl``) for
+``at_mean_arrival``; the integration SDC needs nothing beside itself.
+
+The make targets and their run times on lane run L15 and top run T22 with 4
+threads are listed below.
+
+==============================  ===========  ==============================================================
+Target                          Time         Result
+==============================  ===========  ==============================================================
+``make views``                  about 35 s   every view above
+``make check-integration-sdc``  7 s          the integration SDC read in both modes at SS and FF
+``make views-compare``          about 9 min  section 10.3, two flat sessions of 4 to 5 min each
+``make views-commit``           seconds      LEF and Liberty of both levels copied into ``views/``
+==============================  ===========  ==============================================================
+
+10.2 Committed views
+--------------------
+
+The LEF and Liberty of both levels are kept in ``views/orr_lane`` and
+``views/orr_top``, and the first line of each names ``make views``. Sign-off
+holds them equal to the views just built (``[[rebuilt]]`` in
+``signoff/orr_lane.toml`` and ``signoff/orr_top.toml``), so they must be
+renewed after every final layout by ``make views views-commit``. GDS,
+netlists and SPEF are not committed.
+
+10.3 Liberty against flat timing
+--------------------------------
+
+``make views-compare`` times the ports of the top's functional view in a
+wrapper, and the flat netlists of the top and all eight lanes with their
+extracted wires, from the same constraints. Every port delay is 0 against
+its clock at the pin, with 5% derate, no uncertainty and ideal input
+transitions. An input's figure is its setup or hold time at the pin, an
+output's its latest or earliest delay from the clock pin. The table gives,
+in ps, the worst figure of each group from the view and from flat timing,
+and the largest difference of one port, view less flat. It was measured on
+lane run L15 and top run T22 and is written to
+``build/views/compare/table.rst``.
+
+==================================  =================  ========  ========  ========  ========  ========  ========
+Ports                               Figure             SS lib    SS flat   Diff      FF lib    FF flat   Diff
+==================================  =================  ========  ========  ========  ========  ========  ========
+``laneK_data``, ``laneK_marker``    setup                 163.6     163.6      -0.1      89.4      89.4      +0.1
+``laneK_data``, ``laneK_marker``    hold                  -40.5     -39.2      -1.3     -14.4     -13.6      -0.8
+AHB inputs                          setup                 739.1     739.0      +9.8     342.1     342.0      +4.4
+AHB inputs                          hold                  -20.7     -21.0      +0.6       2.7       2.5      +0.4
+``out_*``                           clock to out          608.3     608.1      +0.6     371.1     370.9      +0.5
+``out_*``                           clock to out, min     453.2     453.4      -0.6     278.4     278.4      -0.4
+AHB outputs                         clock to out          522.3     522.0      +0.5     271.9     271.8      -0.3
+AHB outputs                         clock to out, min     322.3     322.3      -0.4     171.5     171.6      -0.2
+==================================  =================  ========  ========  ========  ========  ========  ========
+
+Every one of the 200 lane ports, 72 timed AHB inputs, 209 output bus ports
+and 34 AHB outputs was compared (``hburst``, ``hprot`` and ``htrans[0]``
+are not read). The view follows flat timing within 0.6 ps on all outputs,
+on the lane setup and on the AHB hold. On the AHB inputs it asks up to
+9.8 ps more setup than flat timing (``hresetn`` at SS), which errs on the
+safe side. On the lane inputs it asks up to 1.3 ps less hold (``laneK_data``
+at SS). That error is on the unsafe side, but the worst hold time of
+-39.2 ps lies 99.2 ps below the 60 ps minimum delay of section 4.
+
+The view's setup and hold checks already hold the block's 5% derate, and
+its delay arcs are nominal, so the chip must time the view with the same
+5% derate that the block's constraints apply. Without it, the view's latest
+output delays read 5% short of flat timing and its earliest 5% long (579.3
+against 608.1 ps and 477.1 against 453.4 ps on ``out_*`` at SS).
+
+11. Estimates and limits
+========================
 
 The figures and views above rest on the following, and are marked as
 estimates where they do.
 
-* The SRAM has only a typical view. Its delays carry a 10% derate at every
-  corner, and every figure that rests on it (the paths into and out of the
-  SRAMs, the hold at their inputs and their power) is an estimate. The
-  kit's layout of this SRAM is an empty cell, so the block's GDS holds no
-  SRAM layout, and DRC and LVS treat it as a black box.
-* The SRAMs stand upright with their pin edges facing west (SRAMs 0 and 1)
-  and east (SRAMs 2 and 3), because the router cannot reach their M4 pins
-  when they are turned. The north strip is therefore 49.14 um tall.
-* In the top's shift mode the lane views carry no ``scan_clk`` arcs, so the
-  ``laneK_trim`` outputs are bounded only as wires from the lane pins in
-  that mode.
-* Flat timing in the shift mode misses hold at FF by 16.9 ps at the scan
-  input of ``u_lane0/snap_take_q`` (``doc/timing.rst``).
+* The SRAM has only a typical view, used at every corner with a 10% derate
+  on its delays. The paths into and out of the SRAMs, the hold at their
+  inputs, their power and with it the static drop of section 7, and every
+  top view figure at SS and FF that passes an SRAM are estimates. The kit's
+  layout of this SRAM is an empty cell, so the block's GDS holds no SRAM
+  layout, and DRC and LVS treat it as a black box.
+* The top's views leave out the exceptions with ``-to`` or ``-through``
+  (the trim and scan output bounds), which the router reports while writing
+  them. The chip must apply those of the integration SDC.
+* In each Liberty view the early figures stand in the timing groups that
+  carry an ``sdf_cond``, next to the late ones. A reader that ignores that
+  convention sees only one of the two.
+* The top's views at SS and FF time the lanes by the lanes' own views, so a
+  path inside a lane appears only through its ports.
 
-The design is not signed off. Each open item stands in ``signoff/pending``
-with its figure.
+12. Open items
+==============
+
+The items below remain open on lane run L15 and top run T22. The first one
+keeps the top's sign-off open on its electrical and extraction checks.
+
+* The south ports lie straight on the pins of their lanes, with the two M3
+  pin shapes overlapping on the die edge and no wire between. Sign-off's
+  port buffer check reads the lane as a macro and counts 336 of these
+  ports as having no buffer, although the lane's own port buffer stands
+  behind each pin. Its extraction finds no parasitics on the 344 south
+  port nets, which carry no wire. Both results are entered in
+  ``signoff/pending`` as limits of the checks.
+* The four SRAMs stand upright, so their pin edges face west and east
+  rather than the lanes. Turned by 90 degrees, the SRAM's M4 pins lie
+  inside its own M4 obstruction and the router reaches none of them.
+* Inside the lane the north inputs keep only about 2 ps of hold slack in the
+  shift mode at FF (2.1 ps in the lane's sign-off). Flat timing of the
+  whole block passes.
+* The SRAM has only a typical view (section 11), so every figure at SS and
+  FF through an SRAM remains an estimate.
+* The lane's view holds the arcs of both modes. A timer that counts
+  unclocked checks as unconstrained endpoints therefore reports 912 of them
+  in the functional mode (``make check-integration-sdc``). They are the
+  ``scan_clk`` checks at the lanes' input pins, which have no clock in that
+  mode because ``scan_clk`` is held at 0. Sign-off's check that every
+  endpoint is constrained passes.

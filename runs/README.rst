@@ -42,6 +42,12 @@ L7   2026-12-22 23:00  bd9e674    lane   placement, views                  +2.0 
 L8   2026-12-22 23:08  021778a    lane   placement, views, early sign-off  +6.0      0        +12.8        0.0998    -    9,692 synth, 1,471.9 um2
 L9   2026-12-22 23:47  (296891f)  lane   route, GDS, views, sign-off       +8.0      0        +21.0/+5.4   0         0    10,784 routed, 1,739 um2
 L10  2026-12-23 01:04  ff1f0cc    lane   route, GDS, views, sign-off       +3.5      0        +10.3/+0.9   0         0    9,846 synth, 11,202 routed
+L11  2026-12-23 03:59  2208f7d    lane   route, ECO one corner a session   -9.5      -4.7     +31.0/+9.9   0         0    9,846 synth, 11,304 routed
+L12  2026-12-23 04:03  2208f7d    lane   route, ECO with each corner's     -0.2      -0.2     +3.8 (FF)    0         0    9,846 synth, 11,588 routed
+                                         reference (timing sign-off)
+L13  2026-12-23 04:10  2208f7d    lane   route, ECO, views, sign-off       +2.6      0        +20.3/+1.9   0         0    9,846 synth, 11,177 routed
+L14  2026-12-23 05:37  24031d1    lane   route, ECO, capture branch fixed  +1.6      0        +4.3 (FF)    0         0    router's ECO figures
+L15  2026-12-23 06:08  db843a1    lane   route, ECO, views, sign-off       +2.8      0        +20.8/+2.1   0         0    9,846 synth, 11,399 routed
 T0   2026-12-22 22:32  none       top    detailed placement, stub RTL      +126      0        +37          0.099     -    4,748 placed
 T1   2026-12-22 22:39  (3c1ca47)  top    placement, stub lane              +17.6     0        +36.9        0.099     -    23,799 synth, 3,688 um2
 T2   2026-12-22 22:42  (3c1ca47)  top    placement, stub lane              +12.9     0        +36.9        0.099     -    26,830 placed, 4,421 um2
@@ -59,6 +65,12 @@ T13  2026-12-23 00:06  (47c619b)  top    global route, SRAMs upright       +16.5
 T14  2026-12-23 00:10  (47c619b)  top    detailed route, GDS               +39.7     0        +18.6/+7.1   0         0    -
 T15  2026-12-23 00:35  (47c619b)  top    GDS, scan_clk trunk, both modes   +7.8      0        +29.7/+12.6  0         0    -
 T16  2026-12-23 01:02  47c619b    top    GDS, whole sign-off               +49.7     0        +28.1/+10.4  0         0    23,785 synth, 38,966 routed
+T17  2026-12-23 04:05  2208f7d    top    placement, second floorplan       +64.7     0        +24.7        -         -    28,775 synth
+T18  2026-12-23 04:14  2208f7d    top    clock tree, rows under SRAMs      +34.4     0        +18.5        -         -    28,702 synth
+T19  2026-12-23 04:21  2208f7d    top    detailed route, GDS               +2.4      0        +28.4/+12.5  67        0    28,702 synth, 48,763 routed
+T20  2026-12-23 04:36  2208f7d    top    route, SRAM clock two levels up   +8.5      0        +24.2/+10.2  -         0    1,019 SRAM hold buffers
+T21  2026-12-23 04:42  2208f7d    top    route, GDS, whole sign-off        +15.9     0        +28.0/+12.4  67        0    28,702 synth, 48,763 routed
+T22  2026-12-23 06:20  db843a1    top    route, GDS, whole sign-off        +10.9     0        +25.4/+10.5  108       0    28,757 synth, 48,965 routed
 ===  ================  =========  =====  ================================  ========  =======  ===========  ========  ===  ===========================
 
 The synthesis slack of L1 and L2 is the synthesis estimate. L3 had about
@@ -78,11 +90,16 @@ SLVT (record 006). L9's whole sign-off run failed ``structure``, ``sdc``,
 shift-mode hold misses of -0.5 ps at TT and -2.9 ps at FF. In T12 the
 turned SRAMs left all 2,084 of their pins without router access, so from
 T13 on they stand upright. T16's whole sign-off run gave setup +53.8 ps and
-hold +12.1 ps at FF, and failed ``structure``, ``drc``, ``lvs``, ``levels``
-and ``record``. The first three pass on reruns. A second whole run on
-commit 47c619b with ``--record`` is being made, and its verdict will stand
-in ``signoff/pending``. Routed cells are the logic cells of the final
-layout, without fill and tap cells.
+hold +12.1 ps at FF.
+
+From L11 and T17 on, the lane is 50.544 by 61.02 um and the top die 409.752
+by 110.97 um with ``N_INTERP`` = 3 (record 013). L11 to L13 differ only in
+the ECO stage on the routed lane (record 012). L12's figures are sign-off's
+timing run, L13's and T21's those of the whole sign-off runs. T19 and T21
+are the same layout, built twice from the same scripts, and T20 was taken
+back (record 013). Global routing of T19 and T21 left 67 gcell edges over
+the adjusted capacity, all with free tracks. Routed cells are the logic
+cells of the final layout, without fill and tap cells.
 
 2. Records
 ==========
@@ -102,14 +119,21 @@ Record                                   Runs        Subject
 ``008_mutants.rst``                      bench       mutation runs and the survivors left
 ``009_check_failures.rst``               checks      each project check failing on a bad input
 ``010_interp_three.rst``                 bench       ``N_INTERP`` set to 3, RTL freeze (commit 2208f7d)
+``011_restart_netlist.rst``              netlists    ten restarts on the routed top and lane netlists
+``012_lane_outline_eco.rst``             L11 to L13  lane outline for the strip and the hold ECO
+``013_top_second_floorplan.rst``         T17 to T21  top on the second floorplan, SRAM hold buffers
+``014_scan_capture_branch.rst``          L14, L15    lane capture flops off scan_clk, found by the scan check
 =======================================  ==========  ====================================================
 
 The RTL is frozen at commit 2208f7d, which sets ``N_INTERP`` to 3 (record
 010). The freeze before it was at commit 39deba2 (record 007).
 
-3. Not run yet
-==============
+3. Whole sign-off runs
+======================
 
-No whole sign-off run of the top has been recorded with ``--record`` yet,
-and no change on the lane's routed database has been run for its shift-mode
-hold miss at ``nbr_data[0]``.
+The whole sign-off runs are recorded in ``runs/signoff.csv`` by
+``signoff run --record``. The lane's run of L15 gives SIGNOFF PASS. The
+top's run of T22 passes 28 checks and leaves ``electrical`` and
+``parasitics`` open on the south ports (``signoff/pending``), so it ends
+SIGNOFF OPEN. T21's run had stopped at ``ir``, whose bump points were those
+of the previous die; the points were written again for the new die.
