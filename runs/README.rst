@@ -123,6 +123,7 @@ Record                                   Runs        Subject
 ``012_lane_outline_eco.rst``             L11 to L13  lane outline for the strip and the hold ECO
 ``013_top_second_floorplan.rst``         T17 to T21  top on the second floorplan, SRAM hold buffers
 ``014_scan_capture_branch.rst``          L14, L15    lane capture flops off scan_clk, found by the scan check
+``015_release.rst``                      L15, T22    release 1.0, sign-off from a clean checkout
 =======================================  ==========  ====================================================
 
 The RTL is frozen at commit 2208f7d, which sets ``N_INTERP`` to 3 (record
