@@ -42,12 +42,12 @@ L7   2026-12-22 23:00  bd9e674    lane   placement, views                  +2.0 
 L8   2026-12-22 23:08  021778a    lane   placement, views, early sign-off  +6.0      0        +12.8        0.0998    -    9,692 synth, 1,471.9 um2
 L9   2026-12-22 23:47  (296891f)  lane   route, GDS, views, sign-off       +8.0      0        +21.0/+5.4   0         0    10,784 routed, 1,739 um2
 L10  2026-12-23 01:04  ff1f0cc    lane   route, GDS, views, sign-off       +3.5      0        +10.3/+0.9   0         0    9,846 synth, 11,202 routed
-L11  2026-12-23 03:59  2208f7d    lane   route, ECO one corner a session   -9.5      -4.7     +31.0/+9.9   0         0    9,846 synth, 11,304 routed
-L12  2026-12-23 04:03  2208f7d    lane   route, ECO with each corner's     -0.2      -0.2     +3.8 (FF)    0         0    9,846 synth, 11,588 routed
+L11  2026-12-23 03:57  2208f7d    lane   route, ECO one corner a session   -9.5      -4.7     +31.0/+9.9   0         0    9,846 synth, 11,304 routed
+L12  2026-12-23 03:59  2208f7d    lane   route, ECO with each corner's     -0.2      -0.2     +3.8 (FF)    0         0    9,846 synth, 11,588 routed
                                          reference (timing sign-off)
-L13  2026-12-23 04:10  2208f7d    lane   route, ECO, views, sign-off       +2.6      0        +20.3/+1.9   0         0    9,846 synth, 11,177 routed
-L14  2026-12-23 05:37  24031d1    lane   route, ECO, capture branch fixed  +1.6      0        +4.3 (FF)    0         0    router's ECO figures
-L15  2026-12-23 06:08  db843a1    lane   route, ECO, views, sign-off       +2.8      0        +20.8/+2.1   0         0    9,846 synth, 11,399 routed
+L13  2026-12-23 04:04  2208f7d    lane   route, ECO, views, sign-off       +2.6      0        +20.3/+1.9   0         0    9,846 synth, 11,177 routed
+L14  2026-12-23 05:10  24031d1    lane   route, ECO, capture branch fixed  +1.6      0        +4.3 (FF)    0         0    router's ECO figures
+L15  2026-12-23 05:27  db843a1    lane   route, ECO, views, sign-off       +2.8      0        +20.8/+2.1   0         0    9,846 synth, 11,399 routed
 T0   2026-12-22 22:32  none       top    detailed placement, stub RTL      +126      0        +37          0.099     -    4,748 placed
 T1   2026-12-22 22:39  (3c1ca47)  top    placement, stub lane              +17.6     0        +36.9        0.099     -    23,799 synth, 3,688 um2
 T2   2026-12-22 22:42  (3c1ca47)  top    placement, stub lane              +12.9     0        +36.9        0.099     -    26,830 placed, 4,421 um2
@@ -68,9 +68,9 @@ T16  2026-12-23 01:02  47c619b    top    GDS, whole sign-off               +49.7
 T17  2026-12-23 04:05  2208f7d    top    placement, second floorplan       +64.7     0        +24.7        -         -    28,775 synth
 T18  2026-12-23 04:14  2208f7d    top    clock tree, rows under SRAMs      +34.4     0        +18.5        -         -    28,702 synth
 T19  2026-12-23 04:21  2208f7d    top    detailed route, GDS               +2.4      0        +28.4/+12.5  67        0    28,702 synth, 48,763 routed
-T20  2026-12-23 04:36  2208f7d    top    route, SRAM clock two levels up   +8.5      0        +24.2/+10.2  -         0    1,019 SRAM hold buffers
-T21  2026-12-23 04:42  2208f7d    top    route, GDS, whole sign-off        +15.9     0        +28.0/+12.4  67        0    28,702 synth, 48,763 routed
-T22  2026-12-23 06:20  db843a1    top    route, GDS, whole sign-off        +10.9     0        +25.4/+10.5  108       0    28,757 synth, 48,965 routed
+T20  2026-12-23 04:32  2208f7d    top    route, SRAM clock two levels up   +8.5      0        +24.2/+10.2  -         0    1,019 SRAM hold buffers
+T21  2026-12-23 04:37  2208f7d    top    route, GDS, whole sign-off        +15.9     0        +28.0/+12.4  67        0    28,702 synth, 48,763 routed
+T22  2026-12-23 05:38  db843a1    top    route, GDS, whole sign-off        +10.9     0        +25.4/+10.5  108       0    28,757 synth, 48,965 routed
 ===  ================  =========  =====  ================================  ========  =======  ===========  ========  ===  ===========================
 
 The synthesis slack of L1 and L2 is the synthesis estimate. L3 had about
