@@ -269,7 +269,6 @@ $(LANE_ECO)/orr_lane.odb: $(LANE_BUILD)/stamps/eco
 	rm -rf $(LANE_ECO) && mkdir -p $(LANE_ECO)
 	for corner in $(LANE_ECO_CORNERS); do for mode in func shift; do \
 	    $(LANE_ECO_ENV) ECO_INPUT=$(LANE_ROUTED) CORNER=$$corner MODE=$$mode \
-	        LIB_FILES="$$(echo '$(call kit_libs,SS)' | sed "s/_SS_/_$${corner}_/g")" \
 	        $(ROUTER_RUN) flow/lane/eco_reference.tcl > $(LANE_ECO)/reference_$${mode}_$$corner.log 2>&1 \
 	        || { tail -20 $(LANE_ECO)/reference_$${mode}_$$corner.log; exit 1; }; \
 	done; done
@@ -307,7 +306,6 @@ $(LANE_FINAL): $(LANE_BUILD)/stamps/final
 	$(call save_image,$(LANE_BUILD)/final)
 
 final-lane: $(LANE_FINAL)
-
 
 # ============================================================================
 # Lane: abstract views

@@ -34,23 +34,18 @@ def block_end(lines, start):
 
 
 def read_view(path):
+    """Lines of a view, and the line spans of its table templates and pins."""
     lines = Path(path).read_text().splitlines()
     templates, pins = {}, {}
     index = 0
     while index < len(lines):
-        line = lines[index]
-        found = TEMPLATE.match(line)
-        if found:
-            end = block_end(lines, index)
-            templates[found.group(1)] = (index, end)
-            index = end + 1
-            continue
-        found = PIN.match(line)
-        if found:
-            end = block_end(lines, index)
-            pins[found.group(1)] = (index, end)
-            index = end + 1
-            continue
+        for pattern, groups in ((TEMPLATE, templates), (PIN, pins)):
+            found = pattern.match(lines[index])
+            if found:
+                end = block_end(lines, index)
+                groups[found.group(1)] = (index, end)
+                index = end
+                break
         index += 1
     if not pins:
         raise InputError(f"{path}: no pin groups")

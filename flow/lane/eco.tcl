@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl    Lane timing ECO on the routed database, one corner
+# eco.tcl    Lane timing ECO on the routed database
 # ============================================================================
 
 define_corners {*}$::env(ECO_CORNERS)

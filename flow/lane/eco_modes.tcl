@@ -6,7 +6,6 @@
 # budgets count from the register that sign-off picks at that corner
 set ::clock_tree_built 1
 set references [open $::env(REFERENCE_FILE)]
-set first 1
 while {[gets $references line] >= 0} {
     lassign $line mode corner pin
     set name ${mode}_$corner

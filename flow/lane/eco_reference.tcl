@@ -2,7 +2,7 @@
 # eco_reference.tcl    Port reference registers of one corner
 # ============================================================================
 
-foreach lib $::env(LIB_FILES) {
+foreach lib $::env(LIB_FILES_$::env(CORNER)) {
     read_liberty $lib
 }
 read_db $::env(ECO_INPUT)
