@@ -62,3 +62,13 @@ that start with ``tool:``::
 
 Release 1.0 is therefore not signed off: the lane is, and the top is open on
 the items above.
+
+4. After the release
+====================
+
+Commit 6d2390c simplifies the lane ECO's library lists and the view
+merge's reader. The lane was rebuilt from it: the reference registers, the
+ECO figures, the final figures and the merged views are identical to those
+of L15, and the committed views still equal the rebuilt ones. CI passed on
+it from a clean clone in 17 min 45 s.
+
