@@ -472,8 +472,6 @@ in every lane.
 The routed layouts leave the items below open. Each stands in
 ``signoff/pending`` with its figure.
 
-* The SRAM pin edges face west and east, not the lanes, because the SRAMs
-  stand upright (section 3).
 * The south ports meet their lane pins with no top buffer and no wire
   (section 4), which the top's sign-off reads as bare, unextracted ports.
 * Inside the lane the north inputs keep +2.1 ps of hold in the shift mode at

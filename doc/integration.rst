@@ -253,6 +253,23 @@ Static drop, top                1.24% (VSS), 1.14% (VDD), against 2%
 Static drop, lane               0.31% (lane run L15), against 1%
 ==============================  ====================================================
 
+The block power is taken from the power report of the top's whole sign-off
+run of release 1.0 (top run T22), on the bench's ``workload`` run in the
+functional mode, and is made up as below. Sign-off counts each lane at the
+power of its own run and adds 5 mW for each SRAM to the SRAM's Liberty
+power, the figure of the specification's static drop budget. That allowance
+is fixed, so the part that design can move is 78.69 mW.
+
+==========================  ==========  ======================================
+Part                        Power (mW)  Contents
+==========================  ==========  ======================================
+Eight lanes                 46.64       5.83 each
+Top cells and SRAM Liberty  32.05       flip-flops 11.81, clock tree 4.26,
+                                        SRAM Liberty 12.35
+SRAM allowance              20.00       5 mW for each of the four SRAMs
+Block                       98.69       78.69 without the allowance
+==========================  ==========  ======================================
+
 8. Scan
 =======
 
@@ -423,9 +440,6 @@ keeps the top's sign-off open on its electrical and extraction checks.
   behind each pin. Its extraction finds no parasitics on the 344 south
   port nets, which carry no wire. Both results are entered in
   ``signoff/pending`` as limits of the checks.
-* The four SRAMs stand upright, so their pin edges face west and east
-  rather than the lanes. Turned by 90 degrees, the SRAM's M4 pins lie
-  inside its own M4 obstruction and the router reaches none of them.
 * Inside the lane the north inputs keep only about 2 ps of hold slack in the
   shift mode at FF (2.1 ps in the lane's sign-off). Flat timing of the
   whole block passes.

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_channels.py    Lane row, channel widths and SRAM turn
+# check_channels.py    Lane row, channel widths and SRAM pin edges
 # ============================================================================
 
 import argparse
@@ -300,26 +300,38 @@ def main():
 
     sram_macro = macros[args.sram]
     signal_pins = [name for name, pin in sram_macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")]
-    sram_edges = set(pin_edges(sram_macro, signal_pins).values()) if signal_pins else set()
+    try:
+        sram_edges = set(pin_edges(sram_macro, signal_pins).values()) if signal_pins else set()
+    except InputError as error:
+        failures.append(f"{args.sram}: {error}")
+        sram_edges = set()
     if len(sram_edges) != 1:
         failures.append(f"{args.sram} signal pins on edges {sorted(sram_edges)}, expected one")
     lane_top = max((box[3] for box in boxes.values()), default=0.0)
+    centre = (die[0] + die[2]) / 2
 
+    # Pin edges face away from the die centre, west for an SRAM west of it and
+    # east for one east of it, because facing the centre overflowed global routing
     srams = {name: location for name, (master, location) in components.items() if master == args.sram}
     if not srams:
         failures.append(f"no {args.sram} instances")
     say("")
-    say(f"{'SRAM':<32} {'x um':>9} {'y um':>8} {'Orient':>6} {'Pin edge':>9}")
+    say(f"Die centre at x = {centre:.3f} um")
+    say(f"{'SRAM':<32} {'x um':>9} {'y um':>8} {'Orient':>6} {'Side':>6} {'Pin edge':>9}")
     for name in sorted(srams):
         location = srams[name]
         if location is None or location[2] not in ROTATE:
             failures.append(f"{name} is not placed")
             continue
         box = footprint(sram_macro["size"], location)
+        middle = (box[0] + box[2]) / 2
+        side = "west" if middle < centre - 1e-6 else "east" if middle > centre + 1e-6 else "centre"
         face = facing(next(iter(sram_edges)), location[2]) if len(sram_edges) == 1 else "?"
-        say(f"{name:<32} {box[0]:>9.3f} {box[1]:>8.3f} {location[2]:>6} {face:>9}")
-        if face != "south":
-            failures.append(f"{name} pin edge faces {face}, not the lanes")
+        say(f"{name:<32} {box[0]:>9.3f} {box[1]:>8.3f} {location[2]:>6} {side:>6} {face:>9}")
+        if side == "centre":
+            failures.append(f"{name} is centred on the die centre, so no edge faces away from it")
+        elif face != side:
+            failures.append(f"{name} lies {side} of the die centre and its pin edge faces {face}, not {side}")
         if box[1] < lane_top:
             failures.append(f"{name} is not above the lanes")
 
@@ -328,7 +340,7 @@ def main():
         say(f"check_channels: FAIL {failure}")
     if not failures:
         say(f"check_channels: PASS {len(boxes)} lanes in order, channels at most {args.channel_max:g} um, "
-            f"{len(srams)} SRAMs facing the lanes")
+            f"{len(srams)} SRAMs with pin edges away from the die centre")
     if args.report:
         args.report.parent.mkdir(parents=True, exist_ok=True)
         args.report.write_text("\n".join(lines) + "\n")
