@@ -38,14 +38,17 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_SDC='$(2)' SYNTH_OUT='$(3)' SYNTH_LIBS='$(4)
 # ============================================================================
 
 # The router's own clock tree bounds, from a configuration's CTS_MAX_SKEW
-# and CTS_MAX_SLEW (ps), and its hook for repair on extracted wires
-ROUTER_CTS_ARGS    = -max_skew $$(CTS_MAX_SKEW) -max_slew $$(CTS_MAX_SLEW)
-ROUTED_REPAIR_TCL  = $(CURDIR)/tools/routed_repair.tcl
+# and CTS_MAX_SLEW (ps), its hook for repair on extracted wires, and its
+# wire estimate settings, which each level's parasitics.tcl sources
+ROUTER_CTS_ARGS      = -max_skew $$(CTS_MAX_SKEW) -max_slew $$(CTS_MAX_SLEW)
+ROUTED_REPAIR_TCL    = $(CURDIR)/tools/routed_repair.tcl
+ROUTER_ESTIMATES_TCL = $(CURDIR)/tools/estimates.tcl
 
 # The stock flow, each stage on the router
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        OPENROAD_EXE=$(ROUTER) NUM_CORES=$(NUM_CORES) \
-       ROUTER_CTS_ARGS='$(ROUTER_CTS_ARGS)' ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL)
+       ROUTER_CTS_ARGS='$(ROUTER_CTS_ARGS)' ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) \
+       ROUTER_ESTIMATES_TCL=$(ROUTER_ESTIMATES_TCL)
 
 # Scripts run in the router's own Tcl. LAYPNR_RUN is the older name, kept
 # until every make include outside this folder uses ROUTER_RUN.
