@@ -23,7 +23,7 @@ TOP_SRAM_LEF   := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 TOP_SRAM_LIB   := $(LIB_DIR)/fakeram7_64x256.lib
 TOP_SS_LIBS     = $(call kit_libs,SS) $(TOP_SRAM_LIB) $(TOP_LANE_VIEWS)/orr_lane_SS.lib
 
-TOP_FLOW       := flow/top/config.mk flow/top/parasitics.tcl flow/top/pins.tcl flow/top/macros.tcl flow/top/pdn.tcl \
+TOP_FLOW       := flow/top/config.mk flow/top/parasitics.tcl tools/estimates.tcl flow/top/pins.tcl flow/top/macros.tcl flow/top/pdn.tcl \
                   flow/top/place.tcl flow/top/post_place.tcl flow/top/post_floorplan.tcl \
                   flow/common/scan_swap.tcl flow/common/scan_stitch.tcl scripts/floorplan_top.py \
                   scripts/top_check_floorplan.py
