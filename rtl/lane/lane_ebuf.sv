@@ -15,12 +15,17 @@ module lane_ebuf (
   output logic        rd_valid,
   output logic        wr_running,
   output logic        overrun,
-  output logic        underrun
+  output logic        underrun,
+
+  // Scan
+  input  logic        test_mode
 );
 
   localparam int DEPTH = 8;
 
-  logic [24:0] mem [DEPTH];
+  // Packed, so that the entries behind their own gates read as registers and
+  // not as one memory with eight write clocks
+  logic [DEPTH-1:0][24:0] mem;
 
   // --------------------------------------------------------------------------
   // Write side
@@ -58,9 +63,24 @@ module lane_ebuf (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (wr_run) begin
-      mem[wr_ptr[2:0]] <= wr_word;
+  // Storage, one clock gate per entry
+  logic [DEPTH-1:0] entry_write;
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    assign entry_write[entry] = wr_run & (wr_ptr[2:0] == 3'(entry));
+
+    orr_clk_gate u_entry_gate (
+      .clk       (lane_clk),
+      .enable    (entry_write[entry]),
+      .test_mode (test_mode),
+      .gclk      (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      if (entry_write[entry]) begin
+        mem[entry] <= wr_word;
+      end
     end
   end
 

@@ -148,6 +148,7 @@ module lane_estim (
     lane_estim_path u_path (
       .clk        (clk),
       .rst_n      (rst_n),
+      .test_mode  (test_mode),
       .enable     (enable),
       .sample     (sample[adc]),
       .earlier    (earlier[adc]),
@@ -173,6 +174,9 @@ module lane_estim (
 
   logic [3:0][31:0] restore_line;
   logic             restore_hold;
+  logic             restore_busy;
+  logic             restore_clk_en;
+  logic             restore_clk;
   logic [127:0]     restore;
   logic             load;
 
@@ -181,7 +185,20 @@ module lane_estim (
   assign restore      = restore_line;
   assign load         = load_line[5];
 
-  always_ff @(posedge clk) begin
+  // Outside a restore the line shifts every cycle, but a shift of zeros into
+  // an all-zero line changes nothing. The clock therefore runs only while the
+  // line or its input holds a nonzero beat, which the top sends in a restore.
+  assign restore_busy   = (|snap_rdata_q) | (|restore_line);
+  assign restore_clk_en = !rst_n | (!restore_hold & restore_busy);
+
+  orr_clk_gate u_restore_gate (
+    .clk       (clk),
+    .enable    (restore_clk_en),
+    .test_mode (test_mode),
+    .gclk      (restore_clk)
+  );
+
+  always_ff @(posedge restore_clk) begin
     if (!rst_n) begin
       restore_line <= '0;
     end else if (!restore_hold) begin

@@ -5,6 +5,7 @@
 module lane_estim_path (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   // Aligned stream cycle
   input  logic               enable,
@@ -187,10 +188,21 @@ module lane_estim_path (
   logic signed [13:0] off_step;
   logic signed [17:0] pow_step;
   logic signed [17:0] skw_step;
+  logic               step_clk_en;
+  logic               step_clk;
+
+  assign step_clk_en = !rst_n | block_end;
+
+  orr_clk_gate u_step_gate (
+    .clk       (clk),
+    .enable    (step_clk_en),
+    .test_mode (test_mode),
+    .gclk      (step_clk)
+  );
 
   // The steps are held until the next block, which lets the last stage add
   // the offset and power steps without a register for their sums.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (!rst_n) begin
       off_step <= '0;
       pow_step <= '0;
@@ -207,10 +219,20 @@ module lane_estim_path (
   // --------------------------------------------------------------------------
 
   logic signed [19:0] skw_sum;
+  logic               skw_clk_en;
+  logic               skw_clk;
 
-  assign skw_sum = skw_est + 20'(skw_step);
+  assign skw_sum    = skw_est + 20'(skw_step);
+  assign skw_clk_en = !rst_n | step_ready;
 
-  always_ff @(posedge clk) begin
+  orr_clk_gate u_skw_gate (
+    .clk       (clk),
+    .enable    (skw_clk_en),
+    .test_mode (test_mode),
+    .gclk      (skw_clk)
+  );
+
+  always_ff @(posedge skw_clk) begin
     if (!rst_n) begin
       skw_next <= '0;
     end else if (step_ready) begin

@@ -5,6 +5,7 @@
 module lane_regs (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   // Register bus pins
   input  logic               reg_sel,
@@ -95,7 +96,19 @@ module lane_regs (
   // Settings
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  logic settings_clk_en;
+  logic settings_clk;
+
+  assign settings_clk_en = !rst_n | write;
+
+  orr_clk_gate u_settings_gate (
+    .clk       (clk),
+    .enable    (settings_clk_en),
+    .test_mode (test_mode),
+    .gclk      (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (!rst_n) begin
       auto_trim <= 1'b0;
       deskew    <= '0;
@@ -139,8 +152,20 @@ module lane_regs (
   // following ESTn_HI read returns one consistent 64-bit value.
   logic [31:0] est0_hold;
   logic [31:0] est1_hold;
+  logic        read_clk_en;
+  logic        read_clk;
 
-  always_ff @(posedge clk) begin
+  // One gate serves the hold registers and the read data register
+  assign read_clk_en = !rst_n | read;
+
+  orr_clk_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_clk_en),
+    .test_mode (test_mode),
+    .gclk      (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (!rst_n) begin
       est0_hold <= '0;
       est1_hold <= '0;
@@ -184,7 +209,7 @@ module lane_regs (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (!rst_n) begin
       reg_rdata <= '0;
     end else if (read) begin

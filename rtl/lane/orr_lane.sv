@@ -123,7 +123,8 @@ module orr_lane (
     .rd_valid   (ebuf_valid),
     .wr_running (wr_running),
     .overrun    (ebuf_overrun),
-    .underrun   (ebuf_underrun)
+    .underrun   (ebuf_underrun),
+    .test_mode  (test_mode)
   );
 
   // --------------------------------------------------------------------------
@@ -150,6 +151,7 @@ module orr_lane (
   lane_regs u_regs (
     .clk        (core_clock),
     .rst_n      (core_reset_n),
+    .test_mode  (test_mode),
     .reg_sel    (reg_sel),
     .reg_wr     (reg_wr),
     .reg_addr   (reg_addr),
