@@ -391,6 +391,7 @@ ci: ci-lane
 include flow/top/top.mk
 include flow/checks.mk
 include flow/buffers.mk
+include flow/gating.mk
 include flow/ci.mk
 include flow/views.mk
 
