@@ -238,3 +238,44 @@ requirements, the plan and its derivation only.
      - low
      - Corrected in ``doc/floorplan.rst`` section 2.3; the conclusion stands.
      - document
+
+6. Review of the release 1.1 plan
+=================================
+
+The plan for power and area recovery was reviewed against the requirements
+and the rest of the plan, for function, mode changes and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - A gate driven only by a group's write enable blocks its synchronous reset, so a domain reset alone leaves gated registers at old values.
+     - high
+     - Every enable is the group's whole load condition with its reset; the 1.1 RTL is proved equal to 1.0 with gates read as enables.
+     - ``make check-gate-reset``, ``make check-fourstate``, ``make check-rtl-equiv`` (each fails on a gate enable without its reset term)
+   * - R14
+     - A slack floor tied to 1.0's slack freezes 1.0's margins.
+     - high
+     - Slack at least 0 in every mode and corner with 1.0's repair margins; the change from 1.0 is reported.
+     - whole sign-off runs, before-and-after table in run record 017
+   * - R15
+     - Gates picked by the workload's duty gate freeze-driven groups for no gain in service.
+     - medium
+     - Gates are chosen by their duty in ordinary operation, with the workload's duty reported beside it.
+     - gate table, specification section 13
+   * - R16
+     - Counting only cells added after synthesis hides buffering moved into synthesis, and 721 buffers had no class.
+     - medium
+     - Targets on routed logic cells and on buffers and hold cells wherever made; the class table closes on the total.
+     - ``make buffer-classes-record``, ``runs/buffers/``
+   * - R17
+     - An enable with slack to the flops can fail at the gate, whose clock arrives earlier.
+     - medium
+     - Each gate is judged by its enable's slack at the gate's clock pin, next to its flops.
+     - sign-off's gating checks by mode and corner, run record 017

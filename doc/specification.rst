@@ -471,3 +471,56 @@ Coverage of the bench reaches 98.9% of lines and 97.5% of branches in the
 lane and 99.2% and 98.3% at the top, and it is checked on every landing. A
 later RTL change needs a reason from a report, a review finding or a
 failing test.
+
+Release 1.1 moves the freeze to commit 8b688ff, which adds the lane's clock
+gates of section 13 for the power target of release 1.1. The locked bench
+passes unchanged, and the freeze latency stays 4 cycles.
+
+13. Clock gating
+================
+
+A register group whose value changes only on a load condition is clocked
+through ``orr_clk_gate``. The gate's enable is the group's whole load
+condition, its synchronous reset included, so a reset reaches every gated
+flop. ``test_mode`` drives the gate's test enable, so every flop shifts in
+scan mode and the chains keep their length. Each register keeps its own
+load condition inside the gated process. The elastic buffer's pointers and
+synchronizers, the capture registers, the deskew line, the freeze path and
+the output registers stay ungated.
+
+Gates are chosen by the duty of their enable in ordinary operation, in
+which the elastic buffer writes, the estimators accumulate, clips are rare,
+a snapshot is taken every 1,024 cycles and no rollback happens. The table
+below lists the lane's 17 gates and 948 gated flops, with the duty in
+ordinary operation and that on the bench's ``workload`` run (5,833 core
+cycles, 20 of them in reset, counted on each gate's own clock in lane 0).
+
+=====================================  ===========================================  =====  ===============  ========
+Gate                                   Enable                                       Flops  Ordinary duty    Workload
+=====================================  ===========================================  =====  ===============  ========
+``u_ebuf.g_entry[k].u_entry_gate``     write side running and write pointer at k    8x25   1 in 8           10.0%
+``u_regs.u_settings_gate``             core reset or a register write to the lane   128    0 once set up    0.5%
+``u_regs.u_read_gate``                 core reset or a register read of the lane    96     0 without reads  0.4%
+``u_estim.u_state_gate``               core reset, block update, restore load or    128    1 in 256         0.9%
+                                       a TRIM0 or TRIM1 write
+``u_estim.u_shadow_gate``              core reset or snapshot capture               128    1 in 1,024       0.4%
+``u_estim.u_restore_gate``             core reset, or no restore held and a         128    0                1.4%
+                                       nonzero bit in the restore line or
+                                       ``snap_rdata_q``
+``g_adc[k].u_path.u_step_gate``        core reset or block end                      2x50   1 in 256         0.5%
+``g_adc[k].u_path.u_skw_gate``         core reset or step ready                     2x20   1 in 256         0.5%
+=====================================  ===========================================  =====  ===============  ========
+
+The restore line shifts ``snap_rdata_q`` in almost every cycle of release
+1.0. The top drives ``snap_rdata`` to zero outside a restore, and zeros
+shifted into an all-zero line leave it unchanged, so its gate opens only
+while the line or its input holds a nonzero bit. This is the one enable
+narrower than the 1.0 process condition. ``snap_rdata_q`` and the register
+bus input registers stay ungated, because an exact hold condition would
+run from the north pins to a gate clocked ahead of the flops inside the
+150 ps that the port budget leaves in the partition.
+
+The top has no clock gate in this release. Gates on its snapshot staging,
+rollback registers and register file were built and pass the bench, but
+the top's tree builder left their branches unbalanced (run record 017).
+

@@ -48,6 +48,10 @@ L12  2026-12-23 03:59  2208f7d    lane   route, ECO with each corner's     -0.2 
 L13  2026-12-23 04:04  2208f7d    lane   route, ECO, views, sign-off       +2.6      0        +20.3/+1.9   0         0    9,846 synth, 11,177 routed
 L14  2026-12-23 05:10  24031d1    lane   route, ECO, capture branch fixed  +1.6      0        +4.3 (FF)    0         0    router's ECO figures
 L15  2026-12-23 05:27  db843a1    lane   route, ECO, views, sign-off       +2.8      0        +20.8/+2.1   0         0    9,846 synth, 11,399 routed
+L16  2026-12-23 12:34  (211b2ab)  lane   global route, 1.0 RTL, estimates  +1.3      0        +19.5/+6.8   0         -    9,846 synth, 11,099 placed
+                                         from the extraction rules
+L17  2026-12-23 14:59  8b688ff    lane   route, ECO, views, sign-off,      -0.4      -0.4     +21.0/+3.2   0         0    9,997 synth, 11,370 routed
+                                         clock gates (release 1.1)
 T0   2026-12-22 22:32  none       top    detailed placement, stub RTL      +126      0        +37          0.099     -    4,748 placed
 T1   2026-12-22 22:39  (3c1ca47)  top    placement, stub lane              +17.6     0        +36.9        0.099     -    23,799 synth, 3,688 um2
 T2   2026-12-22 22:42  (3c1ca47)  top    placement, stub lane              +12.9     0        +36.9        0.099     -    26,830 placed, 4,421 um2
@@ -71,6 +75,13 @@ T19  2026-12-23 04:21  2208f7d    top    detailed route, GDS               +2.4 
 T20  2026-12-23 04:32  2208f7d    top    route, SRAM clock two levels up   +8.5      0        +24.2/+10.2  -         0    1,019 SRAM hold buffers
 T21  2026-12-23 04:37  2208f7d    top    route, GDS, whole sign-off        +15.9     0        +28.0/+12.4  67        0    28,702 synth, 48,763 routed
 T22  2026-12-23 05:38  db843a1    top    route, GDS, whole sign-off        +10.9     0        +25.4/+10.5  108       0    28,757 synth, 48,965 routed
+T23  2026-12-23 12:27  (453a02b)  top    route, 1.0 netlist, estimates     +33.7     0        +28.6/+12.7  25        0    28,757 synth, 34,780 routed
+                                         from the extraction rules, no
+                                         crosstalk cures
+T24  2026-12-23 12:34  (453a02b)  top    route, 1.0 netlist, no crosstalk  +32.6     0        +32.2/+12.7  20        0    28,757 synth, 34,850 routed
+                                         cures alone
+T25  2026-12-23 15:17  (c2f5934)  top    route, GDS, whole sign-off,       +43.9     0        +30.1/+13.4  67        0    28,757 synth, 35,105 routed
+                                         lane views of L17
 ===  ================  =========  =====  ================================  ========  =======  ===========  ========  ===  ===========================
 
 The synthesis slack of L1 and L2 is the synthesis estimate. L3 had about
