@@ -21,8 +21,9 @@ forced open by ``test_mode``), and mutants stay at 86.7% and 90%.
 
 The lane was rebuilt from synthesis with the estimate settings of run
 record 016 (run L17, 9,997 cells at synthesis against 9,846). Its whole
-sign-off run gives 4.617 mW against 5.830 mW, and SIGNOFF FAIL on three
-items that stand in ``signoff/pending``::
+sign-off run gives 4.617 mW against 5.830 mW, and fails on three items,
+which now stand in ``signoff/pending`` (the run with ``--record`` then gave
+SIGNOFF OPEN)::
 
     fail setup/func/SS: -0.000357 ns (at least 0), snap_rdata[16] to snap_rdata_q[16]$_DFF_P_/D; 2 of 4668 endpoints miss
     fail slew/func/SS: 10 pins over; worst rebuffer238/A 0.3269 ns (at most 0.32)
