@@ -15,9 +15,11 @@ section 13), chosen by their duty in ordinary operation. The locked bench
 passes, coverage holds 98.9% of lines and 93.0% of branches (97.5% in 1.0;
 seven hold branches of the gated processes are reached only with a gate
 forced open by ``test_mode``), and mutants stay at 86.7% and 90%.
-``make check-gate-reset``, ``make check-rtl-equiv`` and
-``make check-fourstate`` pass; the first two fail on a copy whose
-``u_state_gate`` enable lacks ``!rst_n``.
+On main (b712eb7) ``make check-gate-reset`` passes with 232 gated
+registers with a reset behind the 136 gates of the eight lanes and 11
+resets tested, ``make check-rtl-equiv`` proves both levels equal to 1.0
+with the gates read as enables, and ``make check-fourstate`` passes. The
+first two fail on a copy whose ``u_state_gate`` enable lacks ``!rst_n``.
 
 The lane was rebuilt from synthesis with the estimate settings of run
 record 016 (run L17, 9,997 cells at synthesis against 9,846). Its whole
@@ -70,7 +72,8 @@ over the strip and their trees were up to 45 buffers deep::
 
 against the 100 ps limit. ``repair_clock_tree`` on that tree undid its own
 round for core_clk (setup slack fell to -25.8 ps, skew 199.4 ps). The top's
-gates were therefore held back from main; the next step is to split each
+gates were therefore held back from main, together with the step that
+hands their nets to the tree builder; the next step is to split each
 gate by placement so that it sits next to its flops with one or two tree
 levels below it, as the plan asks, and to balance the gated nets in the
 tree builder's list.

@@ -302,26 +302,3 @@ global_connect
 detailed_placement
 utl::info FLW 945 "pre_cts.tcl: core_clk and scan_clk trunks and lane trees from [expr {$centre_x / double($dbu)}] um,\
     [llength $old_buffers] placement buffers taken off scan_clk"
-
-# ============================================================================
-# Gated branches
-# ============================================================================
-
-# The tree builder builds trees only on the nets that it is given, so each
-# clock gate's output net gets a plain name and joins that list
-set gated {}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set net [[$inst findITerm GCLK] getNet]
-        set name gated_clock_[llength $gated]
-        $net rename $name
-        $net setSigType CLOCK
-        lappend gated $name
-    }
-}
-if {[llength $gated] > 0} {
-    if {![regsub -- {-clk_nets \{([^\}]*)\}} $::env(CTS_ARGS) "-clk_nets {\\1 $gated}" ::env(CTS_ARGS)]} {
-        utl::error FLW 946 "pre_cts.tcl: CTS_ARGS names no -clk_nets list"
-    }
-}
-utl::info FLW 947 "pre_cts.tcl: [llength $gated] gated clock nets added to the tree builder's list"
