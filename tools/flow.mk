@@ -41,13 +41,16 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_SDC='$(2)' SYNTH_OUT='$(3)' SYNTH_LIBS='$(4)
 # and CTS_MAX_SLEW (ps), its hook for repair on extracted wires, and its
 # wire estimate settings, which each level's parasitics.tcl sources
 ROUTER_CTS_ARGS      = -max_skew $$(CTS_MAX_SKEW) -max_slew $$(CTS_MAX_SLEW)
+# The tree builder's option that keeps it from copying the gates of a clock
+# network (the root muxes), for a level that asks for it
+ROUTER_CTS_NO_CLONES = -no_gate_clones
 ROUTED_REPAIR_TCL    = $(CURDIR)/tools/routed_repair.tcl
 ROUTER_ESTIMATES_TCL = $(CURDIR)/tools/estimates.tcl
 
 # The stock flow, each stage on the router
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        OPENROAD_EXE=$(ROUTER) NUM_CORES=$(NUM_CORES) \
-       ROUTER_CTS_ARGS='$(ROUTER_CTS_ARGS)' ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) \
+       ROUTER_CTS_ARGS='$(ROUTER_CTS_ARGS)' ROUTER_CTS_NO_CLONES='$(ROUTER_CTS_NO_CLONES)' ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) \
        ROUTER_ESTIMATES_TCL=$(ROUTER_ESTIMATES_TCL)
 
 # Scripts run in the router's own Tcl. LAYPNR_RUN is the older name, kept
