@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# floorplan_lane.py    Lane outline from the synthesized netlist
+# floorplan_lane.py    Lane outline, held at release 1.0's, and its utilization
 # ============================================================================
 
 import argparse
@@ -38,6 +38,14 @@ STRIP_TARGET = 0.53
 CHANNEL = 0.432          # nothing crosses the lane band, so one grid step
 END = 0.432              # lane row end, each side
 TOP_MARGIN = 0.54        # top core to die on the west, east and north sides
+
+# From release 1.1 on the outline is held at that of release 1.0 (run L15),
+# since the top's die, the lane row and the lane pins rest on it. The height
+# is no longer taken from the synthesized area: the script gives the
+# utilization that the held outline makes and stops when it leaves the
+# window around the target that check_floorplan.py holds.
+FROZEN_DIE_UM = (50.544, 61.02)
+UTILIZATION_WINDOW = 0.01
 
 
 def snap_up(value, step):
@@ -88,11 +96,23 @@ def main():
     exact_width, strip_width = lane_width_for_strip()
     die_width = round(snap_near(exact_width, WIDTH_GRID), 4)
 
-    # Core height from the utilization target, in whole rows
+    # The height that the utilization target would ask for, in whole rows,
+    # is reported beside the held outline
     core_width = die_width - 2 * MARGIN
-    core_height = snap_up(core_area / core_width, ROW_HEIGHT)
-    die_height = round(core_height + 2 * MARGIN, 4)
+    height_for_target = round(snap_up(core_area / core_width, ROW_HEIGHT) + 2 * MARGIN, 4)
+    if abs(die_width - FROZEN_DIE_UM[0]) > 1e-6:
+        sys.exit(f"floorplan_lane: the strip asks for a die width of {die_width:.3f} um, "
+                 f"not the held {FROZEN_DIE_UM[0]:.3f} um")
+    die_height = FROZEN_DIE_UM[1]
+    core_height = round(die_height - 2 * MARGIN, 4)
+    rows = core_height / ROW_HEIGHT
+    if abs(rows - round(rows)) > 1e-6:
+        sys.exit(f"floorplan_lane: a core height of {core_height} um is not a whole number of rows")
     utilization = cell_area / (core_width * core_height)
+    if abs(utilization - args.utilization) > UTILIZATION_WINDOW:
+        sys.exit(f"floorplan_lane: {cell_area:.1f} um2 of cells fill the held outline to "
+                 f"{100 * utilization:.2f}%, outside {100 * args.utilization:.0f}% "
+                 f"+/- {100 * UTILIZATION_WINDOW:.0f}%")
     top_core_width = LANES * die_width + (LANES - 1) * CHANNEL + 2 * END
     top_width = top_core_width + 2 * TOP_MARGIN
     top_height = die_height + STRIP_HEIGHT + TOP_MARGIN
@@ -102,6 +122,7 @@ def main():
         "scan_flops": flops,
         "cell_area_um2": round(cell_area, 3),
         "die_um": [die_width, die_height],
+        "die_height_for_target_um": height_for_target,
         "core_um": [round(core_width, 3), round(core_height, 3)],
         "margin_um": MARGIN,
         "utilization_pct": round(100 * utilization, 2),

@@ -66,6 +66,45 @@ foreach port {core_clk lane_clk} {
     $mux setLocation $x $y
     utl::info FLW 931 "pre_cts.tcl: [$mux getName] of $port moved beside its pin"
 }
+
+# ============================================================================
+# Clock port buffers
+# ============================================================================
+
+# lane_clk feeds its root mux and later the capture branch's copy of it
+# (post_cts.tcl), and scan_clk both root muxes and that copy. So that no
+# clock port meets logic bare, lane_clk gets one buffer beside its pin for
+# all its loads, and scan_clk one beside its pin for the loads on the
+# lane_clk side, as the tree of release 1.0 had them. core_clk, and scan_clk
+# into core_clk's mux, keep the mux beside the pin as their one load: a
+# buffer there would add its delay to the insertion of every core_clk
+# register, and the derates on both clock paths of a north port take 10%
+# of that insertion from the port's few picoseconds between setup at SS
+# and hold at FF. The tree builder starts below the buffers.
+set dbu [$block getDbUnitsPerMicron]
+set lane_mux [$block findInst $::clock_mux(lane_clk)]
+set port_loads [dict create lane_clk {} scan_clk {}]
+foreach iterm [$lane_mux getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getName] eq "scan_clk"} {
+        dict lappend port_loads scan_clk [$lane_mux getName]/[[$iterm getMTerm] getName]
+    }
+}
+if {[llength [dict get $port_loads scan_clk]] != 1} {
+    utl::error FLW 937 "pre_cts.tcl: scan_clk does not reach the lane_clk mux [$lane_mux getName] on one pin"
+}
+foreach port {lane_clk scan_clk} {
+    set bterm [$block findBTerm $port]
+    set pin_box [$bterm getBBox]
+    set north [expr {[$pin_box yMin] > ([$core yMin] + [$core yMax]) / 2}]
+    set x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+    set y [expr {double($north ? [$core yMax] - 2 * $row_height : [$core yMin] + $row_height) / $dbu}]
+    set loads [dict get $port_loads $port]
+    set target [expr {[llength $loads] ? [list -load_pins [get_pins $loads]] : [list -net $port]}]
+    set buffer [insert_buffer {*}$target -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $x $y] \
+                    -buffer_name ${port}_port_buf -net_name ${port}_port]
+    utl::info FLW 936 "pre_cts.tcl: $port buffered at its pin by [get_full_name $buffer]"
+}
 global_connect
 
 # ============================================================================
