@@ -81,3 +81,35 @@ check-rtl-equiv:
 	status=$$?; grep '^prove_rtl' $(RTL_EQUIV_DIR)/prove.log || tail -20 $(RTL_EQUIV_DIR)/prove.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^prove_rtl: PASS' $(RTL_EQUIV_DIR)/prove.log; then echo "$@: FAIL"; exit 1; fi
 	@echo "$@: PASS"
+
+# ============================================================================
+# Sign-off's gating checks
+# ============================================================================
+
+# The setup and hold slack of each clock gate's enable at every mode and
+# corner, read from the last whole sign-off run of each level, which must
+# be that of the routed netlists at hand. `make gating-checks` writes the
+# tables under the build folder; gating-checks-record RUN="TOP LANE" keeps
+# them in runs/gating under the two run names.
+GATING_SIGNOFF ?= $(BUILD)/signoff
+GATING_RECORDS ?= runs/gating
+GATING_SCRIPT  := scripts/gating_checks.py
+
+.PHONY: gating-checks gating-checks-record
+
+# $(call gating_checks,OUTDIR,TOP_LABEL,LANE_LABEL)
+define gating_checks
+	$(call require_files,$(LANE_BUILD)/final/orr_lane.v $(TOP_BUILD)/final/orr_top.v $(GATING_SCRIPT))
+	mkdir -p $(1)
+	$(PYTHON) $(GATING_SCRIPT) --run $(GATING_SIGNOFF)/orr_lane --netlist $(LANE_BUILD)/final/orr_lane.v \
+	    --label $(3) --out $(1)/$(3)_orr_lane.rst
+	$(PYTHON) $(GATING_SCRIPT) --run $(GATING_SIGNOFF)/orr_top --netlist $(TOP_BUILD)/final/orr_top.v \
+	    --label $(2) --out $(1)/$(2)_orr_top.rst
+endef
+
+gating-checks:
+	$(call gating_checks,$(BUILD)/gating,top,lane)
+
+gating-checks-record:
+	@[ $(words $(RUN)) -eq 2 ] || { echo "$@: give RUN=\"TOP_RUN LANE_RUN\""; exit 1; }
+	$(call gating_checks,$(GATING_RECORDS),$(word 1,$(RUN)),$(word 2,$(RUN)))

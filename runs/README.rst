@@ -52,6 +52,16 @@ L16  2026-12-23 12:34  (211b2ab)  lane   global route, 1.0 RTL, estimates  +1.3 
                                          from the extraction rules
 L17  2026-12-23 14:59  8b688ff    lane   route, ECO, views, sign-off,      -0.4      -0.4     +21.0/+3.2   0         0    9,997 synth, 11,370 routed
                                          clock gates (release 1.1)
+L18  2026-12-23 17:04  (3af0d0b)  lane   route, ECO, views, sign-off       -0.9      -         +1.0 (FF)    0         0    9,997 synth, outline of 1.0
+                                         timing, port buffers, limits mode
+L19  2026-12-23 17:26  (3af0d0b)  lane   route, ECO, sign-off timing,      -1.5      -         +2.5 (FF)    0         0    9,997 synth
+                                         scan_clk buffer on lane_clk side
+L20  2026-12-23 17:29  (3af0d0b)  lane   ECO, sign-off timing, references  -1.6      -         +2.5 (FF)    -         0    9,997 synth
+                                         on extracted wires
+L21  2026-12-23 17:33  (3af0d0b)  lane   route, ECO, sign-off timing,      -1.7      -         +3.4 (FF)    0         0    9,997 synth
+                                         root mux not copied
+L22  2026-12-23 17:37  3af0d0b    lane   route, ECO, views, whole          +0.7      0         +19.6/+2.0   0         0    9,997 synth, 11,420 routed
+                                         sign-off, skew bound 15 ps
 T0   2026-12-22 22:32  none       top    detailed placement, stub RTL      +126      0        +37          0.099     -    4,748 placed
 T1   2026-12-22 22:39  (3c1ca47)  top    placement, stub lane              +17.6     0        +36.9        0.099     -    23,799 synth, 3,688 um2
 T2   2026-12-22 22:42  (3c1ca47)  top    placement, stub lane              +12.9     0        +36.9        0.099     -    26,830 placed, 4,421 um2
@@ -82,6 +92,8 @@ T24  2026-12-23 12:34  (453a02b)  top    route, 1.0 netlist, no crosstalk  +32.6
                                          cures alone
 T25  2026-12-23 15:17  (c2f5934)  top    route, GDS, whole sign-off,       +43.9     0        +30.1/+13.4  67        0    28,757 synth, 35,105 routed
                                          lane views of L17
+T26  2026-12-23 17:43  02440b1    top    route, GDS, whole sign-off,       +39.2     0        +25.2/+9.9   187       0    28,820 synth, 34,655 routed
+                                         lane views of L22, limits mode
 ===  ================  =========  =====  ================================  ========  =======  ===========  ========  ===  ===========================
 
 The synthesis slack of L1 and L2 is the synthesis estimate. L3 had about
@@ -135,10 +147,17 @@ Record                                   Runs        Subject
 ``013_top_second_floorplan.rst``         T17 to T21  top on the second floorplan, SRAM hold buffers
 ``014_scan_capture_branch.rst``          L14, L15    lane capture flops off scan_clk, found by the scan check
 ``015_release.rst``                      L15, T22    release 1.0, sign-off from a clean checkout
+``016_buffer_recovery.rst``              T23, T24    top buffers from the wire estimates and crosstalk cures
+``017_power_recovery.rst``               L16, L17,   lane clock gates (RTL freeze, commit 8b688ff), top
+                                         T25         gates held back, top rebuilt
+``018_lane_closure.rst``                 L18 to L22  lane outline, clock port buffers, slew on constant
+                                         T26         nets, shift setup at the north inputs
 =======================================  ==========  ====================================================
 
-The RTL is frozen at commit 2208f7d, which sets ``N_INTERP`` to 3 (record
-010). The freeze before it was at commit 39deba2 (record 007).
+The RTL is frozen at commit 8b688ff, which adds the lane's clock gates of
+release 1.1 (record 017). The freezes before it were at commit 2208f7d,
+which sets ``N_INTERP`` to 3 (record 010), and at commit 39deba2 (record
+007).
 
 3. Whole sign-off runs
 ======================
@@ -148,4 +167,6 @@ The whole sign-off runs are recorded in ``runs/signoff.csv`` by
 top's run of T22 passes 28 checks and leaves ``electrical`` and
 ``parasitics`` open on the south ports (``signoff/pending``), so it ends
 SIGNOFF OPEN. T21's run had stopped at ``ir``, whose bump points were those
-of the previous die; the points were written again for the new die.
+of the previous die; the points were written again for the new die. In
+release 1.1 the lane's run of L22 gives SIGNOFF PASS, and the top's run of
+T26 SIGNOFF OPEN on the same two south-port rows alone (record 018).
