@@ -263,7 +263,7 @@ and the rest of the plan, for function, mode changes and budgets.
      - A slack floor tied to 1.0's slack freezes 1.0's margins.
      - high
      - Slack at least 0 in every mode and corner with 1.0's repair margins; the change from 1.0 is reported.
-     - whole sign-off runs, before-and-after table in run record 017
+     - whole sign-off runs, ``scripts/slack_table.py`` tables against 1.0 by mode and corner in ``runs/slack/`` (run record 018)
    * - R15
      - Gates picked by the workload's duty gate freeze-driven groups for no gain in service.
      - medium
@@ -278,4 +278,4 @@ and the rest of the plan, for function, mode changes and budgets.
      - An enable with slack to the flops can fail at the gate, whose clock arrives earlier.
      - medium
      - Each gate is judged by its enable's slack at the gate's clock pin, next to its flops.
-     - sign-off's gating checks by mode and corner, run record 017
+     - sign-off's gating checks of every gate by mode and corner, ``make gating-checks-record``, ``runs/gating/`` (run record 018)
