@@ -35,6 +35,13 @@ SRAMs                    four ``fakeram7_64x256``, upright,            T22
 
 The die area goals are 3,100 um2 for the lane and 50,000 um2 for the top.
 
+Release 1.1 keeps this floorplan. Its lane adds 151 cells of clock gates
+and enables, and ``scripts/floorplan_lane.py`` holds the outline at
+release 1.0's 50.544 by 61.02 um, where the gated netlist fills 58.1% of
+the core (lane run L22). The script stops if the held outline puts the
+utilization outside 58% +/- 1%. The top strip is 52.7% full by synthesis
+in top run T26.
+
 2. Lane outline
 ===============
 

@@ -52,8 +52,8 @@ L16  2026-12-23 12:34  (211b2ab)  lane   global route, 1.0 RTL, estimates  +1.3 
                                          from the extraction rules
 L17  2026-12-23 14:59  8b688ff    lane   route, ECO, views, sign-off,      -0.4      -0.4     +21.0/+3.2   0         0    9,997 synth, 11,370 routed
                                          clock gates (release 1.1)
-L18  2026-12-23 17:04  (3af0d0b)  lane   route, ECO, views, sign-off       -0.9      -         +1.0 (FF)    0         0    9,997 synth, outline of 1.0
-                                         timing, port buffers, limits mode
+L18  2026-12-23 17:04  (3af0d0b)  lane   route, ECO, sign-off timing,      -0.9      -         +1.0 (FF)    0         0    9,997 synth, outline of 1.0
+                                         port buffers, limits mode
 L19  2026-12-23 17:26  (3af0d0b)  lane   route, ECO, sign-off timing,      -1.5      -         +2.5 (FF)    0         0    9,997 synth
                                          scan_clk buffer on lane_clk side
 L20  2026-12-23 17:29  (3af0d0b)  lane   ECO, sign-off timing, references  -1.6      -         +2.5 (FF)    -         0    9,997 synth
