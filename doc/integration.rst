@@ -18,15 +18,16 @@ AHB, resets, scan and ``core_clk`` enter on the west edge. Ports and
 registers are specified in the interface document (``doc/interface.rst``),
 and the floorplan in ``doc/floorplan.rst``.
 
-The main data of the block are listed below. Every figure in this document
-that comes from a layout was measured on the final layouts, lane run L15 and
-top run T22.
+The main data of the block are listed below. The figures in this document
+are those of release 1.1, measured on lane run L22 and top run T26. A figure
+marked with release 1.0's runs (lane run L15, top run T22) was not measured
+again.
 
 ===============================  ==================================================
 Item                             Value
 ===============================  ==================================================
-Outline                          409.752 x 110.97 um, aspect 3.69:1 (T22)
-Lane outline                     50.544 x 61.02 um (L15)
+Outline                          409.752 x 110.97 um, aspect 3.69:1 (T26)
+Lane outline                     50.544 x 61.02 um (L22)
 Signal routing                   M2 to M7 in the top, M2 to M5 in the lanes
 Signal pins                      M3 (south), M4 (west), M5 (north)
 Supply pins                      VDD and VSS straps on M9, bumps on M9
@@ -40,7 +41,7 @@ Corners                          SS 0.63 V 100 C (setup and hold), FF (hold),
 =======
 
 Every signal pin lies on the die edge. The table gives the pins of each
-edge as the top's LEF abstract places them (T22). The order along
+edge as the top's LEF abstract places them (T26). The order along
 each edge is set by ``flow/top/pins.tcl`` (``doc/floorplan.rst``
 section 6).
 
@@ -91,27 +92,29 @@ stopped.
 
 The block's own trees run from each clock pin to its registers. The table
 gives the propagated arrival at the registers on extracted wires without
-derates, measured on lane run L15 and top run T22. The ranges are from the
+derates, measured on lane run L22 and top run T26. The ranges are from the
 flow's reports (``build/top/final/figures_SS.txt`` and ``_FF.txt``,
 ``build/lane/final/figures_SS.txt`` and ``_FF.txt``), which drive each
 clock pin by a ``BUFx4_ASAP7_75t_R``. The means are from
 ``make check-integration-sdc``, which starts from an ideal edge at the pin.
+The flow's own means, which include that buffer, are about 5 to 15 ps
+higher, so a mean in the table can lie below its range.
 
 =============================================  ==================  ==================  =====================
 Segment                                        SS range (ps)       FF range (ps)       Mean SS / FF (ps)
 =============================================  ==================  ==================  =====================
-``core_clk`` pin to top registers              371.3 to 430.6      230.7 to 280.1      379.6 / 240.5
-``core_clk`` pin to lane ``core_clk`` pins     251.4 to 261.3      165.3 to 174.6
-``core_clk`` pin to lane registers             357.3 to 396.7      231.8 to 257.0
-``hclk`` pin to AHB registers                  132.3 to 134.5      76.1 to 78.1        109.9 / 67.8
-``scan_clk`` pin to chain flops                                                        388.6 / 246.2
-``lane_clkK`` pin to lane registers            55.0 to 94.9        33.1 to 54.5
+``core_clk`` pin to top registers              375.6 to 386.5      230.7 to 242.7      370.7 / 232.1
+``core_clk`` pin to lane ``core_clk`` pins     208.4 to 217.6      140.3 to 148.5
+``core_clk`` pin to lane registers             354.0 to 387.1      226.7 to 250.5
+``hclk`` pin to AHB registers                  104.8 to 105.9      57.2 to 58.6        90.7 / 51.9
+``scan_clk`` pin to chain flops                                                        376.5 / 236.2
+``lane_clkK`` pin to lane registers            93.1 to 154.1       49.8 to 86.6
 =============================================  ==================  ==================  =====================
 
-The ``core_clk`` insertion across all levels is at most 430.6 ps at SS
+The ``core_clk`` insertion across all levels is at most 387.1 ps at SS
 against the specification's 600 ps, and the skew across the top's and the
-lanes' registers is 73.3 ps at SS and 55.4 ps at FF against 100 ps. The
-``lane_clkK`` insertion is at most 94.9 ps against 350 ps.
+lanes' registers is 33.1 ps at SS and 26.1 ps at FF against 100 ps. The
+``lane_clkK`` insertion is at most 154.1 ps against 350 ps.
 
 3.3 Skew budget of the chip tree
 --------------------------------
@@ -119,11 +122,11 @@ lanes' registers is 73.3 ps at SS and 55.4 ps at FF against 100 ps. The
 The output bus and the AHB budgets count from the mean arrival of
 ``core_clk`` and ``hclk`` at the block's registers, not from the pin.
 The chip's ``core_clk`` tree must therefore clock the channelizer's capture
-flops at the block pin's arrival plus the block's mean insertion (379.6 ps
-at SS, 240.5 ps at FF on top run T22). Any difference between that arrival
+flops at the block pin's arrival plus the block's mean insertion (370.7 ps
+at SS, 232.1 ps at FF on top run T26). Any difference between that arrival
 and the channelizer's flops is skew, and it comes out of the 591 ps that the
 block leaves outside (section 4). The spread of the block's own registers
-(59.3 ps at SS, 49.5 ps at FF) is already inside the block's budget.
+(10.9 ps at SS, 12.0 ps at FF) is already inside the block's budget.
 The same holds for ``hclk`` and the 1.1 ns outside on each AHB side.
 
 The sample words are timed against ``lane_clkK`` at the pin, so the lane
@@ -143,17 +146,17 @@ the insertion of section 3.2, so they differ by corner.
 Ports                                       Clock      Budget outside          At the pin, SS (ps)           At the pin, FF (ps)
 ==========================================  =========  ======================  ============================  ============================
 ``laneK_data``, ``laneK_marker``            lane_clkK  340 ps max, 60 ps min   input 340 max, 60 min         input 340 max, 60 min
-``out_sample``, ``out_overrange``,          core_clk   591 ps max (65%),       output 211.25 max,            output 350.35 max,
-``out_valid``                                          0 min, from registers   -379.6 min                    -240.5 min
-``hsel``, ``haddr``, ``htrans``,            hclk       1.1 ns max, 0 min,      input 1209.9 max, 109.9 min   input 1167.8 max, 67.8 min
+``out_sample``, ``out_overrange``,          core_clk   591 ps max (65%),       output 220.15 max,            output 358.75 max,
+``out_valid``                                          0 min, from registers   -370.7 min                    -232.1 min
+``hsel``, ``haddr``, ``htrans``,            hclk       1.1 ns max, 0 min,      input 1190.7 max, 90.7 min    input 1151.9 max, 51.9 min
 ``hwrite``, ``hsize``, ``hburst``,                     from registers
 ``hprot``, ``hwdata``, ``hready``,
 ``hresetn``
-``hrdata``, ``hreadyout``, ``hresp``        hclk       1.1 ns max, 0 min,      output 990.1 max, -109.9 min  output 1032.2 max, -67.8 min
+``hrdata``, ``hreadyout``, ``hresp``        hclk       1.1 ns max, 0 min,      output 1009.3 max, -90.7 min  output 1048.1 max, -51.9 min
                                                        from registers
-``scan_in``, shift mode                     scan_clk   5 ns max, 0 min,        input 5388.6 max, 388.6 min   input 5246.2 max, 246.2 min
+``scan_in``, shift mode                     scan_clk   5 ns max, 0 min,        input 5376.5 max, 376.5 min   input 5236.2 max, 236.2 min
                                                        from registers
-``scan_out``, shift mode                    scan_clk   5 ns max, 0 min,        output 4611.4 max, -388.6     output 4753.8 max, -246.2
+``scan_out``, shift mode                    scan_clk   5 ns max, 0 min,        output 4623.5 max, -376.5     output 4763.8 max, -236.2
                                                        from registers          min                           min
 ``laneK_trim``                              none       700 ps wire bound       no hold                       no hold
 ``core_rst_n``, ``laneK_rst_n``             none       700 ps wire bound       no hold                       no hold
@@ -172,16 +175,16 @@ derate, driving cell or load, which belong to the chip. Every exception in
 it carries its reason. ``make check-integration-sdc`` reads it in both
 modes at SS and FF on the final top and fails on any error, any object that
 matches nothing, or an insertion figure more than 5 ps off the measured
-mean. On top run T22 it passes with the worst slacks below, which are taken
+mean. On top run T26 it passes with the worst slacks below, which are taken
 with ideal port transitions and no derate.
 
 =====  ======  ================  ===============
 Mode   Corner  Setup slack (ps)  Hold slack (ps)
 =====  ======  ================  ===============
-func   SS      +48.6             +27.9
-func   FF      +177.7            +12.1
-shift  SS      +3843.5           +27.9
-shift  FF      +4381.0           +12.1
+func   SS      +81.9             +28.7
+func   FF      +179.2            +12.2
+shift  SS      +4257.5           +28.7
+shift  FF      +4632.7           +12.2
 =====  ======  ================  ===============
 
 5. Resets
@@ -230,7 +233,7 @@ the bit at 0. While ``out_valid`` is 0 the samples and flags are 0.
 =========
 
 The block's supply pins are its M9 straps (1.6 um wide, a VDD and VSS pair
-every 10.8 um, 38 of each net on top run T22). The bumps form a VDD and VSS
+every 10.8 um, 38 of each net on top run T26). The bumps form a VDD and VSS
 checkerboard at a 30 um pitch with 16 um pads, centred on the die, and every
 M9 strap under a pad is fed by its bump. ``make ir-top`` writes the bump
 places and feed points to ``build/top/ir/bumps.json`` and
@@ -239,35 +242,38 @@ pitch.
 
 The specification's 3% static drop is shared as 2% for the top grid and 1%
 inside each lane, because the two drops add. The chip's own grid and
-package drop come on top of these. The table gives the bumps of top run T22
-and the static drop that sign-off computes at TT and 0.7 V from the
-workload's activity, with ideal supplies at the feed points.
+package drop come on top of these. The bumps and feed points are those
+written for top run T22. They were not written again, because the die and
+the straps are unchanged, and sign-off analysed top run T26 on the same
+points. The table gives them with the static drop that sign-off computes on
+T26 at TT and 0.7 V from the workload's activity, with ideal supplies at the
+feed points.
 
 ==============================  ====================================================
 Item                            Value
 ==============================  ====================================================
 Bumps                           14 columns by 4 rows, 28 VDD and 28 VSS
 Feed points                     44 VDD, 40 VSS
-Block power at TT               98.7 mW
-Static drop, top                1.24% (VSS), 1.14% (VDD), against 2%
-Static drop, lane               0.31% (lane run L15), against 1%
+Block power at TT               88.3 mW
+Static drop, top                1.22% (VSS), 0.95% (VDD), against 2%
+Static drop, lane               0.29% (lane run L22), against 1%
 ==============================  ====================================================
 
 The block power is taken from the power report of the top's whole sign-off
-run of release 1.0 (top run T22), on the bench's ``workload`` run in the
+run of release 1.1 (top run T26), on the bench's ``workload`` run in the
 functional mode, and is made up as below. Sign-off counts each lane at the
-power of its own run and adds 5 mW for each SRAM to the SRAM's Liberty
-power, the figure of the specification's static drop budget. That allowance
-is fixed, so the part that design can move is 78.69 mW.
+power of its own run (lane run L22) and adds 5 mW for each SRAM to the
+SRAM's Liberty power, the figure of the specification's static drop budget.
+That allowance is fixed, so the part that design can move is 68.34 mW.
 
 ==========================  ==========  ======================================
 Part                        Power (mW)  Contents
 ==========================  ==========  ======================================
-Eight lanes                 46.64       5.83 each
-Top cells and SRAM Liberty  32.05       flip-flops 11.81, clock tree 4.26,
+Eight lanes                 38.25       4.78 each
+Top cells and SRAM Liberty  30.09       flip-flops 11.91, clock tree 3.89,
                                         SRAM Liberty 12.35
 SRAM allowance              20.00       5 mW for each of the four SRAMs
-Block                       98.69       78.69 without the allowance
+Block                       88.34       68.34 without the allowance
 ==========================  ==========  ======================================
 
 8. Scan
@@ -275,8 +281,9 @@ Block                       98.69       78.69 without the allowance
 
 Scan has one chain for each clock domain of each level, so no chain crosses
 a clock domain and none needs a lockup latch. The chains use the bits of
-``scan_in`` and ``scan_out`` below. The lengths are those of lane run L15
-and top run T22, and every scan flop of both levels is on a chain.
+``scan_in`` and ``scan_out`` below. The lengths are those that
+``make check-scan`` shifted on lane run L22 and top run T26, and every scan
+flop of both levels is on a chain.
 
 ========================  ===========  ===========  ===========  ==================
 Bit of scan_in/scan_out   Level        Domain       Flops        Leaves inverted
@@ -342,15 +349,15 @@ The LEF is written from the routed top at SS. The block SDC files source
 the sign-off command's procedures (``/opt/signoff/sdc.tcl``) for
 ``at_mean_arrival``; the integration SDC needs nothing beside itself.
 
-The make targets and their run times on lane run L15 and top run T22 with 4
+The make targets and their run times on lane run L22 and top run T26 with 4
 threads are listed below.
 
 ==============================  ===========  ==============================================================
 Target                          Time         Result
 ==============================  ===========  ==============================================================
 ``make views``                  about 35 s   every view above
-``make check-integration-sdc``  7 s          the integration SDC read in both modes at SS and FF
-``make views-compare``          about 9 min  section 10.3, two flat sessions of 4 to 5 min each
+``make check-integration-sdc``  4 s          the integration SDC read in both modes at SS and FF
+``make views-compare``          about 7 min  section 10.3, two flat sessions of 3 to 4 min each
 ``make views-commit``           seconds      LEF and Liberty of both levels copied into ``views/``
 ==============================  ===========  ==============================================================
 
@@ -375,36 +382,39 @@ transitions. An input's figure is its setup or hold time at the pin, an
 output's its latest or earliest delay from the clock pin. The table gives,
 in ps, the worst figure of each group from the view and from flat timing,
 and the largest difference of one port, view less flat. It was measured on
-lane run L15 and top run T22 and is written to
+lane run L22 and top run T26 and is written to
 ``build/views/compare/table.rst``.
 
 ==================================  =================  ========  ========  ========  ========  ========  ========
 Ports                               Figure             SS lib    SS flat   Diff      FF lib    FF flat   Diff
 ==================================  =================  ========  ========  ========  ========  ========  ========
-``laneK_data``, ``laneK_marker``    setup                 163.6     163.6      -0.1      89.4      89.4      +0.1
-``laneK_data``, ``laneK_marker``    hold                  -40.5     -39.2      -1.3     -14.4     -13.6      -0.8
-AHB inputs                          setup                 739.1     739.0      +9.8     342.1     342.0      +4.4
-AHB inputs                          hold                  -20.7     -21.0      +0.6       2.7       2.5      +0.4
-``out_*``                           clock to out          608.3     608.1      +0.6     371.1     370.9      +0.5
-``out_*``                           clock to out, min     453.2     453.4      -0.6     278.4     278.4      -0.4
-AHB outputs                         clock to out          522.3     522.0      +0.5     271.9     271.8      -0.3
-AHB outputs                         clock to out, min     322.3     322.3      -0.4     171.5     171.6      -0.2
+``laneK_data``, ``laneK_marker``    setup                 157.7     157.7      -0.1      85.3      85.3      +0.1
+``laneK_data``, ``laneK_marker``    hold                  -25.3     -23.9      -1.4      -9.7      -9.2      -0.5
+AHB inputs                          setup                 682.7     675.2     +13.6     306.8     303.2      +5.6
+AHB inputs                          hold                   38.7      38.8     +14.2      28.0      28.1      +6.9
+``out_*``                           clock to out          620.4     620.3      -1.0     365.1     364.9      +0.3
+``out_*``                           clock to out, min     460.2     460.1      -0.6     278.6     278.8      -0.4
+AHB outputs                         clock to out          357.3     357.6      -0.3     167.4     167.5      -0.1
+AHB outputs                         clock to out, min     237.4     237.4      -0.1     121.7     121.7      -0.1
 ==================================  =================  ========  ========  ========  ========  ========  ========
 
 Every one of the 200 lane ports, 72 timed AHB inputs, 209 output bus ports
-and 34 AHB outputs was compared (``hburst``, ``hprot`` and ``htrans[0]``
-are not read). The view follows flat timing within 0.6 ps on all outputs,
-on the lane setup and on the AHB hold. On the AHB inputs it asks up to
-9.8 ps more setup than flat timing (``hresetn`` at SS), which errs on the
-safe side. On the lane inputs it asks up to 1.3 ps less hold (``laneK_data``
-at SS). That error is on the unsafe side, but the worst hold time of
--39.2 ps lies 99.2 ps below the 60 ps minimum delay of section 4.
+and 34 AHB outputs was compared (``hburst``, ``hprot`` and ``htrans[0]`` are
+not read). The view follows flat timing within 1.0 ps on all outputs
+(``out_sample[156]`` at SS, where the view's latest delay is the shorter)
+and within 0.1 ps on the lane setup. On the AHB inputs it asks up to 13.6 ps
+more setup than flat timing (``hwdata[2]`` at SS) and up to 14.2 ps more
+hold (``hresetn`` at SS), which errs on the safe side. The hold of every
+other AHB input is within 0.8 ps. On the lane inputs it asks up to 1.4 ps
+less hold (``laneK_data`` at SS). That error is on the unsafe side, but the
+worst hold time of flat timing, -9.2 ps at FF, lies 69.2 ps below the 60 ps
+minimum delay of section 4.
 
 The view's setup and hold checks already hold the block's 5% derate, and
 its delay arcs are nominal, so the chip must time the view with the same
 5% derate that the block's constraints apply. Without it, the view's latest
-output delays read 5% short of flat timing and its earliest 5% long (579.3
-against 608.1 ps and 477.1 against 453.4 ps on ``out_*`` at SS).
+output delays read 5% short of flat timing and its earliest 5% long (590.9
+against 620.3 ps and 484.4 against 460.1 ps on ``out_*`` at SS).
 
 11. Estimates and limits
 ========================
@@ -430,8 +440,9 @@ estimates where they do.
 12. Open items
 ==============
 
-The items below remain open on lane run L15 and top run T22. The first one
-keeps the top's sign-off open on its electrical and extraction checks.
+The items below remain open on lane run L22 and top run T26. The lane's
+sign-off passes, and the first item keeps the top's sign-off open on its
+electrical and extraction checks.
 
 * The south ports lie straight on the pins of their lanes, with the two M3
   pin shapes overlapping on the die edge and no wire between. Sign-off's
@@ -441,8 +452,9 @@ keeps the top's sign-off open on its electrical and extraction checks.
   port nets, which carry no wire. Both results are entered in
   ``signoff/pending`` as limits of the checks.
 * Inside the lane the north inputs keep only about 2 ps of hold slack in the
-  shift mode at FF (2.1 ps in the lane's sign-off). Flat timing of the
-  whole block passes.
+  shift mode at FF and under 1 ps of setup slack in the shift mode at SS
+  (+2.0 ps and +0.7 ps in the lane's sign-off). Flat timing of the whole
+  block passes.
 * The SRAM has only a typical view (section 11), so every figure at SS and
   FF through an SRAM remains an estimate.
 * The lane's view holds the arcs of both modes. A timer that counts
