@@ -465,6 +465,7 @@ module orr_top #(
   ) u_clipmap (
     .clk            (core_clock),
     .rst_n          (core_rst_top_n),
+    .test_mode      (test_mode),
     .asm_clip       (asm_clip),
     .asm_valid      (asm_valid),
     .aligned        (aligned),
@@ -481,12 +482,14 @@ module orr_top #(
     top_interp #(
       .N_INTERP (N_INTERP)
     ) u_interp (
-      .clk     (core_clock),
-      .pos     (unit_pos[16*u +: 16]),
-      .run_len (run_len),
-      .run_idx (run_idx),
-      .window  (window),
-      .value   (unit_value[12*u +: 12])
+      .clk       (core_clock),
+      .rst_n     (core_rst_top_n),
+      .test_mode (test_mode),
+      .pos       (unit_pos[16*u +: 16]),
+      .run_len   (run_len),
+      .run_idx   (run_idx),
+      .window    (window),
+      .value     (unit_value[12*u +: 12])
     );
   end
 
@@ -499,6 +502,7 @@ module orr_top #(
   ) u_merge (
     .clk            (core_clock),
     .rst_n          (core_rst_top_n),
+    .test_mode      (test_mode),
     .asm_data       (asm_data),
     .data_d2        (data_d2),
     .plan_valid     (plan_valid),
@@ -532,6 +536,7 @@ module orr_top #(
   top_align u_align (
     .clk          (core_clock),
     .rst_n        (core_rst_top_n),
+    .test_mode    (test_mode),
     .asm_valid    (asm_valid),
     .asm_marker   (asm_marker),
     .aligned      (aligned),
@@ -552,6 +557,7 @@ module orr_top #(
   top_snap u_snap (
     .clk             (core_clock),
     .rst_n           (core_rst_top_n),
+    .test_mode       (test_mode),
     .snap_en         (snap_en),
     .rollback_en     (rollback_en),
     .aligned         (aligned),

@@ -218,15 +218,29 @@ module top_ahb #(
   // Top register writes at the end of the data phase
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      ctrl    <= 2'b11;
+      ctrl <= 2'b11;
+    end else if (top_write && top_index == 2'd1) begin
+      ctrl <= hwdata[1:0];
+    end
+  end
+
+  logic scratch_clk_en;
+  logic scratch_clk;
+
+  assign scratch_clk_en = !hrst_n | (top_write & (top_index == 2'd2));
+
+  orr_clk_gate u_scratch_gate (
+    .clk       (hclk),
+    .enable    (scratch_clk_en),
+    .test_mode (test_mode),
+    .gclk      (scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk) begin
+    if (!hrst_n) begin
       scratch <= 32'd0;
-    end else if (top_write) begin
-      if (top_index == 2'd1) begin
-        ctrl <= hwdata[1:0];
-      end
-      if (top_index == 2'd2) begin
-        scratch <= hwdata;
-      end
+    end else if (top_write && top_index == 2'd2) begin
+      scratch <= hwdata;
     end
   end
 
@@ -253,6 +267,7 @@ module top_ahb #(
   ) u_regbus (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
     .req            (req),
     .payload_write  (payload_write),
     .payload_lane   (payload_lane),

@@ -5,6 +5,7 @@
 module top_align (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [7:0]  asm_valid,
   input  logic [7:0]  asm_marker,
   output logic        aligned,
@@ -66,8 +67,21 @@ module top_align (
   assign start_now = all_valid && (state == WAIT_FIRST) && (elapsed == {3'd0, latest} + 6'd31);
   assign frz_start = all_valid && (state == WAIT_FIRST) && (elapsed == {3'd0, latest} + 6'd27);
 
+  // Offsets and the count change only in an alignment sequence
+  logic offset_clk_en;
+  logic offset_clk;
+
+  assign offset_clk_en = !rst_n | (state == SEEK) | (state == WINDOW) | start_now;
+
+  orr_clk_gate u_offset_gate (
+    .clk       (clk),
+    .enable    (offset_clk_en),
+    .test_mode (test_mode),
+    .gclk      (offset_clk)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_offset
-    always_ff @(posedge clk) begin
+    always_ff @(posedge offset_clk) begin
       if (!rst_n) begin
         seen[lane]   <= 1'b0;
         offset[lane] <= 3'd0;
@@ -173,7 +187,7 @@ module top_align (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge offset_clk) begin
     if (!rst_n) begin
       align_count <= 16'd0;
     end else if (start_now && (align_count != 16'hFFFF)) begin

@@ -7,6 +7,7 @@ module top_clipmap #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
 
   // Assembly stage
   input  logic [15:0]             asm_clip,
@@ -32,6 +33,7 @@ module top_clipmap #(
   // Samples of a cycle that is not aligned or has an invalid lane count as
   // clipped, so that no run next to such a cycle is replaced.
   logic        cycle_ok;
+  logic [15:0] flag_in;
   logic [15:0] flag_next;
   logic [15:0] flag_cur;
   logic [4:0]  flag_prev;
@@ -39,6 +41,7 @@ module top_clipmap #(
   logic        valid_cur;
 
   assign cycle_ok = aligned & (&asm_valid);
+  assign flag_in  = asm_clip | {16{~cycle_ok}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -50,8 +53,36 @@ module top_clipmap #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    flag_next <= asm_clip | {16{~cycle_ok}};
+  // --------------------------------------------------------------------------
+  // Plan clock gate
+  // --------------------------------------------------------------------------
+
+  // Flags, runs and plan rest at zero while no sample in reach is clipped,
+  // and a load then gives zero again. The clock runs only while a flag or a
+  // plan register, or the incoming flags, are nonzero. It also runs in reset
+  // so that the registers settle from their unknown start.
+  logic [15:0]            rep;
+  logic [15:0]            flag_rep;
+  logic [31:0]            len_rep;
+  logic [31:0]            idx_rep;
+  logic                   plan_busy;
+  logic                   plan_clk_en;
+  logic                   plan_clk;
+
+  assign plan_busy = (|flag_in) | (|flag_next) | (|flag_cur) | (|flag_prev)
+                   | (|rep) | (|flag_rep) | (|len_rep) | (|idx_rep)
+                   | (|plan_overrange) | (|unit_pos) | (|run_len) | (|run_idx);
+  assign plan_clk_en = !rst_n | plan_busy;
+
+  orr_clk_gate u_plan_gate (
+    .clk       (clk),
+    .enable    (plan_clk_en),
+    .test_mode (test_mode),
+    .gclk      (plan_clk)
+  );
+
+  always_ff @(posedge plan_clk) begin
+    flag_next <= flag_in;
     flag_cur  <= flag_next;
     flag_prev <= flag_cur[15:11];
   end
@@ -99,10 +130,6 @@ module top_clipmap #(
     end
   end
 
-  logic [15:0] rep;
-  logic [15:0] flag_rep;
-  logic [31:0] len_rep;
-  logic [31:0] idx_rep;
   logic        valid_rep;
 
   always_ff @(posedge clk) begin
@@ -113,7 +140,7 @@ module top_clipmap #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge plan_clk) begin
     rep      <= rep_comb;
     flag_rep <= flag_cur;
     len_rep  <= len_comb;
@@ -182,7 +209,7 @@ module top_clipmap #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge plan_clk) begin
     plan_overrange <= overrange_comb;
     unit_pos       <= pos_comb;
     run_len        <= len_rep;

@@ -6,6 +6,8 @@ module top_interp #(
   parameter int N_INTERP = 3
 ) (
   input  logic                clk,
+  input  logic                rst_n,
+  input  logic                test_mode,
 
   // Replacement plan and sample window
   input  logic [15:0]         pos,
@@ -66,8 +68,9 @@ module top_interp #(
 
   logic signed [11:0]                     tap  [6];
   logic signed [orr_coef_pkg::COEF_W-1:0] coef [6];
+  logic                                   pipe_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     for (int i = 0; i < 6; i++) begin
       tap[i]  <= tap_comb[i];
       coef[i] <= orr_coef_pkg::coef(len_comb, idx_comb, 3'(i));
@@ -84,7 +87,7 @@ module top_interp #(
   logic signed [21:0] prod_low  [6];
   logic signed [21:0] prod_high [6];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     for (int i = 0; i < 6; i++) begin
       prod_low[i]  <= coef[i] * $signed({1'b0, tap[i][5:0]});
       prod_high[i] <= coef[i] * $signed(tap[i][11:6]);
@@ -98,7 +101,7 @@ module top_interp #(
   logic signed [23:0] sum_low  [2];
   logic signed [23:0] sum_high [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     for (int h = 0; h < 2; h++) begin
       sum_low[h]  <= 24'(prod_low[3*h])  + 24'(prod_low[3*h+1])  + 24'(prod_low[3*h+2]);
       sum_high[h] <= 24'(prod_high[3*h]) + 24'(prod_high[3*h+1]) + 24'(prod_high[3*h+2]);
@@ -108,7 +111,7 @@ module top_interp #(
   // Sum with rounding constant
   logic signed [30:0] total;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     total <= ((31'(sum_high[0]) + 31'(sum_high[1])) <<< 6)
            + 31'(sum_low[0]) + 31'(sum_low[1]) + 31'sd8192;
   end
@@ -123,7 +126,7 @@ module top_interp #(
   assign scaled = 17'(total >>> 14);
   assign fits   = (scaled[16:11] == 6'b000000) | (scaled[16:11] == 6'b111111);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (fits) begin
       value <= scaled[11:0];
     end else if (scaled[16]) begin
@@ -132,5 +135,36 @@ module top_interp #(
       value <= 12'sh7FF;
     end
   end
+
+  // ==========================================================================
+  // Pipeline clock gate
+  // ==========================================================================
+
+  // With no position given the taps and coefficients load zero, so every
+  // stage settles at zero, the sum at the rounding constant and the value at
+  // zero, and a load there changes nothing. The clock runs only while a
+  // position is given or a stage is away from that rest. It also runs in
+  // reset so that the stages settle from their unknown start.
+  logic pipe_busy;
+  logic pipe_clk_en;
+
+  always_comb begin
+    pipe_busy = (|pos) | (total != 31'sd8192) | (|value);
+    for (int i = 0; i < 6; i++) begin
+      pipe_busy = pipe_busy | (|tap[i]) | (|coef[i]) | (|prod_low[i]) | (|prod_high[i]);
+    end
+    for (int h = 0; h < 2; h++) begin
+      pipe_busy = pipe_busy | (|sum_low[h]) | (|sum_high[h]);
+    end
+  end
+
+  assign pipe_clk_en = !rst_n | pipe_busy;
+
+  orr_clk_gate u_pipe_gate (
+    .clk       (clk),
+    .enable    (pipe_clk_en),
+    .test_mode (test_mode),
+    .gclk      (pipe_clk)
+  );
 
 endmodule

@@ -7,6 +7,7 @@ module top_merge #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
 
   // Assembly stage
   input  logic [191:0]            asm_data,
@@ -50,9 +51,11 @@ module top_merge #(
   // Plan delay line
   // ==========================================================================
 
-  logic                   valid_line     [PLAN_STAGES];
-  logic [15:0]            overrange_line [PLAN_STAGES];
-  logic [16*N_INTERP-1:0] pos_line       [PLAN_STAGES];
+  logic valid_line [PLAN_STAGES];
+
+  // Packed, because each lane's slice is written on its own gated clock
+  logic [PLAN_STAGES-1:0][15:0]            overrange_line;
+  logic [PLAN_STAGES-1:0][16*N_INTERP-1:0] pos_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,12 +70,49 @@ module top_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    overrange_line[0] <= plan_overrange;
-    pos_line[0]       <= unit_pos;
-    for (int n = 1; n < PLAN_STAGES; n++) begin
-      overrange_line[n] <= overrange_line[n-1];
-      pos_line[n]       <= pos_line[n-1];
+  // Flags and positions rest at zero while no sample is clipped, and a shift
+  // of zeros changes nothing. Each lane's two samples get a gate of their
+  // own, which runs while their plan input or any of their stages, the
+  // merged flags included, is nonzero, and in reset.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_plan
+    logic plan_busy;
+    logic plan_clk_en;
+    logic plan_clk;
+
+    always_comb begin
+      plan_busy = (|plan_overrange[2*lane +: 2]) | (|mrg_overrange[2*lane +: 2]);
+      for (int u = 0; u < N_INTERP; u++) begin
+        plan_busy = plan_busy | (|unit_pos[16*u + 2*lane +: 2]);
+      end
+      for (int n = 0; n < PLAN_STAGES; n++) begin
+        plan_busy = plan_busy | (|overrange_line[n][2*lane +: 2]);
+        for (int u = 0; u < N_INTERP; u++) begin
+          plan_busy = plan_busy | (|pos_line[n][16*u + 2*lane +: 2]);
+        end
+      end
+    end
+
+    assign plan_clk_en = !rst_n | plan_busy;
+
+    orr_clk_gate u_plan_gate (
+      .clk       (clk),
+      .enable    (plan_clk_en),
+      .test_mode (test_mode),
+      .gclk      (plan_clk)
+    );
+
+    always_ff @(posedge plan_clk) begin
+      overrange_line[0][2*lane +: 2] <= plan_overrange[2*lane +: 2];
+      for (int u = 0; u < N_INTERP; u++) begin
+        pos_line[0][16*u + 2*lane +: 2] <= unit_pos[16*u + 2*lane +: 2];
+      end
+      for (int n = 1; n < PLAN_STAGES; n++) begin
+        overrange_line[n][2*lane +: 2] <= overrange_line[n-1][2*lane +: 2];
+        for (int u = 0; u < N_INTERP; u++) begin
+          pos_line[n][16*u + 2*lane +: 2] <= pos_line[n-1][16*u + 2*lane +: 2];
+        end
+      end
+      mrg_overrange[2*lane +: 2] <= overrange_line[PLAN_STAGES-1][2*lane +: 2];
     end
   end
 
@@ -106,8 +146,7 @@ module top_merge #(
   end
 
   always_ff @(posedge clk) begin
-    mrg_data      <= merged;
-    mrg_overrange <= overrange_line[PLAN_STAGES-1];
+    mrg_data <= merged;
   end
 
 endmodule

@@ -7,6 +7,7 @@ module top_regbus #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         req,
   input  logic         payload_write,
   input  logic         payload_lane,
@@ -183,8 +184,25 @@ module top_regbus #(
   // Lane register bus
   // --------------------------------------------------------------------------
 
+  // The bus registers rest at zero between writes and reads, and a load
+  // there gives zero again, so their clock runs only while a write or read
+  // is issued or a bus register is nonzero, and in reset.
+  logic bus_busy;
+  logic bus_clk_en;
+  logic bus_clk;
+
+  assign bus_busy   = align_busy | issue_now | (|reg_sel) | reg_wr | (|reg_addr) | (|reg_wdata);
+  assign bus_clk_en = !rst_n | bus_busy;
+
+  orr_clk_gate u_bus_gate (
+    .clk       (clk),
+    .enable    (bus_clk_en),
+    .test_mode (test_mode),
+    .gclk      (bus_clk)
+  );
+
   // top_align goes first, an AHB access waits in ISSUE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bus_clk) begin
     if (!rst_n) begin
       reg_sel   <= 8'd0;
       reg_wr    <= 1'b0;

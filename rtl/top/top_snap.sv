@@ -5,6 +5,7 @@
 module top_snap (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         snap_en,
   input  logic         rollback_en,
   input  logic         aligned,
@@ -100,7 +101,19 @@ module top_snap (
   end
 
   // Event counter
-  always_ff @(posedge clk) begin
+  logic event_clk_en;
+  logic event_clk;
+
+  assign event_clk_en = !rst_n | event_now;
+
+  orr_clk_gate u_event_gate (
+    .clk       (clk),
+    .enable    (event_clk_en),
+    .test_mode (test_mode),
+    .gclk      (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       event_count <= 16'd0;
     end else if (event_now && (event_count != 16'hFFFF)) begin
@@ -140,11 +153,28 @@ module top_snap (
     end
   end
 
-  // Beat collection, beat b registered in write phase 11+b
-  logic [127:0] collect [LANES];
+  // Beat collection, beat b registered in write phase 11+b. Each lane has
+  // its own gated clock, so the registers are a packed array: an unpacked
+  // one written on several clocks would not map to flops.
+  logic [LANES-1:0][127:0] collect;
+  logic                    beat_window;
+
+  assign beat_window = write_active & (write_phase >= 4'd11) & (write_phase <= 4'd14);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_collect
-    always_ff @(posedge clk) begin
+    logic collect_clk_en;
+    logic collect_clk;
+
+    assign collect_clk_en = !rst_n | beat_window;
+
+    orr_clk_gate u_collect_gate (
+      .clk       (clk),
+      .enable    (collect_clk_en),
+      .test_mode (test_mode),
+      .gclk      (collect_clk)
+    );
+
+    always_ff @(posedge collect_clk) begin
       if (!rst_n) begin
         collect[lane] <= '0;
       end else if (write_active) begin
@@ -187,7 +217,19 @@ module top_snap (
   assign restore_exists = (slot_count > {5'd0, discard_count});
   assign restore_address = write_pointer - 6'd1 - {4'd0, discard_count};
 
-  always_ff @(posedge clk) begin
+  logic slot_clk_en;
+  logic slot_clk;
+
+  assign slot_clk_en = !rst_n | event_now | write_now | boundary_now;
+
+  orr_clk_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (slot_clk_en),
+    .test_mode (test_mode),
+    .gclk      (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (!rst_n) begin
       write_pointer <= 6'd0;
       slot_count    <= 7'd0;
@@ -272,17 +314,21 @@ module top_snap (
 
   assign load_next = rollback_busy & (roll_phase == 4'd6);
 
-  logic [7:0]  take_a;
-  logic [7:0]  take_t1;
-  logic [7:0]  load_a;
-  logic [7:0]  load_t1;
-  logic [31:0] rdata_a  [LANES];
-  logic [31:0] rdata_t1 [LANES];
-  logic [31:0] rdata_t2 [LANES];
+  // Packed, because each lane's line has its own gated clock
+  logic [7:0]             take_a;
+  logic [7:0]             take_t1;
+  logic [7:0]             load_a;
+  logic [7:0]             load_t1;
+  logic [LANES-1:0][31:0] rdata_a;
+  logic [LANES-1:0][31:0] rdata_t1;
+  logic [LANES-1:0][31:0] rdata_t2;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [127:0] lane_word;
     logic [31:0]  beat_word;
+    logic         line_busy;
+    logic         line_clk_en;
+    logic         line_clk;
 
     if (lane % 2 == 0) begin : g_low
       assign lane_word = ram_rdata[lane/2][127:0];
@@ -299,7 +345,23 @@ module top_snap (
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Outside a take or a restore every stage and its input are zero, and a
+    // shift of zeros changes nothing. The clock runs only while a stage or
+    // its input is nonzero.
+    assign line_busy = take_next | load_next | (|beat_select)
+                     | take_a[lane] | take_t1[lane] | lane_snap_take[lane]
+                     | load_a[lane] | load_t1[lane] | lane_snap_load[lane]
+                     | (|rdata_a[lane]) | (|rdata_t1[lane]) | (|rdata_t2[lane]);
+    assign line_clk_en = !rst_n | line_busy;
+
+    orr_clk_gate u_line_gate (
+      .clk       (clk),
+      .enable    (line_clk_en),
+      .test_mode (test_mode),
+      .gclk      (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
       if (!rst_n) begin
         take_a[lane]         <= 1'b0;
         take_t1[lane]        <= 1'b0;
