@@ -10,9 +10,12 @@ set core  [$block getCoreArea]
 # ============================================================================
 
 # Each SRAM clock pin gets its own copy of the register tree's leaf buffer
-# nearest to it, fed like that buffer, so the SRAM is clocked with the
-# staging registers beside it. Hung on the leaf net itself, the SRAM pin's
-# 25 fF would slow the edges of that leaf's registers.
+# nearest to it, fed from the net one level above that leaf, so the SRAM is
+# clocked about one tree level ahead of the registers beside it. The staging
+# registers that write it sit behind clock gates and share little of the
+# tree with it, and clocked with them the SRAM model's 50 ps input hold took
+# about 3,000 delay cells. Hung on the leaf net itself, the SRAM pin's 25 fF
+# would slow the edges of that leaf's registers.
 set tree_nets [list [$block findNet core_clock]]
 set leaf_drivers {}
 for {set index 0} {$index < [llength $tree_nets]} {incr index} {
@@ -51,15 +54,20 @@ foreach entry $::sram_clock_pins {
         }
     }
     set leaf [lindex $best 1]
+    set source [[$leaf findITerm A] getNet]
+    set driver [$source getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set source [[[$driver getInst] findITerm A] getNet]
+    }
     set copy [odb::dbInst_create $block [$leaf getMaster] sram_clock_buffer_$copies]
     set output [odb::dbNet_create $block sram_clock_$copies]
     $output setSigType CLOCK
-    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    [$copy findITerm A] connect $source
     [$copy findITerm Y] connect $output
     $pin connect $output
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
-    utl::info FLW 951 "post_cts.tcl: $name clock from a copy of [$leaf getName], [expr {[lindex $best 0] / 1000.0}] um away"
+    utl::info FLW 951 "post_cts.tcl: $name clock from a copy of [$leaf getName] on [$source getName], [expr {[lindex $best 0] / 1000.0}] um away"
     incr copies
 }
 global_connect
@@ -73,13 +81,15 @@ detailed_placement
 # pins, not against the lanes' registers behind them. The branch that comes
 # earlier at its registers is delayed at the centre, one buffer at a time,
 # for as long as that brings the middles of the two arrival ranges at the
-# slow corner closer. Nominal arrivals, as the skew target counts them.
+# slow corner closer. Nominal arrivals, as the skew target counts them. The
+# SRAM clock pins are left out, because they are early on purpose.
 proc latency_middle {cut} {
-    set_disable_timing [get_cells $cut]
+    set cells [get_cells [list $cut sram_clock_buffer_*]]
+    set_disable_timing $cells
     with_output_to_variable text {
         report_clock_latency -clock core_clk -include_internal_latency -corner slow -digits 2
     }
-    unset_disable_timing [get_cells $cut]
+    unset_disable_timing $cells
     foreach line [split $text "\n"] {
         if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*$} $line -> low high]} {
             return [expr {($low + $high) / 2.0}]

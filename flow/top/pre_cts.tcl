@@ -302,3 +302,32 @@ global_connect
 detailed_placement
 utl::info FLW 945 "pre_cts.tcl: core_clk and scan_clk trunks and lane trees from [expr {$centre_x / double($dbu)}] um,\
     [llength $old_buffers] placement buffers taken off scan_clk"
+
+# ============================================================================
+# Gated branches
+# ============================================================================
+
+# The trees behind the clock gates are built first, in a call of their own,
+# so that the register tree sees the delay behind each gate and feeds the
+# gate that much earlier. Built in the same call, each gated tree was timed
+# on its own and its registers came up to 200 ps later than the free ones.
+set gated {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm GCLK] getNet]
+        set name gated_clock_[llength $gated]
+        $net rename $name
+        $net setSigType CLOCK
+        lappend gated $name
+    }
+}
+if {[llength $gated] > 0} {
+    set gated_args {}
+    if {![regsub -- {-clk_nets \{([^\}]*)\}} $::env(CTS_ARGS) "-clk_nets {$gated}" gated_args]} {
+        utl::error FLW 946 "pre_cts.tcl: CTS_ARGS names no -clk_nets list"
+    }
+    # The stock step sets its excluded cells only after this hook
+    set_dont_use $::env(DONT_USE_CELLS)
+    clock_tree_synthesis {*}$gated_args
+}
+utl::info FLW 947 "pre_cts.tcl: trees built behind [llength $gated] clock gates"
