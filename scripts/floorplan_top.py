@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 # ============================================================================
-# floorplan_top.py    Top floorplan from lane, SRAM and utilization
+# floorplan_top.py    Top floorplan, die held at release 1.0's
 # ============================================================================
 
 import argparse
 import json
 import math
 import re
+import sys
 from pathlib import Path
 
 SITE_WIDTH = 0.054
@@ -16,6 +17,13 @@ LANES = 8
 SRAMS = 4
 LANE_MASTER = "orr_lane"
 SRAM_MASTER = "fakeram7_64x256"
+
+# From release 1.1 on the die is held at that of release 1.0 (run T22): the
+# strip keeps its height, and the utilization that the held strip makes is
+# reported. The script stops when it leaves the window around the target
+# that top_check_floorplan.py holds.
+FROZEN_STRIP_HEIGHT = 49.41
+UTILIZATION_WINDOW = 0.01
 
 # M4 tracks, along which the router reaches the SRAM's M4 pins
 M4_OFFSET, M4_PITCH = 0.012, 0.048
@@ -114,15 +122,22 @@ def derive(args):
     core_width = up(lane_x[-1] + lane_width + end - margin_x, MACRO_GRID_X)
     die_width = round(core_width + 2 * margin_x, 4)
 
-    # North strip: SRAM column or utilization, whichever is taller
+    # North strip: held at release 1.0's height, which covers the SRAM
+    # column; the height that the utilization target alone would ask for
+    # is reported beside it
     strip_bottom = lane_y + lane_height
     column = args.under_rows + sram_height + args.north_rows
     by_utilization = (cell_area + sram_area) / (args.strip_utilization * core_width)
-    strip_height = up(max(column, by_utilization), ROW_HEIGHT)
+    if column > FROZEN_STRIP_HEIGHT:
+        sys.exit(f"floorplan_top: the SRAM column needs {column:.3f} um, over the held strip of {FROZEN_STRIP_HEIGHT} um")
+    strip_height = FROZEN_STRIP_HEIGHT
     core_height = up(lane_y - margin_south + lane_height + strip_height, ROW_HEIGHT)
     strip_height = round(core_height - (lane_y - margin_south) - lane_height, 4)
     die_height = round(core_height + margin_south + margin_y, 4)
     utilization = (cell_area + sram_area) / (core_width * strip_height)
+    if abs(utilization - args.strip_utilization) > UTILIZATION_WINDOW:
+        sys.exit(f"floorplan_top: {cell_area + sram_area:.1f} um2 fill the held strip to {100 * utilization:.2f}%, "
+                 f"outside {100 * args.strip_utilization:.0f}% +/- {100 * UTILIZATION_WINDOW:.0f}%")
 
     # Lane width at which the strip, at its SRAM height, would meet the target
     wanted_width = (cell_area + sram_area) / (args.strip_utilization * strip_height)
