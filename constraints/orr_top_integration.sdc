@@ -23,11 +23,11 @@ set lanes       {0 1 2 3 4 5 6 7}
 
 # Mean propagated arrival at the block's registers, from an ideal edge at
 # the pin and without derates, measured by make check-integration-sdc on the
-# routed top of run T26. The output, AHB and scan
+# routed top of run T30. The output, AHB and scan
 # budgets count from these registers, so they are moved to the pin below.
-set core_insertion [dict get {SS 370.7 FF 232.1} $::orr_corner]
-set ahb_insertion  [dict get {SS  90.7 FF  51.9} $::orr_corner]
-set scan_insertion [dict get {SS 376.5 FF 236.2} $::orr_corner]
+set core_insertion [dict get {SS 388.3 FF 245.6} $::orr_corner]
+set ahb_insertion  [dict get {SS 160.5 FF  91.8} $::orr_corner]
+set scan_insertion [dict get {SS 380.0 FF 243.9} $::orr_corner]
 
 if {$::orr_mode eq "func"} {
 
