@@ -39,8 +39,10 @@ Release 1.1 keeps this floorplan. Its lane adds 151 cells of clock gates
 and enables, and ``scripts/floorplan_lane.py`` holds the outline at
 release 1.0's 50.544 by 61.02 um, where the gated netlist fills 58.1% of
 the core (lane run L22). The script stops if the held outline puts the
-utilization outside 58% +/- 1%. The top strip is 52.7% full by synthesis
-in top run T26.
+utilization outside 58% +/- 1%. The top adds 1,709 cells of clock gates
+and enables, and ``scripts/floorplan_top.py`` holds its strip at 49.41 um
+in the same way, where the gated netlist fills 53.7% of it (top run T30;
+run T29, before the hold, had grown the die to 111.78 um).
 
 2. Lane outline
 ===============

@@ -19,14 +19,14 @@ registers are specified in the interface document (``doc/interface.rst``),
 and the floorplan in ``doc/floorplan.rst``.
 
 The main data of the block are listed below. The figures in this document
-are those of release 1.1, measured on lane run L22 and top run T26. A figure
-marked with release 1.0's runs (lane run L15, top run T22) was not measured
-again.
+are those of release 1.1, measured on lane run L22 and top run T30. A figure
+marked with an earlier run (top run T26, or release 1.0's lane run L15 and
+top run T22) was not measured again.
 
 ===============================  ==================================================
 Item                             Value
 ===============================  ==================================================
-Outline                          409.752 x 110.97 um, aspect 3.69:1 (T26)
+Outline                          409.752 x 110.97 um, aspect 3.69:1 (T30)
 Lane outline                     50.544 x 61.02 um (L22)
 Signal routing                   M2 to M7 in the top, M2 to M5 in the lanes
 Signal pins                      M3 (south), M4 (west), M5 (north)
@@ -41,7 +41,7 @@ Corners                          SS 0.63 V 100 C (setup and hold), FF (hold),
 =======
 
 Every signal pin lies on the die edge. The table gives the pins of each
-edge as the top's LEF abstract places them (T26). The order along
+edge as the top's LEF abstract places them (T30). The order along
 each edge is set by ``flow/top/pins.tcl`` (``doc/floorplan.rst``
 section 6).
 
@@ -92,28 +92,28 @@ stopped.
 
 The block's own trees run from each clock pin to its registers. The table
 gives the propagated arrival at the registers on extracted wires without
-derates, measured on lane run L22 and top run T26. The ranges are from the
+derates, measured on lane run L22 and top run T30. The ranges are from the
 flow's reports (``build/top/final/figures_SS.txt`` and ``_FF.txt``,
 ``build/lane/final/figures_SS.txt`` and ``_FF.txt``), which drive each
 clock pin by a ``BUFx4_ASAP7_75t_R``. The means are from
 ``make check-integration-sdc``, which starts from an ideal edge at the pin.
-The flow's own means, which include that buffer, are about 5 to 15 ps
+The flow's own means, which include that buffer, are about 5 to 26 ps
 higher, so a mean in the table can lie below its range.
 
 =============================================  ==================  ==================  =====================
 Segment                                        SS range (ps)       FF range (ps)       Mean SS / FF (ps)
 =============================================  ==================  ==================  =====================
-``core_clk`` pin to top registers              375.6 to 386.5      230.7 to 242.7      370.7 / 232.1
-``core_clk`` pin to lane ``core_clk`` pins     208.4 to 217.6      140.3 to 148.5
-``core_clk`` pin to lane registers             354.0 to 387.1      226.7 to 250.5
-``hclk`` pin to AHB registers                  104.8 to 105.9      57.2 to 58.6        90.7 / 51.9
-``scan_clk`` pin to chain flops                                                        376.5 / 236.2
+``core_clk`` pin to top registers              381.4 to 408.6      237.6 to 258.4      388.3 / 245.6
+``core_clk`` pin to lane ``core_clk`` pins     213.4 to 225.1      144.6 to 155.4
+``core_clk`` pin to lane registers             359.7 to 396.5      231.4 to 258.2
+``hclk`` pin to AHB registers                  186.0 to 188.0      97.3 to 104.4       160.5 / 91.8
+``scan_clk`` pin to chain flops                                                        380.0 / 243.9
 ``lane_clkK`` pin to lane registers            93.1 to 154.1       49.8 to 86.6
 =============================================  ==================  ==================  =====================
 
-The ``core_clk`` insertion across all levels is at most 387.1 ps at SS
+The ``core_clk`` insertion across all levels is at most 408.6 ps at SS
 against the specification's 600 ps, and the skew across the top's and the
-lanes' registers is 33.1 ps at SS and 26.1 ps at FF against 100 ps. The
+lanes' registers is 57.3 ps at SS and 33.5 ps at FF against 100 ps. The
 ``lane_clkK`` insertion is at most 154.1 ps against 350 ps.
 
 3.3 Skew budget of the chip tree
@@ -122,11 +122,11 @@ lanes' registers is 33.1 ps at SS and 26.1 ps at FF against 100 ps. The
 The output bus and the AHB budgets count from the mean arrival of
 ``core_clk`` and ``hclk`` at the block's registers, not from the pin.
 The chip's ``core_clk`` tree must therefore clock the channelizer's capture
-flops at the block pin's arrival plus the block's mean insertion (370.7 ps
-at SS, 232.1 ps at FF on top run T26). Any difference between that arrival
+flops at the block pin's arrival plus the block's mean insertion (388.3 ps
+at SS, 245.6 ps at FF on top run T30). Any difference between that arrival
 and the channelizer's flops is skew, and it comes out of the 591 ps that the
 block leaves outside (section 4). The spread of the block's own registers
-(10.9 ps at SS, 12.0 ps at FF) is already inside the block's budget.
+(27.2 ps at SS, 20.8 ps at FF) is already inside the block's budget.
 The same holds for ``hclk`` and the 1.1 ns outside on each AHB side.
 
 The sample words are timed against ``lane_clkK`` at the pin, so the lane
@@ -146,17 +146,17 @@ the insertion of section 3.2, so they differ by corner.
 Ports                                       Clock      Budget outside          At the pin, SS (ps)           At the pin, FF (ps)
 ==========================================  =========  ======================  ============================  ============================
 ``laneK_data``, ``laneK_marker``            lane_clkK  340 ps max, 60 ps min   input 340 max, 60 min         input 340 max, 60 min
-``out_sample``, ``out_overrange``,          core_clk   591 ps max (65%),       output 220.15 max,            output 358.75 max,
-``out_valid``                                          0 min, from registers   -370.7 min                    -232.1 min
-``hsel``, ``haddr``, ``htrans``,            hclk       1.1 ns max, 0 min,      input 1190.7 max, 90.7 min    input 1151.9 max, 51.9 min
+``out_sample``, ``out_overrange``,          core_clk   591 ps max (65%),       output 202.55 max,            output 345.25 max,
+``out_valid``                                          0 min, from registers   -388.3 min                    -245.6 min
+``hsel``, ``haddr``, ``htrans``,            hclk       1.1 ns max, 0 min,      input 1260.5 max, 160.5 min   input 1191.8 max, 91.8 min
 ``hwrite``, ``hsize``, ``hburst``,                     from registers
 ``hprot``, ``hwdata``, ``hready``,
 ``hresetn``
-``hrdata``, ``hreadyout``, ``hresp``        hclk       1.1 ns max, 0 min,      output 1009.3 max, -90.7 min  output 1048.1 max, -51.9 min
+``hrdata``, ``hreadyout``, ``hresp``        hclk       1.1 ns max, 0 min,      output 939.5 max, -160.5 min  output 1008.2 max, -91.8 min
                                                        from registers
-``scan_in``, shift mode                     scan_clk   5 ns max, 0 min,        input 5376.5 max, 376.5 min   input 5236.2 max, 236.2 min
+``scan_in``, shift mode                     scan_clk   5 ns max, 0 min,        input 5380.0 max, 380.0 min   input 5243.9 max, 243.9 min
                                                        from registers
-``scan_out``, shift mode                    scan_clk   5 ns max, 0 min,        output 4623.5 max, -376.5     output 4763.8 max, -236.2
+``scan_out``, shift mode                    scan_clk   5 ns max, 0 min,        output 4620.0 max, -380.0     output 4756.1 max, -243.9
                                                        from registers          min                           min
 ``laneK_trim``                              none       700 ps wire bound       no hold                       no hold
 ``core_rst_n``, ``laneK_rst_n``             none       700 ps wire bound       no hold                       no hold
@@ -175,16 +175,16 @@ derate, driving cell or load, which belong to the chip. Every exception in
 it carries its reason. ``make check-integration-sdc`` reads it in both
 modes at SS and FF on the final top and fails on any error, any object that
 matches nothing, or an insertion figure more than 5 ps off the measured
-mean. On top run T26 it passes with the worst slacks below, which are taken
+mean. On top run T30 it passes with the worst slacks below, which are taken
 with ideal port transitions and no derate.
 
 =====  ======  ================  ===============
 Mode   Corner  Setup slack (ps)  Hold slack (ps)
 =====  ======  ================  ===============
-func   SS      +81.9             +28.7
-func   FF      +179.2            +12.2
-shift  SS      +4257.5           +28.7
-shift  FF      +4632.7           +12.2
+func   SS      +78.6             +36.6
+func   FF      +200.7            +15.7
+shift  SS      +4188.3           +36.6
+shift  FF      +4595.1           +15.7
 =====  ======  ================  ===============
 
 5. Resets
@@ -233,7 +233,8 @@ the bit at 0. While ``out_valid`` is 0 the samples and flags are 0.
 =========
 
 The block's supply pins are its M9 straps (1.6 um wide, a VDD and VSS pair
-every 10.8 um, 38 of each net on top run T26). The bumps form a VDD and VSS
+every 10.8 um, 38 of each net on top run T26, with the die and
+straps unchanged on T30). The bumps form a VDD and VSS
 checkerboard at a 30 um pitch with 16 um pads, centred on the die, and every
 M9 strap under a pad is fed by its bump. ``make ir-top`` writes the bump
 places and feed points to ``build/top/ir/bumps.json`` and
@@ -244,9 +245,9 @@ The specification's 3% static drop is shared as 2% for the top grid and 1%
 inside each lane, because the two drops add. The chip's own grid and
 package drop come on top of these. The bumps and feed points are those
 written for top run T22. They were not written again, because the die and
-the straps are unchanged, and sign-off analysed top run T26 on the same
+the straps are unchanged, and sign-off analysed top run T30 on the same
 points. The table gives them with the static drop that sign-off computes on
-T26 at TT and 0.7 V from the workload's activity, with ideal supplies at the
+T30 at TT and 0.7 V from the workload's activity, with ideal supplies at the
 feed points.
 
 ==============================  ====================================================
@@ -254,26 +255,26 @@ Item                            Value
 ==============================  ====================================================
 Bumps                           14 columns by 4 rows, 28 VDD and 28 VSS
 Feed points                     44 VDD, 40 VSS
-Block power at TT               88.3 mW
-Static drop, top                1.22% (VSS), 0.95% (VDD), against 2%
+Block power at TT               82.1 mW
+Static drop, top                1.14% (VSS), 0.94% (VDD), against 2%
 Static drop, lane               0.29% (lane run L22), against 1%
 ==============================  ====================================================
 
 The block power is taken from the power report of the top's whole sign-off
-run of release 1.1 (top run T26), on the bench's ``workload`` run in the
+run of release 1.1 (top run T30), on the bench's ``workload`` run in the
 functional mode, and is made up as below. Sign-off counts each lane at the
 power of its own run (lane run L22) and adds 5 mW for each SRAM to the
 SRAM's Liberty power, the figure of the specification's static drop budget.
-That allowance is fixed, so the part that design can move is 68.34 mW.
+That allowance is fixed, so the part that design can move is 62.08 mW.
 
 ==========================  ==========  ======================================
 Part                        Power (mW)  Contents
 ==========================  ==========  ======================================
 Eight lanes                 38.25       4.78 each
-Top cells and SRAM Liberty  30.09       flip-flops 11.91, clock tree 3.89,
+Top cells and SRAM Liberty  23.83       flip-flops 6.77, clock tree 2.88,
                                         SRAM Liberty 12.35
 SRAM allowance              20.00       5 mW for each of the four SRAMs
-Block                       88.34       68.34 without the allowance
+Block                       82.08       62.08 without the allowance
 ==========================  ==========  ======================================
 
 8. Scan
@@ -282,7 +283,7 @@ Block                       88.34       68.34 without the allowance
 Scan has one chain for each clock domain of each level, so no chain crosses
 a clock domain and none needs a lockup latch. The chains use the bits of
 ``scan_in`` and ``scan_out`` below. The lengths are those that
-``make check-scan`` shifted on lane run L22 and top run T26, and every scan
+``make check-scan`` shifted on lane run L22 and top run T30, and every scan
 flop of both levels is on a chain.
 
 ========================  ===========  ===========  ===========  ==================
@@ -290,7 +291,7 @@ Bit of scan_in/scan_out   Level        Domain       Flops        Leaves inverted
 ========================  ===========  ===========  ===========  ==================
 2K                        lane K       lane_clkK    245          yes
 2K+1                      lane K       core_clk     2,081        yes
-16                        top          core_clk     7,611        yes
+16                        top          core_clk     7,653        yes
 17                        top          hclk         124          no
 ========================  ===========  ===========  ===========  ==================
 
@@ -302,8 +303,8 @@ flops (section 4). The scan flops have only an inverted output, and every
 stage feeds it to the next scan input, so a bit that passes a chain of N
 flops leaves inverted N times. The chains are stitched by location after
 global placement, so their order and length change with the placement and
-are read from the routed netlist. The longest chain (bit 16) takes 7,611
-shift cycles, or 76.1 us at the 10 ns shift period, to load or unload.
+are read from the routed netlist. The longest chain (bit 16) takes 7,653
+shift cycles, or 76.5 us at the 10 ns shift period, to load or unload.
 ``make check-scan`` shifts all 18 chains. No chain ends on the first stage of
 a synchronizer.
 
@@ -382,7 +383,7 @@ transitions. An input's figure is its setup or hold time at the pin, an
 output's its latest or earliest delay from the clock pin. The table gives,
 in ps, the worst figure of each group from the view and from flat timing,
 and the largest difference of one port, view less flat. It was measured on
-lane run L22 and top run T26 and is written to
+lane run L22 and top run T30 and is written to
 ``build/views/compare/table.rst``.
 
 ==================================  =================  ========  ========  ========  ========  ========  ========
@@ -390,22 +391,21 @@ Ports                               Figure             SS lib    SS flat   Diff 
 ==================================  =================  ========  ========  ========  ========  ========  ========
 ``laneK_data``, ``laneK_marker``    setup                 157.7     157.7      -0.1      85.3      85.3      +0.1
 ``laneK_data``, ``laneK_marker``    hold                  -25.3     -23.9      -1.4      -9.7      -9.2      -0.5
-AHB inputs                          setup                 682.7     675.2     +13.6     306.8     303.2      +5.6
-AHB inputs                          hold                   38.7      38.8     +14.2      28.0      28.1      +6.9
-``out_*``                           clock to out          620.4     620.3      -1.0     365.1     364.9      +0.3
-``out_*``                           clock to out, min     460.2     460.1      -0.6     278.6     278.8      -0.4
-AHB outputs                         clock to out          357.3     357.6      -0.3     167.4     167.5      -0.1
-AHB outputs                         clock to out, min     237.4     237.4      -0.1     121.7     121.7      -0.1
+AHB inputs                          setup                 640.5     634.6     +11.9     293.3     290.4      +6.2
+AHB inputs                          hold                   69.7      69.2      +0.7      45.9      45.9      +0.2
+``out_*``                           clock to out          622.7     622.6      -0.6     361.3     361.0      +0.4
+``out_*``                           clock to out, min     481.2     481.5      -0.4     287.8     287.9      -0.3
+AHB outputs                         clock to out          547.2     546.8      +0.4     264.8     264.7      -0.2
+AHB outputs                         clock to out, min     344.5     344.6      -0.4     183.3     183.3      -0.2
 ==================================  =================  ========  ========  ========  ========  ========  ========
 
 Every one of the 200 lane ports, 72 timed AHB inputs, 209 output bus ports
 and 34 AHB outputs was compared (``hburst``, ``hprot`` and ``htrans[0]`` are
-not read). The view follows flat timing within 1.0 ps on all outputs
-(``out_sample[156]`` at SS, where the view's latest delay is the shorter)
-and within 0.1 ps on the lane setup. On the AHB inputs it asks up to 13.6 ps
-more setup than flat timing (``hwdata[2]`` at SS) and up to 14.2 ps more
-hold (``hresetn`` at SS), which errs on the safe side. The hold of every
-other AHB input is within 0.8 ps. On the lane inputs it asks up to 1.4 ps
+not read). The view follows flat timing within 0.6 ps on all outputs
+(``out_sample[72]`` at SS, where the view's latest delay is the shorter)
+and within 0.1 ps on the lane setup. On the AHB inputs it asks up to 11.9 ps
+more setup than flat timing (``hresetn`` at SS), which errs on the safe
+side, and the hold of every AHB input is within 0.7 ps. On the lane inputs it asks up to 1.4 ps
 less hold (``laneK_data`` at SS). That error is on the unsafe side, but the
 worst hold time of flat timing, -9.2 ps at FF, lies 69.2 ps below the 60 ps
 minimum delay of section 4.
@@ -414,7 +414,8 @@ The view's setup and hold checks already hold the block's 5% derate, and
 its delay arcs are nominal, so the chip must time the view with the same
 5% derate that the block's constraints apply. Without it, the view's latest
 output delays read 5% short of flat timing and its earliest 5% long (590.9
-against 620.3 ps and 484.4 against 460.1 ps on ``out_*`` at SS).
+against 620.3 ps and 484.4 against 460.1 ps on ``out_*`` at SS on top run
+T26, not measured again).
 
 11. Estimates and limits
 ========================
@@ -440,7 +441,7 @@ estimates where they do.
 12. Open items
 ==============
 
-The items below remain open on lane run L22 and top run T26. The lane's
+The items below remain open on lane run L22 and top run T30. The lane's
 sign-off passes, and the first item keeps the top's sign-off open on its
 electrical and extraction checks.
 

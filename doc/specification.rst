@@ -473,8 +473,9 @@ later RTL change needs a reason from a report, a review finding or a
 failing test.
 
 Release 1.1 moves the freeze to commit 8b688ff, which adds the lane's clock
-gates of section 13 for the power target of release 1.1. The locked bench
-passes unchanged, and the freeze latency stays 4 cycles.
+gates of section 13 for the power target of release 1.1, and then to commit
+e51b4ce, which adds the top's. The locked bench passes unchanged, and the
+freeze latency stays 4 cycles.
 
 13. Clock gating
 ================
@@ -520,7 +521,90 @@ bus input registers stay ungated, because an exact hold condition would
 run from the north pins to a gate clocked ahead of the flops inside the
 150 ps that the port budget leaves in the partition.
 
-The top has no clock gate in this release. Gates on its snapshot staging,
-rollback registers and register file were built and pass the bench, but
-the top's tree builder left their branches unbalanced (run record 017).
+The top has 33 gates on 4,237 of its 7,737 flops on ``core_clk`` and 32
+on ``hclk``. Besides gates on a load condition it uses rest detection:
+a group that loads in every cycle of release 1.0, but whose input and
+stages rest at a fixed value (zero, and 8,192 for the interpolator's
+rounded sum) in ordinary operation, is gated with the enable "input or any
+stage away from rest, or reset". In every cycle in which such a gate is
+closed, the 1.0 register would have loaded the value it holds. The table
+gives the top's gates. Duties on the ``workload`` run were counted on the
+top's core clock from the first edge after its reset (5,814 cycles, 3,669
+of them aligned); before alignment and after the stream ends the clip map
+counts every sample as clipped, so the clip map and merge gates run there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 9 14 13
+
+   * - Instance
+     - Enable
+     - Flops
+     - Duty, ordinary operation
+     - Duty, workload
+   * - ``u_snap.g_collect[k].u_collect_gate`` (k = 0 to 7)
+     - reset, or the beat window of a snapshot write (write phases 11 to
+       14)
+     - 128 each, 1,024
+     - 4 in 1,024 cycles (0.39%)
+     - 0.21% (12)
+   * - ``u_snap.g_lane[k].u_line_gate`` (k = 0 to 7)
+     - reset, or a take or load strobe, a beat select, or any nonzero
+       stage of lane k's take, load and rollback data lines (rest
+       detection)
+     - 102 each, 816
+     - 4 in 1,024 cycles (0.39%), the take strobe through its three stages
+     - 3.10% (180)
+   * - ``u_snap.u_slot_gate``
+     - reset, an event, a snapshot write or an interval boundary
+     - 18
+     - 2 in 1,024 cycles (0.20%)
+     - 0.46% (27)
+   * - ``u_snap.u_event_gate``
+     - reset or an event
+     - 16
+     - 0
+     - 0.36% (21)
+   * - ``u_clipmap.u_plan_gate``
+     - reset, or a flag entering the clip map, or any nonzero flag, run
+       or plan register (rest detection)
+     - 261
+     - 5 cycles for each clipped stream cycle, at most 0.24%
+     - 40.0% (2,328), 5.0% while aligned
+   * - ``g_interp[u].u_interp.u_pipe_gate`` (u = 0 to 2)
+     - reset, or a position given to the unit, or any stage away from
+       rest (rest detection)
+     - 557 each, 1,671
+     - 6 cycles for each replaced run, at most 0.29%
+     - 2.67% (155)
+   * - ``u_merge.g_plan[k].u_plan_gate`` (k = 0 to 7)
+     - reset, or lane k's two samples having a nonzero plan input, plan
+       stage or merged overrange flag (rest detection)
+     - 42 each, 336
+     - 7 cycles for each clip on the lane, at most 0.34%
+     - 39.7% mean (2,175 to 2,331), 4.9% while aligned
+   * - ``u_ahb.u_regbus.u_bus_gate``
+     - reset, an alignment write or an issued access, or any nonzero
+       lane bus register (rest detection)
+     - 47
+     - 0
+     - 2.39% (139), none while aligned
+   * - ``u_align.u_offset_gate``
+     - reset, the SEEK or WINDOW state, or the start of the aligned
+       stream
+     - 48
+     - 0
+     - 16.8% (977), none while aligned
+   * - ``u_ahb.u_scratch_gate`` (hclk)
+     - AHB reset, or a write to ``SCRATCH``
+     - 32
+     - 0
+     - 0 (0 of 2,114 hclk cycles)
+
+The flop counts are those of the release 1.0 netlist; the interpolator
+keeps 557 of its 571 register bits, as some coefficient bits are constant.
+The SRAM macros are not gated. Their Liberty charges the clock pin on every
+edge, so a gate on ``ram_ce`` would save more than the gates above on the
+figures of that typical model, but the macro is not among the planned
+candidates and is a black box in the RTL proof.
 

@@ -94,6 +94,14 @@ T25  2026-12-23 15:17  (c2f5934)  top    route, GDS, whole sign-off,       +43.9
                                          lane views of L17
 T26  2026-12-23 17:43  02440b1    top    route, GDS, whole sign-off,       +39.2     0        +25.2/+9.9   187       0    28,820 synth, 34,655 routed
                                          lane views of L22, limits mode
+T27  2026-12-23 18:23  (7b23455)  top    route, top gates, gated trees     +37.4     -        +11.4 (FF)   90        0    38,186 routed
+                                         built first
+T28  2026-12-23 18:54  (7b23455)  top    route, SRAM clocks one level      +40.0     0        +25.2/+9.8   106       0    36,962 routed
+                                         ahead, sign-off timing
+T29  2026-12-23 19:13  7b23455    top    route, GDS, whole sign-off,       +40.0     0        +9.8 (FF)    106       0    30,529 synth, 36,962 routed
+                                         die grown to 111.78 um
+T30  2026-12-23 19:37  33cdc67    top    route, GDS, whole sign-off,       +41.6     0        +30.5/+10.4  36        0    30,529 synth, 37,244 routed
+                                         die held (release 1.1)
 ===  ================  =========  =====  ================================  ========  =======  ===========  ========  ===  ===========================
 
 The synthesis slack of L1 and L2 is the synthesis estimate. L3 had about
@@ -152,10 +160,13 @@ Record                                   Runs        Subject
                                          T25         gates held back, top rebuilt
 ``018_lane_closure.rst``                 L18 to L22  lane outline, clock port buffers, slew on constant
                                          T26         nets, shift setup at the north inputs
+``019_release_1_1.rst``                  L22, T30    release 1.1, before and after by class and gate group
+``020_top_gates.rst``                    T27 to T30  the top's clock gates balanced, die held
 =======================================  ==========  ====================================================
 
-The RTL is frozen at commit 8b688ff, which adds the lane's clock gates of
-release 1.1 (record 017). The freezes before it were at commit 2208f7d,
+The RTL is frozen at commit e51b4ce, which adds the top's clock gates of
+release 1.1 (record 020), after commit 8b688ff with the lane's (record
+017). The freezes before them were at commit 2208f7d,
 which sets ``N_INTERP`` to 3 (record 010), and at commit 39deba2 (record
 007).
 
@@ -168,5 +179,6 @@ top's run of T22 passes 28 checks and leaves ``electrical`` and
 ``parasitics`` open on the south ports (``signoff/pending``), so it ends
 SIGNOFF OPEN. T21's run had stopped at ``ir``, whose bump points were those
 of the previous die; the points were written again for the new die. In
-release 1.1 the lane's run of L22 gives SIGNOFF PASS, and the top's run of
-T26 SIGNOFF OPEN on the same two south-port rows alone (record 018).
+release 1.1 the lane's run of L22 gives SIGNOFF PASS, and the top's runs of
+T26 and T30 SIGNOFF OPEN on the same two south-port rows alone (records 018
+and 020).

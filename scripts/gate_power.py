@@ -12,7 +12,10 @@ are matched between the runs by register name, without the suffix that
 synthesis appends ($_DFF_P_ and the like), since a gated register can map
 to another flop type. A memory that the gated RTL declares packed
 (--array NAME=WIDTH) is matched bit for bit, NAME[i] against the earlier
-run's NAME[i / WIDTH][i % WIDTH]. The script fails on a missing input, a gate without
+run's NAME[i / WIDTH][i % WIDTH]; without the option the width is that of
+the earlier run's widest row of NAME. A flop that the earlier run does not
+have (a register bit that synthesis had removed there) counts at zero
+before, and is listed, only with --allow-new. The script fails on a missing input, a gate without
 flops, a flop that has no power row in either run, or an unread row.
 """
 
@@ -80,6 +83,7 @@ def main():
     parser.add_argument("--after-label", required=True)
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--array", action="append", default=[], help="NAME=WIDTH of a packed memory")
+    parser.add_argument("--allow-new", action="store_true", help="count flops new in the later run at zero before")
     args = parser.parse_args()
     arrays = {}
     for item in args.array:
@@ -92,7 +96,7 @@ def main():
         """Register name of the earlier run for a flop of the gated run."""
         base = register(name)
         match = re.fullmatch(r"(.*)\[(\d+)\]", base)
-        if match and match.group(1) in arrays:
+        if match and base not in before and match.group(1) in arrays:
             index, width = int(match.group(2)), arrays[match.group(1)]
             return f"{match.group(1)}[{index // width}][{index % width}]"
         return base
@@ -111,6 +115,13 @@ def main():
     if not gates:
         fail(f"{args.netlist}: no clock gate")
     before = {register(name): value for name, value in read_power(args.before).items()}
+
+    # Packed memories of the gated RTL that the earlier run has as rows of
+    # a two-level array: the row width is the earlier run's widest row
+    for name in before:
+        match = re.fullmatch(r"(.*)\[(\d+)\]\[(\d+)\]", name)
+        if match:
+            arrays[match.group(1)] = max(arrays.get(match.group(1), 0), int(match.group(3)) + 1)
     after = {register(name): value for name, value in read_power(args.after).items()}
 
     rows = []
@@ -130,13 +141,16 @@ def main():
                     nets.append(cells[name][1].get("Y"))
         if not flops:
             fail(f"{gate}: no flop behind the gate")
-        missing = [flop for flop in flops if earlier(flop) not in before or register(flop) not in after]
+        missing = [flop for flop in flops if register(flop) not in after]
+        new = [flop for flop in flops if earlier(flop) not in before]
+        if new and not args.allow_new:
+            missing += new
         if missing:
             fail(f"{gate}: {len(missing)} flops without a power row, first {missing[0]}")
-        power_before = sum(before[earlier(flop)] for flop in flops)
+        power_before = sum(before.get(earlier(flop), 0.0) for flop in flops)
         power_after = sum(after[register(flop)] for flop in flops)
         gate_power = after.get(register(gate), 0.0)
-        rows.append((gate, len(flops), power_before, power_after, gate_power))
+        rows.append((gate, len(flops), len(new), power_before, power_after, gate_power))
 
     b, a = args.before_label, args.after_label
     lines = [
@@ -149,23 +163,26 @@ def main():
         "",
         "   * - Gate",
         "     - Flops",
+        f"     - New in {a}",
         f"     - Flops {b}",
         f"     - Flops {a}",
         f"     - Gate {a}",
         "     - Saved",
     ]
     total = [0, 0.0, 0.0, 0.0]
-    for gate, count, power_before, power_after, gate_power in rows:
+    new_total = 0
+    for gate, count, new, power_before, power_after, gate_power in rows:
         saved = power_before - power_after - gate_power
-        lines += [f"   * - ``{gate}``", f"     - {count}", f"     - {1e6 * power_before:.1f}",
+        new_total += new
+        lines += [f"   * - ``{gate}``", f"     - {count}", f"     - {new}", f"     - {1e6 * power_before:.1f}",
                   f"     - {1e6 * power_after:.1f}", f"     - {1e6 * gate_power:.1f}", f"     - {1e6 * saved:.1f}"]
         total = [total[0] + count, total[1] + power_before, total[2] + power_after, total[3] + gate_power]
     saved = total[1] - total[2] - total[3]
-    lines += ["   * - all gates", f"     - {total[0]}", f"     - {1e6 * total[1]:.1f}", f"     - {1e6 * total[2]:.1f}",
+    lines += ["   * - all gates", f"     - {total[0]}", f"     - {new_total}", f"     - {1e6 * total[1]:.1f}", f"     - {1e6 * total[2]:.1f}",
               f"     - {1e6 * total[3]:.1f}", f"     - {1e6 * saved:.1f}"]
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines) + "\n")
-    print(f"gate_power: {len(rows)} gates, {total[0]} flops, {1e3 * total[1]:.3f} mW in {b}, "
+    print(f"gate_power: {len(rows)} gates, {total[0]} flops ({new_total} new), {1e3 * total[1]:.3f} mW in {b}, "
           f"{1e3 * total[2]:.3f} mW in {a} plus {1e3 * total[3]:.3f} mW in the gates")
 
 
