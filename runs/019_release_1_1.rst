@@ -122,3 +122,32 @@ worst hold +99.5 ps at FF).
 
   Packed rows are now matched to the earlier run's two-level names, and
   new bits are counted at zero only with ``--allow-new``.
+
+5. Sign-off from a clean checkout
+=================================
+
+Release 1.1 is commit d18ac52. A clean clone of it, with an empty build
+folder, ran ``make signoff`` in 57 min 50 s: both levels rebuilt from
+synthesis, their views, both whole sign-off runs and ``make checks``. The
+rebuilt layouts gave the figures of L22 and T30 to the last digit
+(``power_mw`` 4.7812 and 82.083, setup +0.721 and +41.603 ps, hold +1.983
+and +10.415 ps). ``signoff run --release`` then ran on both levels of that
+checkout, each into a folder of its own.
+
+=========================  ======================  ==========================================
+Run                        orr_lane                orr_top
+=========================  ======================  ==========================================
+``make signoff``           SIGNOFF PASS            SIGNOFF OPEN (parasitics, electrical)
+``signoff run --release``  SIGNOFF PASS (6 min)    SIGNOFF FAIL (16 min), the same two rows
+``make checks``            every check PASS        every check PASS
+=========================  ======================  ==========================================
+
+The last lines of the two release runs::
+
+    SIGNOFF PASS orr_lane: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF FAIL orr_top (not signed off): 28 passed; failed: parasitics, electrical; not applicable: lock, frozen, antenna, faults
+
+CI (``.ci/run`` on a clean clone with an empty home and ``CI=true``) passed
+on d18ac52 in 27 min 15 s, with both sign-off runs above sharing the
+machine. The commit after the release adds only this section and the
+release paragraph of the README.
