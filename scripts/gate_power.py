@@ -10,13 +10,13 @@ Each gate's flops are found by tracing its GCLK net through the clock
 buffers and inverters of the routed netlist to register clock pins. Flops
 are matched between the runs by register name, without the suffix that
 synthesis appends ($_DFF_P_ and the like), since a gated register can map
-to another flop type. A memory that the gated RTL declares packed
-(--array NAME=WIDTH) is matched bit for bit, NAME[i] against the earlier
-run's NAME[i / WIDTH][i % WIDTH]; without the option the width is that of
-the earlier run's widest row of NAME. A flop that the earlier run does not
-have (a register bit that synthesis had removed there) counts at zero
-before, and is listed, only with --allow-new. The script fails on a missing input, a gate without
-flops, a flop that has no power row in either run, or an unread row.
+to another flop type. A memory that the gated RTL declares packed is
+matched bit for bit, NAME[i] against the earlier run's NAME[i / W][i % W],
+where W is the width of the earlier run's widest row of NAME. A flop that
+the earlier run does not have (a register bit that synthesis had removed
+there) counts at zero before, and is listed, only with --allow-new. The
+script fails on a missing input, a gate without flops, a flop that has no
+power row in either run, or an unread row.
 """
 
 import argparse
@@ -82,15 +82,9 @@ def main():
     parser.add_argument("--before-label", required=True)
     parser.add_argument("--after-label", required=True)
     parser.add_argument("--out", required=True, type=Path)
-    parser.add_argument("--array", action="append", default=[], help="NAME=WIDTH of a packed memory")
     parser.add_argument("--allow-new", action="store_true", help="count flops new in the later run at zero before")
     args = parser.parse_args()
     arrays = {}
-    for item in args.array:
-        name, _, width = item.partition("=")
-        if not width.isdigit() or int(width) == 0:
-            fail(f"--array {item}: give NAME=WIDTH")
-        arrays[name] = int(width)
 
     def earlier(name):
         """Register name of the earlier run for a flop of the gated run."""
