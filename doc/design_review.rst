@@ -278,4 +278,4 @@ and the rest of the plan, for function, mode changes and budgets.
      - An enable with slack to the flops can fail at the gate, whose clock arrives earlier.
      - medium
      - Each gate is judged by its enable's slack at the gate's clock pin, next to its flops.
-     - sign-off's gating checks of every gate by mode and corner, ``make gating-checks-record``, ``runs/gating/`` (run record 018)
+     - sign-off's gating checks of every gate by mode and corner, ``make gating-checks-record``, ``runs/gating/`` (run records 018 to 020)
