@@ -8,6 +8,10 @@
 # platform's setRC.tcl again.
 set_extraction_rules_file -flow $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# No limit of the specification or of sign-off asks for crosstalk cures, so
-# repairs buffer for slew, load, length and timing alone
-set_signoff_parts -noise_cures 0
+# The router's crosstalk cures take reset nets, inputs of hardened blocks
+# and every net over a block, the SRAMs included. A level that cures its
+# own classes (CURES_BY_CLASS) turns them off for the stages and calls
+# cure_nets of tools/noise_cures.tcl on the nets of those classes.
+if {[info exists ::env(CURES_BY_CLASS)] && $::env(CURES_BY_CLASS)} {
+    set_signoff_parts -noise_cures 0
+}

@@ -31,6 +31,7 @@ SYNTH_SDC_FAILED := SDC-002
 synthesize = SYNTH_TOP='$(1)' SYNTH_SDC='$(2)' SYNTH_OUT='$(3)' SYNTH_LIBS='$(4)' \
              SYNTH_RTL='$(5)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
              SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' SYNTH_THREADS='$(NUM_CORES)' \
+             SYNTH_KEEP_NETS='$(SYNTH_KEEP_NETS)' \
              $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
 # ============================================================================
@@ -46,12 +47,13 @@ ROUTER_CTS_ARGS      = -max_skew $$(CTS_MAX_SKEW) -max_slew $$(CTS_MAX_SLEW)
 ROUTER_CTS_NO_CLONES = -no_gate_clones
 ROUTED_REPAIR_TCL    = $(CURDIR)/tools/routed_repair.tcl
 ROUTER_ESTIMATES_TCL = $(CURDIR)/tools/estimates.tcl
+ROUTER_CURES_TCL     = $(CURDIR)/tools/noise_cures.tcl
 
 # The stock flow, each stage on the router
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        OPENROAD_EXE=$(ROUTER) NUM_CORES=$(NUM_CORES) \
        ROUTER_CTS_ARGS='$(ROUTER_CTS_ARGS)' ROUTER_CTS_NO_CLONES='$(ROUTER_CTS_NO_CLONES)' ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) \
-       ROUTER_ESTIMATES_TCL=$(ROUTER_ESTIMATES_TCL)
+       ROUTER_ESTIMATES_TCL=$(ROUTER_ESTIMATES_TCL) ROUTER_CURES_TCL=$(ROUTER_CURES_TCL)
 
 # Scripts run in the router's own Tcl. LAYPNR_RUN is the older name, kept
 # until every make include outside this folder uses ROUTER_RUN.

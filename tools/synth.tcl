@@ -31,6 +31,12 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
+# Nets named by the level stay with a driver of their own, so that a later
+# metal-only change can take them apart
+if {[info exists env(SYNTH_KEEP_NETS)] && $env(SYNTH_KEEP_NETS) ne ""} {
+    set_dont_touch [get_nets $env(SYNTH_KEEP_NETS)]
+}
+
 # ============================================================================
 # Synthesis
 # ============================================================================
