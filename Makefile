@@ -61,6 +61,9 @@ $(LANE_BUILD)/stamps/synth: FORCE
 	$(call write_stamp,$(LANE_RTL) $(LANE_SDC_FUNC) $(SYNTH_SCRIPT) tools/flow.mk,\
 	       '$(LANE_SS_LIBS)' '$(SYNTH_DONT_USE)')
 
+# The lane keeps no net for an ECO; the empty value also stops the top's
+# list from reaching it when the top's synthesis starts this one
+$(LANE_NETLIST): SYNTH_KEEP_NETS =
 $(LANE_NETLIST): $(LANE_BUILD)/stamps/synth
 	rm -rf $(LANE_BUILD)/synth && mkdir -p $(LANE_BUILD)/synth
 	$(call synthesize,orr_lane,$(LANE_SDC_FUNC),$(LANE_BUILD)/synth,$(LANE_SS_LIBS),$(LANE_RTL)) \
@@ -208,7 +211,8 @@ LANE_GDS   := $(LANE_BUILD)/final/orr_lane.gds
 
 $(LANE_BUILD)/stamps/grt: $(LANE_CTS) FORCE
 	$(call write_stamp,$(LANE_CTS) $(LANE_BUILD)/cts/orr_lane.sdc $(LANE_FLOW) $(LANE_SDC_SHIFT) flow/lane/cts.mk \
-	       flow/lane/route.mk flow/lane/repair_setup.tcl flow/lane/pre_global_route.tcl flow/lane/report_clocks.tcl tools/flow.mk)
+	       flow/lane/route.mk flow/lane/repair_setup.tcl flow/lane/pre_global_route.tcl flow/lane/report_clocks.tcl \
+	       flow/common/cure_classes.tcl tools/noise_cures.tcl tools/flow.mk)
 
 # Global route with repair on its wires, judged before the detailed route
 $(LANE_GRT): $(LANE_BUILD)/stamps/grt

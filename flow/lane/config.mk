@@ -68,6 +68,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
 # where the tree is routed
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/lane/parasitics.tcl
 
+# Crosstalk cures by class, after global routing (flow/common/cure_classes.tcl)
+export CURES_BY_CLASS = 1
+
 # The stages' own metric reports are left out; the project's reports follow
 # each stage
 export SKIP_REPORT_METRICS = 1

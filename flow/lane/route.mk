@@ -8,7 +8,8 @@ export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Repair on the global routes sees the functional and the shift mode
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lane/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/lane/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/cure_classes.tcl
 
 # A last repair of both modes on extracted wires, with its own routing. The
 # north ports keep a window of a few ps between setup at SS and hold at FF,

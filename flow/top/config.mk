@@ -82,6 +82,9 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_VIEWS)/orr_lane
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_VIEWS)/orr_lane_FF.lib
 
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/top/parasitics.tcl
+
+# Crosstalk cures by class, after global routing (flow/common/cure_classes.tcl)
+export CURES_BY_CLASS = 1
 export SKIP_REPORT_METRICS   = 1
 
 # Setup keeps 20 ps in hand before routing, where the global routes read

@@ -7,7 +7,10 @@
 # ============================================================================
 
 # Capacity of M6 and M7, and both modes in the repair
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top/pre_grt.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/top/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/cure_classes.tcl
+export CURE_BLOCK            = orr_lane
+export CURE_OVER_LAYERS      = M6 M7
 
 # The east-west nets of the strip cross the SRAMs on M6 alone; more rounds
 # than the stock 30 for the few gcells at the SRAM edges

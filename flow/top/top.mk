@@ -38,11 +38,17 @@ top_keep        = $(foreach file,$(1),-o $(TOP_RESULTS)/$(file))
 # Top: synthesis
 # ============================================================================
 
+# ECO points of the freeze mask of ECO 1.2.1: the status
+# decode and the clip OR that starts an event keep a driver cone of their
+# own, so that spare cells can take them apart by a metal-only change
+TOP_KEEP_NETS  := u_ahb.hit_status u_snap.clipped
+
 $(TOP_BUILD)/stamps/synth: $(LANE_VIEWS) FORCE
 	$(call write_stamp,$(TOP_RTL) $(TOP_SDC_FUNC) $(TOP_LANE_VIEWS)/orr_lane_SS.lib $(SYNTH_SCRIPT) \
-	       tools/flow.mk flow/top/top.mk,'$(TOP_SS_LIBS)' '$(SYNTH_DONT_USE)')
+	       tools/flow.mk flow/top/top.mk,'$(TOP_SS_LIBS)' '$(SYNTH_DONT_USE)' '$(TOP_KEEP_NETS)')
 
 $(TOP_NETLIST): NUM_CORES = $(TOP_THREADS)
+$(TOP_NETLIST): SYNTH_KEEP_NETS = $(TOP_KEEP_NETS)
 $(TOP_NETLIST): $(TOP_BUILD)/stamps/synth
 	rm -rf $(TOP_BUILD)/synth && mkdir -p $(TOP_BUILD)/synth
 	$(call synthesize,orr_top,$(TOP_SDC_FUNC),$(TOP_BUILD)/synth,$(TOP_SS_LIBS),$(TOP_RTL)) \
@@ -186,7 +192,8 @@ ir-top: $(TOP_PLACED)
 # ============================================================================
 
 TOP_GRT        := $(TOP_BUILD)/grt/orr_top.def
-TOP_ROUTE_FLOW := flow/top/route.mk flow/top/pre_grt.tcl flow/top/pre_final.tcl tools/routed_repair.tcl
+TOP_ROUTE_FLOW := flow/top/route.mk flow/top/pre_grt.tcl flow/common/cure_classes.tcl flow/top/pre_final.tcl \
+                  tools/routed_repair.tcl tools/noise_cures.tcl
 TOP_CTS_STEPS  := $(TOP_PLACE_STEPS) 4_1_cts.odb 4_cts.odb 4_cts.sdc
 
 $(TOP_BUILD)/stamps/grt: $(TOP_CTS) FORCE
