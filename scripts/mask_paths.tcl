@@ -166,17 +166,22 @@ if {[llength $failures]} {
   finish
 }
 
-# One row a group: the worst path of each kind
+# One row a group: the worst path of each kind. A search frees the paths of
+# the one before, so each path is read before the next search.
 proc worst {group args} {
   set setup [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
-  set hold  [find_timing_paths -path_delay min -group_path_count 1 {*}$args]
-  if {[llength $setup] == 0 || [llength $hold] == 0} {
-    fail "$group: no timed path"
+  if {[llength $setup] == 0} {
+    fail "$group: no timed setup path"
     return
   }
   set setup_slack [get_property [lindex $setup 0] slack]
-  set hold_slack  [get_property [lindex $hold 0] slack]
   set endpoint    [get_full_name [get_property [lindex $setup 0] endpoint]]
+  set hold [find_timing_paths -path_delay min -group_path_count 1 {*}$args]
+  if {[llength $hold] == 0} {
+    fail "$group: no timed hold path"
+    return
+  }
+  set hold_slack [get_property [lindex $hold 0] slack]
   puts $::out [format "path %s mode %s corner %s setup_ps %.1f hold_ps %.1f endpoint %s" \
                  $group $::mode $::corner $setup_slack $hold_slack $endpoint]
 }
