@@ -698,6 +698,263 @@ def name_prefix(name, step):
 
 
 # ============================================================================
+# Net classes
+# ============================================================================
+
+NET_CLASSES = ["reset nets", "lane input pins", "nets over the lanes", "others"]
+RESET_PORT = re.compile(r"(rst_n|resetn)$")
+RESET_REGISTER = re.compile(r"(^|[._])(rst|reset)")
+TEST_MODE_PORT = "test_mode"
+SINGLE_INPUT = re.compile(r"^(BUF|HB[1-4]|INV)")
+
+# Wire this close to a lane edge is taken as access to the lane's edge pins,
+# whose shapes reach 0.038 um into the outline, and not as wire over the lane
+LANE_EDGE_UM = 0.1
+
+
+def read_wires(path):
+    """Routed wire of every net of a DEF: segments and vias as (layer, x0, y0, x1, y1)."""
+    wires = {}
+    section = False
+    net = None
+    piece = None
+    with open(path) as text:
+        for line in text:
+            if not section:
+                section = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            words = line.split()
+            if words and words[0] == "-":
+                net = def_name(words[1])
+                wires[net] = []
+                piece = None
+                words = words[2:]
+            index = 0
+            while index < len(words):
+                word = words[index]
+                step = 1
+                if word in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW") and index + 1 < len(words):
+                    piece = {"layer": words[index + 1], "last": None}
+                    step = 2
+                elif word in ("+", ";"):
+                    piece = None
+                elif piece is None:
+                    pass
+                elif word == "(":
+                    last = piece["last"]
+                    x = last[0] if words[index + 1] == "*" else int(words[index + 1])
+                    y = last[1] if words[index + 2] == "*" else int(words[index + 2])
+                    if last is not None:
+                        wires[net].append((piece["layer"], last[0], last[1], x, y))
+                    piece["last"] = (x, y)
+                    step = words.index(")", index) + 1 - index
+                elif word in ("RECT", "VIRTUAL"):
+                    step = words.index(")", index) + 1 - index
+                elif word in ("MASK", "STYLE", "TAPERRULE"):
+                    step = 2
+                elif word != "TAPER" and piece["last"] is not None:
+                    point = piece["last"]
+                    wires[net].append((word, point[0], point[1], point[0], point[1]))
+                index += step
+    return wires
+
+
+class NetClasses:
+    """Reset nets, lane input pins and wire over the lanes of a routed level."""
+
+    def __init__(self, accounting):
+        self.accounting = accounting
+        self.layout = accounting.layout
+        self.lanes = self.lane_boxes()
+        self.reset = self.reset_nets()
+        self.over = set()
+        self.over_layers = collections.Counter()
+        self.wired = 0
+        self.unwired = 0
+        if self.lanes:
+            self.find_over_lanes(read_wires(accounting.final_path))
+
+    # ------------------------------------------------------------------------
+    # Lane outlines
+    # ------------------------------------------------------------------------
+
+    def lane_boxes(self):
+        layout = self.layout
+        boxes = []
+        for name, (master, placed) in sorted(layout.cells.items()):
+            if master != LANE_MASTER:
+                continue
+            if placed is None:
+                raise InputError(f"{self.accounting.final_path}: lane {name} is not placed")
+            width, height = layout.masters[master]["size"]
+            if placed[2] in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            x, y = placed[0] / layout.units, placed[1] / layout.units
+            boxes.append((x + LANE_EDGE_UM, y + LANE_EDGE_UM, x + width - LANE_EDGE_UM, y + height - LANE_EDGE_UM))
+        if self.accounting.level == "top" and not boxes:
+            raise InputError(f"{self.accounting.final_path}: no {LANE_MASTER} instance, so lane input pins "
+                             "and nets over the lanes cannot be found")
+        return boxes
+
+    def over_lane(self, x0, y0, x1, y1):
+        low_x, high_x = sorted((x0, x1))
+        low_y, high_y = sorted((y0, y1))
+        return any(low_x <= box[2] and high_x >= box[0] and low_y <= box[3] and high_y >= box[1]
+                   for box in self.lanes)
+
+    def find_over_lanes(self, wires):
+        """Nets with routed wire inside a lane outline."""
+
+        # Fail without wire rather than take the box around each net's pins. The
+        # lanes reach the die's south edge and every top pin lies on or beyond
+        # their outlines, so no such box lies over a lane and the class would read zero.
+        if not any(wires.values()):
+            raise InputError(f"{self.accounting.final_path}: no routed wire in NETS, so nets over the lanes "
+                             "cannot be found")
+        units = self.layout.units
+        for net, driver in self.layout.driver.items():
+            segments = wires.get(net)
+            if not segments:
+                if len(self.layout.loads.get(net, [])) + (driver is not None) > 1:
+                    self.unwired += 1
+                continue
+            self.wired += 1
+            inside = [(layer, (x0, y0) != (x1, y1)) for layer, x0, y0, x1, y1 in segments
+                      if self.over_lane(x0 / units, y0 / units, x1 / units, y1 / units)]
+            if inside:
+                self.over.add(net)
+                self.over_layers.update({layer for layer, wire in inside if wire})
+
+    # ------------------------------------------------------------------------
+    # Reset nets
+    # ------------------------------------------------------------------------
+
+    def forward(self, nets, passes):
+        """Nets reached from the given nets through the combinational cells that pass them."""
+        layout = self.layout
+        masters = self.accounting.masters
+        reached = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net in reached:
+                continue
+            reached.add(net)
+            for inst, pin in layout.loads.get(net, []):
+                if inst == "PIN":
+                    continue
+                master = layout.master(inst)
+                if masters[master]["class"].startswith("BLOCK") or SEQUENTIAL_MASTER.match(master):
+                    continue
+                if passes(inst, pin, master):
+                    for output in self.accounting.output_pins(inst):
+                        below = layout.pin_net.get((inst, output))
+                        if below is not None:
+                            stack.append(below)
+        return reached
+
+    def reset_nets(self):
+        """Nets from a reset port or reset register through buffers, inverters and test-mode gates."""
+        layout = self.layout
+        masters = self.accounting.masters
+        test_ports = [net for net, driver in layout.driver.items() if driver == ("PIN", TEST_MODE_PORT)]
+        test_mode = self.forward(test_ports, lambda inst, pin, master: SINGLE_INPUT.match(master))
+
+        # A gate whose other inputs all come from test_mode passes the reset in functional mode
+        def passes(inst, pin, master):
+            if SINGLE_INPUT.match(master):
+                return True
+            others = [layout.pin_net.get((inst, name)) for name, info in masters[master]["pins"].items()
+                      if info["direction"] == "INPUT" and name != pin]
+            return bool(others) and all(net in test_mode for net in others)
+
+        sources = []
+        for net, driver in layout.driver.items():
+            if driver is None:
+                continue
+            if driver[0] == "PIN":
+                if RESET_PORT.search(driver[1]):
+                    sources.append(net)
+                continue
+            register = driver[0].split("$")[0]
+            if SEQUENTIAL_MASTER.match(layout.master(driver[0])) and RESET_REGISTER.search(register):
+                sources.append(net)
+        if not sources:
+            raise InputError(f"{self.accounting.final_path}: no reset port or reset register drives a net")
+        return self.forward(sources, passes)
+
+    # ------------------------------------------------------------------------
+    # Classes of cells and nets
+    # ------------------------------------------------------------------------
+
+    def lane_input(self, terminal):
+        inst, pin = terminal
+        if inst == "PIN" or self.layout.master(inst) != LANE_MASTER:
+            return False
+        return self.layout.masters[LANE_MASTER]["pins"][pin]["direction"] == "INPUT"
+
+    def cell_class(self, inst):
+        """Class of a counted cell: its tree's reset, then its own fanout, then its wires."""
+        accounting = self.accounting
+        root = accounting.tree_of[inst]
+        net = accounting.output_net(inst)
+        if root is None or net is None:
+            return "others"
+        if root in self.reset:
+            return "reset nets"
+        members, ends = accounting.leaves(net)
+        if any(self.lane_input(end) for end in ends):
+            return "lane input pins"
+        stretches = [accounting.input_net(inst), net] + [accounting.output_net(member) for member in members]
+        if any(stretch in self.over for stretch in stretches):
+            return "nets over the lanes"
+        return "others"
+
+    def net_class(self, net, ends, stretches):
+        if net in self.reset:
+            return "reset nets"
+        if any(self.lane_input(end) for end in ends):
+            return "lane input pins"
+        if any(stretch in self.over for stretch in stretches):
+            return "nets over the lanes"
+        return "others"
+
+    def net_table(self):
+        """Nets of each class, a buffered net counted once with the cells on it."""
+        accounting = self.accounting
+        nets = collections.Counter()
+        buffered = collections.Counter()
+        cells = collections.Counter()
+        for net, driver in self.layout.driver.items():
+            if driver is not None and driver[0] != "PIN" and accounting.transparent(driver[0]):
+                continue
+            tree = accounting.trees.get(net)
+            if tree is None:
+                ends, stretches, members = self.layout.loads.get(net, []), [net], []
+            else:
+                ends = tree["ends"]
+                members = tree["members"]
+                stretches = [net] + [accounting.output_net(member) for member in members]
+            kind = self.net_class(net, ends, stretches)
+            if driver is not None and ends:
+                nets[kind] += 1
+            if members:
+                buffered[kind] += 1
+                cells[kind] += len(members)
+        cells["others"] += sum(1 for inst in accounting.counted if accounting.tree_of[inst] is None)
+        return nets, buffered, cells
+
+
+def classify_nets(accounting):
+    net_classes = NetClasses(accounting)
+    for row in accounting.rows:
+        row["net class"] = net_classes.cell_class(row["name"])
+    return net_classes
+
+
+# ============================================================================
 # Tables
 # ============================================================================
 
@@ -903,9 +1160,11 @@ def write_report(accounting, args):
     for cause in ("placement slew, load and fanout", "setup", "slew and load", "wire length"):
         text += [f"The nets with the most cells of the cause {cause}.", "", report.top_trees(10, cause), ""]
 
+    text += net_class_section(report, accounting.net_classes, "14. By net class")
+
     unclassified = [row["name"] for row in rows
                     if "unclassified" in (row["cause"], row["unit"]) or row["step"] == "other"]
-    heading = "14. Unclassified cells"
+    heading = "15. Unclassified cells"
     text += [heading, "=" * len(heading), ""]
     if unclassified:
         text += [f"{len(unclassified)} cells have no cause, unit or step of their own and are counted "
@@ -914,7 +1173,7 @@ def write_report(accounting, args):
     else:
         text += ["Every cell has a step, a cause and a unit.", ""]
 
-    heading = "15. Closure"
+    heading = "16. Closure"
     text += [heading, "=" * len(heading), ""]
     if report.failures:
         text += ["These tables do not close on the total:", ""] + [f"- {line}" for line in report.failures] + [""]
@@ -945,6 +1204,44 @@ def stage_presence(report):
     return rst_table(["database"] + FAMILIES[:-1] + ["all", "kept"], body)
 
 
+def net_class_section(report, net_classes, heading):
+    """Cells and nets by the class of the net that they drive."""
+    accounting = report.accounting
+    intro = ("Each cell is classed by the net that it drives, taken in the order of the rows. A cell is on "
+             "a reset net where its buffered net is driven from a reset port (a name ending in rst_n or "
+             "resetn) or from a register named for a reset (the reset synchronizers and the registered "
+             "core resets), through buffers, inverters and gates whose other inputs come from test_mode. "
+             "It is on a lane input pin where its own fanout, through the buffers below it, reaches an "
+             "input pin of an orr_lane instance. It is on a net over the lanes where the stretch of the "
+             "buffered net that feeds it, the stretch that it drives or any stretch below it has wire "
+             f"more than {LANE_EDGE_UM} um inside the outline of an orr_lane instance. All other cells are "
+             "counted as others.")
+    report.cross("net class", intro, "net class", NET_CLASSES, "cause", CAUSES)
+    _, _, cells_table = report.sections[-1]
+    text = [heading, "=" * len(heading), "", intro, ""]
+
+    if accounting.level == "lane":
+        text += ["The lane contains no hardened block, so the classes lane input pins and nets over the "
+                 "lanes hold no cell and no net here, and only reset nets and others apply.", ""]
+    else:
+        layers = ", ".join(f"{layer} {count:,}" for layer, count in sorted(net_classes.over_layers.items()))
+        text += [f"Wires were read from the routed nets of the final layout ({net_classes.wired:,} nets with "
+                 f"wire). {len(net_classes.over):,} nets have wire over a lane (nets by layer: {layers}). "
+                 f"{net_classes.unwired:,} nets of two or more pins have no wire and are not over a lane.", ""]
+    text += [cells_table, ""]
+
+    nets, buffered, cells = net_classes.net_table()
+    report.check("nets by class", list(cells.values()))
+    body = [[kind, nets[kind], buffered[kind], cells[kind]] for kind in NET_CLASSES]
+    body.append(["total", sum(nets.values()), sum(buffered.values()), sum(cells.values())])
+    text += ["The next table counts the nets of each class in the layout, with a buffered net counted once "
+             "and classed as a whole: reset, then any end at a lane input pin, then any stretch over a "
+             "lane. It gives the nets that carry counted cells and the cells on them. Here the cells of a "
+             "buffered net stay in one class, so the counts can differ from the table above.", "",
+             rst_table(["net class", "nets", "buffered nets", "cells"], body), ""]
+    return text
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -967,6 +1264,7 @@ def main():
     try:
         accounting = Accounting(args)
         accounting.classify()
+        accounting.net_classes = classify_nets(accounting)
     except (InputError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"buffer_classes: FAIL {error}")
         return 1
