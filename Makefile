@@ -79,7 +79,7 @@ LANE_RESULTS   := $(LANE_ORFS_WORK)/results/asap7/orr_lane/base
 LANE_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 LANE_FLOW      := flow/lane/config.mk flow/lane/pins.tcl flow/lane/pdn.tcl flow/lane/parasitics.tcl tools/estimates.tcl \
                   flow/lane/post_floorplan.tcl flow/lane/post_global_place.tcl \
-                  flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+                  flow/common/scan_swap.tcl flow/common/spare_cells.tcl flow/common/scan_stitch.tcl
 ORFS_LANE       = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/lane/config.mk \
                   WORK_HOME=$(LANE_ORFS_WORK) PROJECT_DIR=$(PROJECT_DIR) LANE_BUILD=$(LANE_BUILD) \
                   DONT_USE_CELLS='$(LANE_DONT_USE)'

@@ -25,7 +25,7 @@ TOP_SS_LIBS     = $(call kit_libs,SS) $(TOP_SRAM_LIB) $(TOP_LANE_VIEWS)/orr_lane
 
 TOP_FLOW       := flow/top/config.mk flow/top/parasitics.tcl tools/estimates.tcl flow/top/pins.tcl flow/top/macros.tcl flow/top/pdn.tcl \
                   flow/top/place.tcl flow/top/post_place.tcl flow/top/post_floorplan.tcl \
-                  flow/common/scan_swap.tcl flow/common/scan_stitch.tcl scripts/floorplan_top.py \
+                  flow/common/scan_swap.tcl flow/common/spare_cells.tcl flow/common/scan_stitch.tcl scripts/floorplan_top.py \
                   scripts/top_check_floorplan.py
 ORFS_TOP        = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/top/config.mk WORK_HOME=$(TOP_ORFS_WORK) \
                   PROJECT_DIR=$(PROJECT_DIR) TOP_BUILD=$(TOP_BUILD) LANE_BUILD=$(LANE_BUILD) LANE_VIEWS=$(TOP_LANE_VIEWS) \
