@@ -34,6 +34,9 @@ CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|delaybuf|clkgate_enable\d|"
 PORT_NAMES = re.compile(r"^(input\d+$|output\d+$|.*_port_buffer$)")
 SCAN_NAMES = re.compile(r"^scan_(in|out)_\d+_buffer$")
 
+# Spare cells, kept for metal-only changes, are neither logic nor buffering
+SPARE_NAMES = re.compile(r"^spare_")
+
 # Cause by instance name, in order of match
 CAUSE_NAMES = [
     ("setup", re.compile(r"^(rebuffer|split)\d")),
@@ -365,6 +368,7 @@ class Accounting:
     def select(self):
         self.logic = 0
         self.macros = 0
+        self.spares = 0
         self.rebuilt_inverters = 0
         self.counted = {}
         for name, (master, _) in self.layout.cells.items():
@@ -372,6 +376,9 @@ class Accounting:
                 continue
             if self.masters[master]["class"].startswith("BLOCK"):
                 self.macros += 1
+                continue
+            if SPARE_NAMES.match(name):
+                self.spares += 1
                 continue
             self.logic += 1
             if BUFFER_MASTER.match(master):
@@ -842,8 +849,10 @@ def write_report(accounting, args):
     text += ["Counted cells are every BUF and HB1 to HB4 cell, and every inverter that repair added "
              "under a buffering name (rebuffer), which are not always in pairs. Inverters of rebuilt "
              "logic (remap) and synthesized inverters are logic and are not counted. Routed logic "
-             "cells leave out fill, tap, decap and other physical-only cells and the macros.", ""]
+             "cells leave out fill, tap, decap and other physical-only cells, the macros and the spare "
+             "cells (spare_*), which are counted apart.", ""]
     summary = [["routed logic cells", accounting.logic], ["macros (not counted)", accounting.macros],
+               ["spare cells (not counted)", accounting.spares],
                ["inverters of rebuilt logic (not counted)", accounting.rebuilt_inverters]]
     summary += [[f"{kind} cells", families.get(kind, 0)] for kind in FAMILIES]
     summary += [["buffers and hold cells (BUF, HB)", report.total - families.get("INV", 0)],
@@ -933,7 +942,8 @@ def stage_presence(report):
     order = [("synthesis", accounting.netlist)] + [(key, names) for key, _, names in accounting.stages]
     body = []
     for key, names in order:
-        kinds = collections.Counter(family(master) for master in names.values() if BUFFER_MASTER.match(master))
+        kinds = collections.Counter(family(master) for name, master in names.items()
+                                    if BUFFER_MASTER.match(master) and not SPARE_NAMES.match(name))
         kept = sum(1 for name, master in names.items()
                    if BUFFER_MASTER.match(master) and accounting.counted.get(name, "INV") != "INV")
         body.append([key] + [kinds.get(kind, 0) for kind in FAMILIES[:-1]] + [sum(kinds.values()), kept])
