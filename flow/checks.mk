@@ -13,11 +13,11 @@ STA       ?= sta
 
 CHECK_THREADS ?= 3
 
-.PHONY: checks check-fourstate check-freeze check-vt check-channels \
+.PHONY: checks check-fourstate check-freeze check-vt check-channels check-spares \
         check-clocks check-flat check-scan check-restart-netlist
 
-checks: check-fourstate check-freeze check-vt check-channels check-clocks check-flat check-scan \
-        check-restart-netlist
+checks: check-fourstate check-freeze check-vt check-channels check-spares check-clocks check-flat \
+        check-scan check-restart-netlist
 
 # $(call require_files,FILES)
 define require_files
@@ -108,6 +108,18 @@ check-channels: $(CHECK_TOP_DEF) $(CHECK_LANE_LEF)
 	mkdir -p $(CHECKS)
 	$(PYTHON) scripts/check_channels.py --def $(CHECK_TOP_DEF) --lef $(CHECK_LANE_LEF) --lef $(CHECK_SRAM_LEF) \
 	    --channel-max 12 --report $(CHECKS)/channels.rpt
+
+# Spare cells of both levels, with their area and their leakage at the
+# typical corner, which is the power corner of sign-off
+SPARE_MAX_PCT := 2
+
+check-spares: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF)
+	$(call require_tool,$(PYTHON))
+	$(call require_files,$^ scripts/spare_report.py)
+	mkdir -p $(CHECKS)
+	$(PYTHON) scripts/spare_report.py --level lane=$(CHECK_LANE_DEF) --level top=$(CHECK_TOP_DEF) \
+	    $(addprefix --lib ,$(call kit_libs,TT)) --corner TT --max-pct $(SPARE_MAX_PCT) --clusters \
+	    --report $(CHECKS)/spares.rpt
 
 # ============================================================================
 # Final databases
