@@ -257,7 +257,7 @@ route-lane: $(LANE_ROUTED)
 LANE_ECO         := $(LANE_BUILD)/eco
 LANE_ECO_CORNERS := SS TT FF
 LANE_ECO_SETUP   := 1
-LANE_ECO_HOLD    := 10
+LANE_ECO_HOLD    := 5
 
 $(LANE_BUILD)/stamps/eco: $(LANE_ROUTED) FORCE
 	$(call write_stamp,$(LANE_ROUTED) $(LANE_SDC_FUNC) $(LANE_SDC_SHIFT) flow/lane/eco.tcl flow/lane/eco_modes.tcl \

@@ -75,13 +75,13 @@ export CURES_BY_CLASS = 1
 # each stage
 export SKIP_REPORT_METRICS = 1
 
-# Hold keeps 5 ps at both corners: sign-off's extraction reads the north
-# ports up to 3 ps worse than the router's, and flat timing across the
-# hierarchy reads hold inside a block a few ps worse. Setup keeps none,
-# because the north inputs have no more than about 10 ps between setup at
-# SS and hold at FF.
+# Hold keeps 2 ps at both corners, and the routed ECO 5 ps. The north inputs
+# have about 2 ps between setup at SS and hold at FF in the shift mode, and
+# hold cells padded to a larger margin took setup below 0 there once the
+# spares and the reset cures moved the lane (sign-off -1.2 ps at 5 and 10
+# ps, +0.7 ps at 2 and 5 ps, with hold +4.1 ps). Setup keeps none.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 5
+export HOLD_SLACK_MARGIN  = 2
 
 # ============================================================================
 # Later stages

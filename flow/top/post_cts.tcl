@@ -38,6 +38,34 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
     }
 }
 
+# The copy hangs on the input net of the buffer that drives a leaf's input,
+# at the arrival that most leaves see there. Branches of the register tree
+# differ in depth, so the nearest leaf alone left the four SRAM clock pins
+# up to 160 ps apart (run T41). Among the leaves within reach of the pin
+# the one nearest that arrival is taken, each micron of distance counted as
+# half a picosecond.
+proc leaf_source {leaf} {
+    set source [[$leaf findITerm A] getNet]
+    set driver [$source getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set inst [$driver getInst]
+        return [list [[$inst findITerm A] getNet] [get_pins [$inst getName]/A]]
+    }
+    return [list $source [get_pins [$leaf getName]/A]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_arrivals {}
+foreach leaf $leaf_drivers {
+    lassign [leaf_source $leaf] source pin
+    lappend leaf_arrivals [list $leaf $source [get_property $pin arrival_max_rise]]
+}
+set sorted [lsort -real -index 2 $leaf_arrivals]
+set target [lindex $sorted [expr {[llength $sorted] / 2}] 2]
+utl::info FLW 950 [format "post_cts.tcl: SRAM clocks aim at %.1f ps at the copy's input, the median of %d leaves" \
+    $target [llength $sorted]]
+
 set copies 0
 foreach entry $::sram_clock_pins {
     lassign $entry name old_net
@@ -46,19 +74,20 @@ foreach entry $::sram_clock_pins {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
-    foreach leaf $leaf_drivers {
+    foreach entry_leaf $leaf_arrivals {
+        lassign $entry_leaf leaf source arrival
         lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $leaf]
+        set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / 1000.0}]
+        if {$distance > 60.0} continue
+        set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $leaf $source $distance]
         }
     }
-    set leaf [lindex $best 1]
-    set source [[$leaf findITerm A] getNet]
-    set driver [$source getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        set source [[[$driver getInst] findITerm A] getNet]
+    if {$best eq ""} {
+        utl::error FLW 954 "post_cts.tcl: no register tree leaf within 60 um of $name"
     }
+    lassign $best cost leaf source distance
     set copy [odb::dbInst_create $block [$leaf getMaster] sram_clock_buffer_$copies]
     set output [odb::dbNet_create $block sram_clock_$copies]
     $output setSigType CLOCK
@@ -67,7 +96,8 @@ foreach entry $::sram_clock_pins {
     $pin connect $output
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
-    utl::info FLW 951 "post_cts.tcl: $name clock from a copy of [$leaf getName] on [$source getName], [expr {[lindex $best 0] / 1000.0}] um away"
+    utl::info FLW 951 [format "post_cts.tcl: %s clock from a copy of %s on %s, %.1f um away" \
+        $name [$leaf getName] [$source getName] $distance]
     incr copies
 }
 global_connect
@@ -175,9 +205,14 @@ foreach bterm [$block getBTerms] {
     set safe [regsub -all {[^A-Za-z0-9_]} $name _]
     set buffer [odb::dbInst_create $block $port_buffer ${safe}_port_buffer]
     set output [odb::dbNet_create $block ${safe}_port_buffered]
+    # Cells held for an ECO point are let go for the move alone
     foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
         $iterm disconnect
         $iterm connect $output
+        $load setDoNotTouch $held
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output

@@ -20,13 +20,13 @@ set spare_hubs {
                      {dff 12 and2 6 nand2 6 or2 6 nor2 6 ao21 4 ao22 4 inv1 4 inv2 2 buf2 1 buf4 1}
     regbus  core_clk {u_ahb.u_regbus.*}
                      {}
-                     {dff 12 ao22 10 and2 10 ao21 10 inv1 8 inv2 2 nand2 4 nor2 4 or2 2 buf2 1 buf4 1}
+                     {dff 12 ao22 10 nor2 12 inv1 10 ao21 10 and2 6 nand2 4 or2 4 inv2 2 buf2 1 buf4 1}
     freeze  core_clk {u_freeze.*}
                      {}
                      {dff 12 and2 12 nand2 6 or2 6 nor2 6 ao21 4 ao22 2 inv1 2 inv2 1 buf2 1 buf4 1}
     event   core_clk {u_snap.event_count* u_snap.u_event_gate.* u_snap.rollback_* u_snap.roll_phase*}
                      {}
-                     {dff 12 and2 20 nand2 4 nor2 4 or2 4 ao21 2 ao22 2 inv1 2 inv2 1 buf2 1 buf4 1}
+                     {dff 12 nand2 10 ao22 6 or2 6 and2 8 nor2 4 ao21 2 inv1 2 inv2 1 buf2 1 buf4 1}
 }
 source $::env(PROJECT_DIR)/flow/common/spare_cells.tcl
 

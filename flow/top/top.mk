@@ -29,7 +29,8 @@ TOP_FLOW       := flow/top/config.mk flow/top/parasitics.tcl tools/estimates.tcl
                   scripts/top_check_floorplan.py
 ORFS_TOP        = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/top/config.mk WORK_HOME=$(TOP_ORFS_WORK) \
                   PROJECT_DIR=$(PROJECT_DIR) TOP_BUILD=$(TOP_BUILD) LANE_BUILD=$(LANE_BUILD) LANE_VIEWS=$(TOP_LANE_VIEWS) \
-                  DONT_USE_CELLS='$(SYNTH_DONT_USE)' NUM_CORES=$(TOP_THREADS)
+                  DONT_USE_CELLS='$(SYNTH_DONT_USE)' NUM_CORES=$(TOP_THREADS) ECO_KEEP_NETS='$(TOP_KEEP_NETS)' \
+                  ECO_KEEP_CONES=u_ahb.hit_status
 top_keep        = $(foreach file,$(1),-o $(TOP_RESULTS)/$(file))
 
 .PHONY: synth-top floorplan-top place-top check-floorplan-top early-top cts-top grt-top route-top ir-top
