@@ -125,7 +125,7 @@ the column and the height that the 53% target asks for, in whole rows.
 The plan turned each SRAM so that its pin edge faced the lanes, which made
 it 33.25 um tall. Turned, its M4 pins lie on a horizontal edge inside the
 macro's M4 obstruction, and the router finds no access point for any of the
-2,084 pins (DRT-0073, run T12), also with the pins on M4 and M5 tracks and
+2,084 pins (no pin access, run T12), also with the pins on M4 and M5 tracks and
 with vias in the pins. Upright, the pins lie on vertical M4 tracks and are
 reached. With the pin edges facing the die centre global routing overflowed
 811 gcells, and facing away from it 107, so the pin edges face away (run
@@ -509,3 +509,39 @@ Flat timing, Gray pointer table     ``build/checks/flat/*.txt``,                
                                     ``build/checks/gray_table.rst``
 Lane positions, SRAM pin edges      ``build/checks/channels.rpt``                       T22
 ==================================  ==================================================  =======
+
+13. Spare cells
+===============
+
+From release 1.2 both levels carry spare-cell clusters for metal-only
+changes, placed by ``flow/common/spare_cells.tcl`` after global placement
+and before the scan chains are stitched. The script finds the core rows,
+the macros and the lanes by query, keeps each cluster 3 um clear of them,
+and names every instance and net ``spare_*``, by which the reports count
+spares apart from the logic cells. Gates are LVT, ties are TIELOx1 with at
+most eight inputs each, and the kit has no 2:1 multiplexer, so AO22 with a
+spare inverter on the select stands in for one. The clusters of each level
+are listed below.
+
+===========  ===========================================  ===================================
+Level        Clusters                                     Contents of each
+===========  ===========================================  ===================================
+Lane         one in each quadrant, at its centre          6 flops, 2 each of AND2, NAND2, OR2,
+                                                          NOR2, AO21, AO22, INVx1, and INVx2,
+                                                          BUFx2, BUFx4
+Top, grid    14 columns and 2 rows over the strip         2 flops, one of each gate above
+Top, hubs    AHB decode (hclk), core register block,      12 flops and 40 to 60 gates, sized
+             freeze register, event detector              from the freeze mask's mapping
+===========  ===========================================  ===================================
+
+Combinational spares and ties are fixed at creation and held against
+repair, with every input tied low and the output open. Spare flops stay
+free for the tree builder: each takes its clock from the root of its
+domain's tree (core_clk, or hclk near the AHB slave; in the lane, each
+cluster's flops are shared between the clocks of the registers around it)
+and sits in that domain's scan chain, with only
+its data input tied. Every point of the lane lies within 19.4 um of a
+cluster, and every point of the strip within 20.6 um (L24, T43). ``make check-spares``
+reports the count, area and leakage of each level and fails on a level
+without spares, on spares above 2% of its cells, or on a spare gate that
+is not fixed.

@@ -33,9 +33,8 @@ register nearest the mean clock arrival (``at_mean_arrival``). Sign-off loads
 one corner at a time and picks that register at each corner. The flow's
 repairs load the slow and the fast corner together and pick one register for
 both, which at FF is a different one. A repair of the routed lane with FF
-alone showed the same miss as sign-off::
-
-    [INFO RCX-0910] Routed: setup slack 53.549, total 0.000, hold slack -3.174
+alone showed the same miss as sign-off: setup slack 53.549 ps, total 0,
+and hold slack -3.174 ps on the routed wires.
 
 2.1 Corner by corner (L11, failed)
 ----------------------------------

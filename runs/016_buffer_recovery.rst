@@ -13,16 +13,12 @@ Runs T23, T24 and L16: buffers of release 1.0's top
 routed top of release 1.0 (``runs/buffers/orr_top_T22.rst``). Of its 19,850
 buffers and hold cells, 6,495 were kept by the timing-driven global
 placement and 9,245 were added by repair on the global routes. The logs of
-both steps name the cause. The placement's repair added 13.1% of area in
-its first timing-driven round::
-
-    [INFO GPL-0107] Timing-driven: repair_design delta area: 654.423 um^2 (+13.09%)
-
-and the repair on the global routes buffered nets over the lanes for
-crosstalk, which no limit of the specification or of sign-off asks for::
-
-    [INFO RSZ-9972] Found 5773 net(s) into or over blocks that need sharper edges.
-    [INFO RSZ-0038] Inserted 8655 buffers in 7234 nets.
+both steps name the cause. The placement's repair added 13.1% of area
+(654.4 um2) in its first timing-driven round, and the repair on the global
+routes found 5,773 nets into or over the blocks that needed sharper edges
+against crosstalk, which no limit of the specification or of sign-off asks
+for, and inserted 8,655 buffers in 7,234 nets. The log lines are in
+``tools/logs/orr_top_crosstalk.txt``.
 
 The router's estimates also took the platform's single signal resistance
 (32 ohm/um, that of M2 and M3) for every net, while the long nets of the
@@ -84,8 +80,8 @@ the floorplan no longer has. The miss stood in ``signoff/pending`` under ``check
 
 The rule changed because turned SRAMs cannot be routed. Turned, the SRAM's
 M4 pins lie on a horizontal edge inside its own M4 obstruction, and in run
-T12 global routing stopped with DRT-0073, no access point for any of the
-2,084 SRAM pins (run table, T12, "global route stopped (DRT-0073)"). Upright,
+T12 global routing stopped with no access point for any of the
+2,084 SRAM pins (run table, T12, "global route stopped, no access"). Upright,
 the pins lie on vertical M4 tracks and are reached. Global routing then
 overflowed 811 gcells with the pin edges facing the die centre and 107 with
 them facing away (run T13), so SRAMs 0 and 1 have their pins on the west

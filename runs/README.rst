@@ -74,7 +74,7 @@ T8   2026-12-22 23:00  (3c1ca47)  top    placement, channels closed        +67.6
 T9   2026-12-22 23:03  (3c1ca47)  top    placement, lane outline of L8     +67.4     0        +35.9        0.099     -    33,700 placed, 5,134 um2
 T10  2026-12-22 23:14  b6a0b08    top    placement, chains, static drop    +34.7     0        +27.7        0.099     -    33,663 placed, 5,135 um2
 T11  2026-12-22 23:41  (47c619b)  top    clock tree, repair                +38.5     0        +17.7/+6.7   -         -    33,996 placed
-T12  2026-12-22 23:53  (47c619b)  top    global route stopped (DRT-0073)   -         -        -            -         -    -
+T12  2026-12-22 23:53  (47c619b)  top    global route stopped, no access   -         -        -            -         -    -
 T13  2026-12-23 00:06  (47c619b)  top    global route, SRAMs upright       +16.5     0        +18.3        0         -    34,070 placed
 T14  2026-12-23 00:10  (47c619b)  top    detailed route, GDS               +39.7     0        +18.6/+7.1   0         0    -
 T15  2026-12-23 00:35  (47c619b)  top    GDS, scan_clk trunk, both modes   +7.8      0        +29.7/+12.6  0         0    -
