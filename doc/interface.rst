@@ -92,13 +92,16 @@ scan_out     out   2      north     chain outputs (0 in the RTL)
 The slave decodes the address below. Every other address gets an ERROR
 response.
 
-=====================================  ==========  =========================
+=====================================  ==========  ===================================
 Address                                Domain      Contents
-=====================================  ==========  =========================
+=====================================  ==========  ===================================
 0x0000 to 0x000C                       hclk        top registers
 0x0100 to 0x0108                       core_clk    top status
+0x010C                                 core_clk    freeze mask, ECO 1.2.1 only
 0x1000 + 0x100*K + 4*R (R = 0 to 63)   core_clk    lane K register R
-=====================================  ==========  =========================
+=====================================  ==========  ===================================
+
+Release 1.2 answers 0x010C with ERROR, like every other unmapped address.
 
 4. Top registers
 ================
@@ -115,10 +118,15 @@ Offset   Name       Type  Reset       Bits
                                       14:8 valid slots, 21:16 next slot
 0x104    EVENTS     RO    0           15:0 events (saturating)
 0x108    ALIGNS     RO    0           15:0 completed alignments (saturating)
+0x10C    FRZ_MASK   RW    0           7:0 bit K takes lane K out of the freeze and the
+                                      events (ECO 1.2.1 only)
 =======  =========  ====  ==========  ==================================================
 
 ``CTRL`` bits reach the core domain through two-flop synchronizers and are
-quasi-static.
+quasi-static. ``FRZ_MASK`` is a core-domain register, cleared by
+``core_rst_n`` and kept through ``hresetn`` and the lane resets. Bits 31:8
+read 0. Its function and the software rule that goes with it are in the
+specification, section 14.
 
 5. Lane registers
 =================
@@ -153,7 +161,7 @@ R     Name      Type  Reset       Bits
 =====================
 
 The cases below are where two requests can meet on one resource, with the
-outcome.
+outcome. The last three exist from ECO 1.2.1 on.
 
 =================================================  ========================================
 Case                                               Outcome
@@ -165,4 +173,12 @@ Clip during a rollback                             part of the same event, no ne
 Register write to TRIM and automatic trim step     the register write wins
 Two reads of a 64-bit estimate                     LO then HI return one state
 Core reset during a core-domain AHB access         ERROR response
+``FRZ_MASK`` write during an event                 the rollback completes and stays counted
+                                                   in ``EVENTS``, and the new mask applies
+                                                   to the clips after it
+``FRZ_MASK`` write and lane K clip in one cycle    the clip is judged by the old value of
+                                                   bit K, later clips by the new one, so
+                                                   the order is free for software
+Core reset during an ``FRZ_MASK`` write            ERROR or OKAY response, and the mask
+                                                   reads 0 after the reset either way
 =================================================  ========================================

@@ -608,3 +608,169 @@ edge, so a gate on ``ram_ce`` would save more than the gates above on the
 figures of that typical model, but the macro is not among the planned
 candidates and is a black box in the RTL proof.
 
+
+14. Freeze mask (ECO 1.2.1)
+===========================
+
+Release 1.2 has no freeze mask, and an access to offset 0x10C gets an ERROR
+response there. ECO 1.2.1 adds the register ``FRZ_MASK`` at that offset of
+the top status region by a metal-only change on the spare cells of the
+routed top. The lane and every other function of release 1.2 are unchanged.
+
+14.1 Function
+-------------
+
+A sub-ADC that is out of service can clip on every sample. Each clip
+freezes every estimator (section 6) and can start an event (section 7.3),
+so one bad lane would stop the background calibration of all sixteen
+sub-ADCs. ``FRZ_MASK`` takes lanes out of the freeze and the events. Bit
+``K`` set has these effects:
+
+- Lane ``K``'s ``frz_req`` is left out of the OR of the top freeze
+  register, whether it comes from a clip or from an invalid lane.
+- Lane ``K``'s clipped samples start no event and are not counted in
+  ``EVENTS``.
+- Lane ``K``'s clipped samples are still flagged, and replaced or passed
+  with their overrange flag by the rules of section 5.2.
+
+With the mask set, ``frz(m)`` of section 6 and the start of an event in
+section 7.3 count only the clipped samples and the invalid lanes of
+unmasked lanes. The terms for a stream that is not aligned and for a
+rollback window are unchanged. The mask is applied at the inputs of the top
+freeze register and of the event detection, in the same cycle, so no
+register is added and an unmasked lane keeps the freeze latency of 4
+cycles. ``FRZ_MASK`` is in the core_clk domain. It is cleared by
+``core_rst_n`` and kept through ``hresetn`` and the lane resets.
+
+14.2 Estimates under the mask
+-----------------------------
+
+The samples of a masked lane still reach its own estimators and, as
+neighbours (section 8), the skew estimators of one sub-ADC in each adjacent
+lane. Sample ``2K`` is the later neighbour of sub-ADC ``2K-1``, and sample
+``2K+1`` the earlier neighbour of sub-ADC ``2K+2``. Sub-ADC indices are
+taken modulo 16 and lane indices modulo 8, so for ``K`` = 0 the first is
+sub-ADC 15 in lane 7, and for ``K`` = 7 the second is sub-ADC 0 in lane 0.
+The estimates in the table below are not valid while bit ``K`` is set.
+
+========  ======  ==================================================
+Sub-ADC   Lane    Estimates that are not valid
+========  ======  ==================================================
+2K, 2K+1  K       ``off_est``, ``pow_est``, ``skw_est`` and the trims
+2K-1      K-1     ``skw_est`` and the trim that follows it
+2K+2      K+1     ``skw_est`` and the trim that follows it
+========  ======  ==================================================
+
+Every other estimate stays valid and converges as it does without the
+mask, the offset and power estimates of sub-ADCs ``2K-1`` and ``2K+2``
+included.
+
+Software must clear ``CTRL.auto_trim`` in lanes ``K-1``, ``K`` and ``K+1``
+before it sets bit ``K``. Otherwise a lane stuck at full scale drives the
+skew estimates of sub-ADCs ``2K-1`` and ``2K+2`` past ``TRIM_TH``, their
+trims step by one code in every block, and the snapshots store them.
+Snapshots taken while bit ``K`` is set hold the invalid estimates of the
+table, and a rollback can restore them after the bit is cleared. Once bit
+``K`` is cleared those estimates converge again from the values they hold.
+
+14.3 A masked lane that goes invalid
+------------------------------------
+
+A lane sends clip and invalid on its one ``frz_req`` bit, so the mask also
+hides a lane that goes invalid, for instance on ``laneK_rst_n`` alone
+(section 10). The block then freezes through the top's not-aligned term
+only. The table below follows that path from the deskew output register of
+lane ``K``.
+
+=====  ===============================================================
+Cycle  Register
+=====  ===============================================================
+0      deskew output register, valid falls (lane ``K``)
+1      lane output register ``frz_req``, masked at the top
+4      lane output register ``smp_valid`` (section 4.3)
+5      assembly register
+6      aligned flag of the freeze
+7      top freeze register
+8      lane input register ``frz_hold`` (all lanes)
+9      estimator accumulate enable
+=====  ===============================================================
+
+The freeze of a masked lane that goes invalid therefore comes 5 cycles
+after that of an unmasked lane, which sets the top freeze register in cycle
+2. If ``F`` is the first stream cycle in which lane ``K`` is invalid,
+``frz(m)`` is set from ``m = F+5`` on, and the estimators accumulate stream
+cycles ``F`` to ``F+3`` with the samples of lane ``K`` at 0. These samples
+reach only the estimates of the table in section 14.2, which the mask has
+already made invalid. Alignment is then lost and regained as in section 10,
+and no event is counted.
+
+14.4 Writing the mask
+---------------------
+
+A write takes effect in the core cycle in which the core side takes the
+request (section 9), and the top freeze register and the event detection
+use the new value from the next cycle on. A request judged in the cycle of
+the write uses the old value. Software cannot place a write on a core
+cycle, so a clip of lane ``K`` within a few cycles of a write to bit ``K``
+may or may not freeze the estimators and start an event.
+
+A write during an event, while a rollback is in progress, does not stop
+that event. Its freeze of stream cycles ``n+4`` to ``n+8``, the restore and
+the load complete, and the event stays counted in ``EVENTS``. The new mask
+applies to the clips that follow, so a lane whose bit was set starts no
+event after the rollback ends. A lane that clips on every sample while
+unmasked starts an event every 9 cycles, one right after the other, and a
+write of its bit stops them after the rollback in progress. Clearing bit
+``K`` puts lane ``K`` back into the freeze and the events from the next
+cycle on.
+
+14.5 Verification
+-----------------
+
+The RTL, the reference model and its tests, and the testbench of the ECO
+are patches in eco/, which make applies to a copy of the frozen sources.
+The locked testbench runs on the patched RTL with one change in its copy:
+the ``regs`` run expects the ERROR response at 0x110 instead of 0x10C.
+
+The testbench ``tb/orr_mask_tb.sv`` drives every even sub-ADC and every
+odd one with its own constant code, so that every skew term is zero and the
+offset and power estimates follow a sequence that the testbench computes.
+An estimate counts as valid when its offset and power lie exactly on that
+sequence and its skew and trim are 0. With a lane stuck, every valid
+estimate must have made at least two block updates in a window of 600
+cycles. The testbench does not wait for the settled values, which take 64
+to 72 block updates, so that all eight lanes fit in one short run. After
+the reset of masked lane 3 it reads the skew estimates of sub-ADCs 5 and 8,
+which tell how many invalid stream cycles were accumulated. The table
+below lists where each property of this section is checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Property
+     - Model test
+     - Testbench run
+   * - register bits, reset by ``core_rst_n`` only, ERROR at 0x110
+     - none
+     - ``mask_regs``
+   * - each lane stuck and masked: no event, valid estimates, no trim
+       moves, samples replaced (sections 14.1 and 14.2)
+     - ``test_masked_stuck_lane_leaves_other_estimates_valid``,
+       ``test_masked_clips_are_still_flagged_and_replaced``
+     - ``mask_lanes``
+   * - two adjacent lanes stuck and masked: a run of four passes flagged
+     - none
+     - ``mask_lanes``
+   * - freeze latency of unmasked lanes while lane 3 is masked, events of
+       masked and unmasked lanes
+     - ``test_masked_lane_clips_start_no_event``
+     - ``mask_events``
+   * - masked lane invalid: freeze 5 cycles later, 4 invalid cycles reach
+       only the estimates of section 14.2 (section 14.3)
+     - ``test_masked_invalid_lane_freezes_late``,
+       ``test_invalid_samples_reach_only_masked_estimates``
+     - ``mask_events``
+   * - write during an event (section 14.4)
+     - ``test_mask_write_during_rollbacks``
+     - ``mask_events``
