@@ -398,15 +398,19 @@ include flow/buffers.mk
 include flow/gating.mk
 include flow/ci.mk
 include flow/views.mk
+include flow/eco_function.mk
+include flow/eco.mk
 
 top: route-top
 
 # Sign-off of every level, lane first because the top reads its verdict,
-# then the project's own checks. Every step runs, and the target fails at
-# the end if any of them failed.
-SIGNOFF_STEPS := "signoff run signoff/orr_lane.toml" "signoff run signoff/orr_top.toml" "$(MAKE) -k checks"
+# then the project's own checks, then ECO 1.2.1 on the release's top and the
+# same checks on it. Every step runs, and the target fails at the end if any
+# of them failed.
+SIGNOFF_STEPS := "signoff run signoff/orr_lane.toml" "signoff run signoff/orr_top.toml" "$(MAKE) -k checks" \
+                 "signoff run signoff/orr_top_eco.toml" "$(MAKE) -k eco-checks"
 
-signoff: all views
+signoff: all views eco eco-rtl
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	    echo "== $$step"; $$step || failed=1; \
 	done; \

@@ -279,3 +279,45 @@ and the rest of the plan, for function, mode changes and budgets.
      - medium
      - Each gate is judged by its enable's slack at the gate's clock pin, next to its flops.
      - sign-off's gating checks of every gate by mode and corner, ``make gating-checks-record``, ``runs/gating/`` (run records 018 to 020)
+
+7. Review of the release 1.2 and ECO 1.2.1 plan
+===============================================
+
+The plan for spare cells, crosstalk cures and the freeze mask was reviewed
+in the same way, working lanes stuck at full scale, resets of masked lanes
+and the cost of the cures through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - A masked lane still feeds its neighbours: with lane 3 stuck at full scale and ``FRZ_MASK`` = 0x08, nothing freezes the skew accumulators of sub-ADCs 5 and 7, and with ``auto_trim`` set their trims walk to the rails and reach the snapshots.
+     - high
+     - Software clears ``auto_trim`` in lanes K-1, K and K+1 before setting bit K; the specification names the estimates that the mask makes invalid (section 14.2).
+     - ECO bench run ``mask_lanes`` (every lane stuck and masked alone: no event, ``EVENTS`` unchanged, other estimates valid, no trim moves), model tests ``test_masked_stuck_lane_leaves_other_estimates_valid`` and ``test_masked_clips_are_still_flagged_and_replaced``
+   * - R19
+     - Clip and invalid share one ``frz_req`` bit, so the mask also hides a lane that goes invalid, which then freezes the block only through the not-aligned term, some cycles late.
+     - high
+     - The specification states the delay (5 cycles, stream cycles F to F+3 reach only the estimates already invalid under the mask, section 14.3).
+     - ECO bench run ``mask_events`` (reset of masked lane 3 in traffic), model tests ``test_masked_invalid_lane_freezes_late`` and ``test_invalid_samples_reach_only_masked_estimates``
+   * - R20
+     - Turning the crosstalk cures back on can break the 1.1 targets: in 1.0 they bought about 15,000 buffers, and keeping nets off the lanes pushes them into a strip that already overflows.
+     - high
+     - T30's netlist routed with the cures on first (T31) and counted by class; the release cures reset nets, lane input pins and nets over the lanes alone, and keeping nets off the lanes failed global routing (T32).
+     - runs T31, T32 and T40 (record 021), class tables in ``runs/buffers/``, slack by mode and corner in ``runs/slack/``
+   * - R21
+     - ``FRZ_MASK`` could be neither written nor read as first planned: the decode at 0x10C is hclk logic with no spare cluster, the mask needs 8 flops and about 45 gates, and spare flops with every input tied have no clock and no chain.
+     - high
+     - Four hub clusters of at least 12 flops and 40 gates (AHB decode, core register block, freeze register, event detector); spare flops on their domain's tree and scan chain with only D tied.
+     - ``make check-spares``, the ECO's sign-off run with its ``[frozen]`` table, ECO bench run ``mask_regs`` (read and write, ERROR at 0x110), scan shift through every chain on the ECO netlist (``make eco-checks``)
+   * - R22
+     - The mask lands on the top's tightest control paths, where one spare gate and its detour cost more than 1.0's slack, and a metal-only change cannot resize.
+     - medium
+     - Release 1.2 holds at least 40 ps of setup at SS on these paths and reports them before the ECO.
+     - ``make check-mask-paths`` on release 1.2 (``runs/mask_paths/``), the ECO's whole sign-off run

@@ -1,0 +1,101 @@
+# ============================================================================
+# eco.mk    ECO 1.2.1 on the routed top of release 1.2
+# ============================================================================
+
+# Included by the root Makefile after flow/top/top.mk, flow/views.mk and
+# flow/eco_function.mk. The frozen design is built as always; the ECO
+# reads its routed top and changes only the wiring.
+
+ECO_BUILD   := $(BUILD)/eco
+ECO_ORFS    := $(ECO_BUILD)/orfs
+ECO_RESULTS := $(ECO_ORFS)/results/asap7/orr_top/base
+ECO_NETLIST := $(ECO_BUILD)/synth/orr_top.v
+ECO_FINAL   := $(ECO_BUILD)/final/orr_top.def
+ECO_SCRIPT  := flow/eco/frz_mask.tcl
+ECO_BASE    := $(TOP_BUILD)/final
+
+ORFS_ECO = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/top/config.mk WORK_HOME=$(ECO_ORFS) \
+           PROJECT_DIR=$(PROJECT_DIR) TOP_BUILD=$(TOP_BUILD) LANE_BUILD=$(LANE_BUILD) LANE_VIEWS=$(TOP_LANE_VIEWS) \
+           DONT_USE_CELLS='$(SYNTH_DONT_USE)' NUM_CORES=$(TOP_THREADS)
+
+.PHONY: eco eco-synth eco-top eco-views
+
+eco: eco-synth eco-top eco-views
+
+# ============================================================================
+# Synthesis of the patched RTL
+# ============================================================================
+
+# The reference of the ECO's equivalence and sign-off: the patched RTL
+# synthesized as the top is, with the same ECO points kept
+$(ECO_BUILD)/stamps/synth: $(ECO_RTL_STAMP) $(LANE_VIEWS) FORCE
+	$(call write_stamp,$(ECO_TOP_RTL) $(TOP_SDC_FUNC) $(TOP_LANE_VIEWS)/orr_lane_SS.lib $(SYNTH_SCRIPT) \
+	       tools/flow.mk flow/eco.mk,'$(TOP_SS_LIBS)' '$(SYNTH_DONT_USE)' '$(TOP_KEEP_NETS)')
+
+$(ECO_NETLIST): NUM_CORES = $(TOP_THREADS)
+$(ECO_NETLIST): SYNTH_KEEP_NETS = $(TOP_KEEP_NETS)
+$(ECO_NETLIST): $(ECO_BUILD)/stamps/synth
+	rm -rf $(ECO_BUILD)/synth && mkdir -p $(ECO_BUILD)/synth
+	$(call synthesize,orr_top,$(TOP_SDC_FUNC),$(ECO_BUILD)/synth,$(TOP_SS_LIBS),$(ECO_TOP_RTL)) \
+	    > $(ECO_BUILD)/synth/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
+	@grep -E '$(SYNTH_SUMMARY)' $(ECO_BUILD)/synth/synth.log || true
+	@if grep -qE '$(SYNTH_SDC_FAILED)' $(ECO_BUILD)/synth/synth.log; then echo "eco-synth: a constraint failed"; exit 1; fi
+
+eco-synth: $(ECO_NETLIST)
+
+# ============================================================================
+# Metal-only change
+# ============================================================================
+
+$(ECO_BUILD)/stamps/route: $(TOP_FINAL) FORCE
+	$(call write_stamp,$(ECO_BASE)/orr_top.odb $(ECO_BASE)/orr_top.sdc $(ECO_SCRIPT) $(TOP_ROUTE_FLOW) $(TOP_SDC_FUNC) \
+	       $(wildcard $(LANE_BUILD)/final/orr_lane.gds) flow/top/image.tcl flow/eco.mk tools/flow.mk)
+
+# The spares are rewired on the routed database and the changed nets
+# routed again, then the flow's final report and GDS merge run on the result
+# as they do on the top
+$(ECO_FINAL): NUM_CORES = $(TOP_THREADS)
+$(ECO_FINAL): $(ECO_BUILD)/stamps/route
+	rm -rf $(ECO_ORFS) $(ECO_BUILD)/route $(ECO_BUILD)/final && mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/route $(ECO_BUILD)/final
+	BASE_ODB=$(ECO_BASE)/orr_top.odb ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_NETS=$(ECO_BUILD)/route/changed_nets.txt \
+	    ECO_REPORTS=$(ECO_BUILD)/route ECO_THREADS=$(TOP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 SDC_FILE=$(TOP_SDC_FUNC) \
+	    LIB_FILES='$(call kit_libs,SS) $(TOP_SRAM_LIB) $(TOP_LANE_VIEWS)/orr_lane_SS.lib' \
+	    $(ROUTER_RUN) $(ECO_SCRIPT) > $(ECO_BUILD)/route/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/route/eco.log; exit 1; }
+	grep -E 'FLW-09(57|59|60)|Number of violations' $(ECO_BUILD)/route/eco.log | tail -80
+	cp $(ECO_BASE)/orr_top.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_BASE)/orr_top.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds > $(ECO_BUILD)/final/final.log 2>&1 || { tail -30 $(ECO_BUILD)/final/final.log; exit 1; }
+	cd $(ECO_RESULTS) && cp 6_final.odb 6_final.v 6_final.spef 6_final.gds 6_final.sdc $(ECO_BUILD)/final/
+	cd $(ECO_BUILD)/final && for file in 6_final.*; do mv $$file orr_top.$${file#6_final.}; done
+	cp $(ECO_RESULTS)/6_final.def $@
+	$(call top_clocks,$(ECO_BUILD)/final,$(ECO_BUILD)/final/orr_top.odb,$(TOP_SDC_FUNC),placement,$(ECO_BUILD)/final/orr_top.spef)
+	cd $(ECO_BUILD)/final && PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=orr_top.def IMAGE_WIDTH=900 \
+	    IMAGE_LEFS='$(TOP_LANE_LEF) $(TOP_SRAM_LEF)' IMAGE_PNG=orr_top.png \
+	    $(OPENROAD_IMAGE) $(PROJECT_DIR)/flow/top/image.tcl > image.log 2>&1
+
+eco-top: $(ECO_FINAL)
+
+# ============================================================================
+# Views
+# ============================================================================
+
+# The hand-off views of the changed top, written as the top's are
+eco-views: $(ECO_FINAL)
+	$(MAKE) --no-print-directory views-top VIEWS=$(ECO_BUILD)/views VIEWS_TOP_FINAL=$(ECO_BUILD)/final
+
+# ============================================================================
+# Project checks on the changed top
+# ============================================================================
+
+# The checks of the release, on the patched RTL, the ECO's layout and its
+# sign-off results. The mask's paths there must meet timing; the margin
+# that the release kept for them is spent.
+ECO_CHECKS := $(BUILD)/checks_eco
+
+.PHONY: eco-checks
+
+eco-checks: eco-rtl
+	$(MAKE) --no-print-directory -k checks CHECKS=$(ECO_CHECKS) CHECK_TOP_RTL='$(ECO_TOP_RTL)' \
+	    CHECK_TOP_DEF=$(ECO_FINAL) CHECK_TOP_FINAL=$(SIGNOFF_OUT)/orr_top_eco \
+	    RESTART_TOP_NETLIST=$(ECO_BUILD)/final/orr_top.v MASK_MARGIN_PS=0 MASK_EVENT_NET=event_clipped_masked
