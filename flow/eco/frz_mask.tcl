@@ -200,25 +200,19 @@ set reset_far [spare_gate BUFx2 $reset_x $reset_y frz_mask_reset [list A $reset_
 
 # The mask's flops come from the freeze register's cluster in the strip's
 # middle, beside the event detection that they gate, whose paths into the
-# clock gates' enables leave no time for a wire across the strip. The
-# payload, the decode and the read data reach them through spare buffers.
+# clock gates' enables leave no time for a wire across the strip. Their
+# next-value logic stands at the west end, by the payload and the spare
+# AND-OR cells of the register block's cluster, and each bit crosses the
+# strip twice, through a spare buffer each way. The westward copy of each
+# bit also serves the read data.
 set clipped [net_of u_snap.clipped]
 lassign [centre_of [[lindex [$clipped getITerms] 0] getInst]] event_x event_y
 
 proc far_buffer {net x y name} {
-  return [spare_gate {BUFx[24]} $x $y $name [list A $net]]
+  return [spare_gate BUFx4 $x $y $name [list A $net]]
 }
 
-set write_far [far_buffer [far_buffer $write_mask $decode_x $decode_y frz_mask_write_near] \
-                 $event_x $event_y frz_mask_write_far]
-set keep_far  [far_buffer [far_buffer $keep_mask $decode_x $decode_y frz_mask_keep_near] \
-                 $event_x $event_y frz_mask_keep_far]
-
-# Each bit: the next value in true form, cleared by the reset, into a spare
-# flop whose QN is the inverted mask. Read data gains the mask where the
-# offset 0xC read selects it and the old logic gives 0.
 set mask_n {}
-set mask_n_far {}
 for {set bit 0} {$bit < 8} {incr bit} {
   set flop [take_spare SDFHx1 $event_x $event_y spare_hub_freeze_dff_*]
   set flop_n [[$flop findITerm QN] getNet]
@@ -228,53 +222,71 @@ for {set bit 0} {$bit < 8} {incr bit} {
   }
   lassign [centre_of $flop] flop_x flop_y
   lappend mask_n $flop_n
+  set west_n [far_buffer $flop_n $flop_x $flop_y frz_mask_west_n_$bit]
 
+  # Next value in true form, cleared by the reset; the flop's QN is the
+  # inverted mask
   set data   [register_inst "u_ahb.payload_wdata\[$bit\]"]
   lassign [centre_of $data] data_x data_y
-  set data_n [far_buffer [[$data findITerm QN] getNet] $data_x $data_y frz_mask_data_n_$bit]
-  set next_n [spare_gate AO22x1 $flop_x $flop_y frz_mask_next_n_$bit \
-                [list A1 $write_far A2 $data_n B1 $keep_far B2 $flop_n]]
-  set next   [spare_gate NOR2x1 $flop_x $flop_y frz_mask_next_$bit \
+  set next_n [spare_gate AO22x1 $data_x $data_y frz_mask_next_n_$bit \
+                [list A1 $write_mask A2 [[$data findITerm QN] getNet] B1 $keep_mask B2 $west_n]]
+  set next   [spare_gate NOR2x1 $data_x $data_y frz_mask_next_$bit \
                 [list A $next_n B $reset_far]]
-  rewire $flop D $next
+  rewire $flop D [far_buffer $next $data_x $data_y frz_mask_next_far_$bit]
 
+  # Read data gains the mask where the offset 0xC read selects it and the
+  # old logic gives 0
   set rdata  [register_inst "u_ahb.u_regbus.rdata\[$bit\]"]
   lassign [centre_of $rdata] rdata_x rdata_y
-  set read_n [far_buffer $flop_n $flop_x $flop_y frz_mask_read_n_$bit]
-  set mask   [spare_gate INVx1 $rdata_x $rdata_y frz_mask_$bit [list A $read_n]]
+  set mask   [spare_gate INVx1 $rdata_x $rdata_y frz_mask_$bit [list A $west_n]]
   set old_d  [[$rdata findITerm D] getNet]
   set read_d [spare_gate AO21x1 $rdata_x $rdata_y frz_mask_rdata_$bit \
                 [list A1 $read_mask A2 $mask B $old_d]]
   rewire $rdata D $read_d
 
-  lappend mask_n_far [far_buffer $flop_n $flop_x $flop_y frz_mask_n_far_$bit]
 }
 
 # ============================================================================
 # Freeze requests
 # ============================================================================
 
-# A lane's frz_req feeds only the freeze OR, so every load of the lane pin
-# takes the masked request. Each lane's gate sits by its own pin, so that
-# the strip's middle, where the freeze register is, takes no more wires.
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-
+# A lane's frz_req feeds only the freeze OR, through a chain of repair
+# buffers and inverters from the lane's pin. The mask is applied at the end
+# of the chain, beside the OR and the mask's flops: an AND with the
+# inverted mask where the chain keeps the request's sense, an OR with the
+# mask where it inverts it.
 for {set lane 0} {$lane < 8} {incr lane} {
-  set pin [[inst_of u_lane$lane] findITerm frz_req]
-  set request [$pin getNet]
-  set loads {}
-  foreach iterm [$request getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+  set net [[[inst_of u_lane$lane] findITerm frz_req] getNet]
+  set inverted 0
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
     }
+    set next ""
+    if {[llength $loads] == 1} {
+      set load [[lindex $loads 0] getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        set next [[$load findITerm Y] getNet]
+        if {[string match INV* $master]} {
+          set inverted [expr {!$inverted}]
+        }
+      }
+    }
+    if {$next eq ""} break
+    set net $next
   }
-  lassign [pin_centre $pin] pin_x pin_y
-  set masked [spare_gate AND2x2 $pin_x $pin_y frz_req_masked_$lane \
-                [list A $request B [lindex $mask_n_far $lane]]]
+  lassign [centre_of [[lindex $loads 0] getInst]] load_x load_y
+  if {$inverted} {
+    set mask [spare_gate INVx1 $load_x $load_y frz_req_mask_$lane [list A [lindex $mask_n $lane]]]
+    set masked [spare_gate OR2x2 $load_x $load_y frz_req_masked_$lane [list A $net B $mask]]
+  } else {
+    set masked [spare_gate AND2x2 $load_x $load_y frz_req_masked_$lane \
+                  [list A $net B [lindex $mask_n $lane]]]
+  }
   foreach iterm $loads {
     rewire [$iterm getInst] [[$iterm getMTerm] getName] $masked
   }
@@ -287,12 +299,11 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # u_snap.clipped keeps its own driver cone from synthesis. A new OR of the
 # lanes' clips, each under its mask bit, takes over its loads. QN of each
 # asm_clip register is the inverted clip. Each lane's OR sits by its two
-# registers and each pair of lanes is masked between them, so that four
-# wires, not sixteen, come to the loads of u_snap.clipped.
+# registers; the masks are applied beside the loads of u_snap.clipped, next
+# to the mask's flops.
 set clipped_loads [$clipped getITerms]
 
 set lane_clip {}
-set lane_spot {}
 for {set lane 0} {$lane < 8} {incr lane} {
   set even   [register_inst "u_assemble.asm_clip\[[expr {2 * $lane}]\]"]
   set odd    [register_inst "u_assemble.asm_clip\[[expr {2 * $lane + 1}]\]"]
@@ -300,7 +311,6 @@ for {set lane 0} {$lane < 8} {incr lane} {
   lassign [centre_of $odd] odd_x odd_y
   set x [expr {($even_x + $odd_x) / 2}]
   set y [expr {($even_y + $odd_y) / 2}]
-  lappend lane_spot [list $x $y]
   lappend lane_clip [spare_gate NAND2x1 $x $y event_clip_$lane \
                        [list A [[$even findITerm QN] getNet] B [[$odd findITerm QN] getNet]]]
 }
@@ -308,9 +318,7 @@ set pair_clip {}
 for {set pair 0} {$pair < 4} {incr pair} {
   set low [expr {2 * $pair}]
   set high [expr {2 * $pair + 1}]
-  lassign [lindex $lane_spot $low] low_x low_y
-  lassign [lindex $lane_spot $high] high_x high_y
-  lappend pair_clip [spare_gate AO22x1 [expr {($low_x + $high_x) / 2}] [expr {($low_y + $high_y) / 2}] \
+  lappend pair_clip [spare_gate AO22x1 $event_x $event_y \
                        event_clip_pair_$pair \
                        [list A1 [lindex $lane_clip $low] A2 [lindex $mask_n $low] \
                              B1 [lindex $lane_clip $high] B2 [lindex $mask_n $high]]]
