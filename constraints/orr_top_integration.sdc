@@ -23,11 +23,11 @@ set lanes       {0 1 2 3 4 5 6 7}
 
 # Mean propagated arrival at the block's registers, from an ideal edge at
 # the pin and without derates, measured by make check-integration-sdc on the
-# routed top of run T30. The output, AHB and scan
+# routed top of run T43. The output, AHB and scan
 # budgets count from these registers, so they are moved to the pin below.
-set core_insertion [dict get {SS 388.3 FF 245.6} $::orr_corner]
-set ahb_insertion  [dict get {SS 160.5 FF  91.8} $::orr_corner]
-set scan_insertion [dict get {SS 380.0 FF 243.9} $::orr_corner]
+set core_insertion [dict get {SS 423.1 FF 270.0} $::orr_corner]
+set ahb_insertion  [dict get {SS 121.9 FF  69.2} $::orr_corner]
+set scan_insertion [dict get {SS 435.4 FF 278.2} $::orr_corner]
 
 if {$::orr_mode eq "func"} {
 

@@ -19,7 +19,9 @@ registers are specified in the interface document (``doc/interface.rst``),
 and the floorplan in ``doc/floorplan.rst``.
 
 The main data of the block are listed below. The figures in this document
-are those of release 1.1, measured on lane run L22 and top run T30. A figure
+are those of release 1.1, measured on lane run L22 and top run T30, except
+the clock insertion of section 3 and the checks of the integration SDC,
+which are of release 1.2 (lane run L24, top run T43). A figure
 marked with an earlier run (top run T26, or release 1.0's lane run L15 and
 top run T22) was not measured again.
 
@@ -92,7 +94,7 @@ stopped.
 
 The block's own trees run from each clock pin to its registers. The table
 gives the propagated arrival at the registers on extracted wires without
-derates, measured on lane run L22 and top run T30. The ranges are from the
+derates, measured on lane run L24 and top run T43. The ranges are from the
 flow's reports (``build/top/final/figures_SS.txt`` and ``_FF.txt``,
 ``build/lane/final/figures_SS.txt`` and ``_FF.txt``), which drive each
 clock pin by a ``BUFx4_ASAP7_75t_R``. The means are from
@@ -103,12 +105,12 @@ higher, so a mean in the table can lie below its range.
 =============================================  ==================  ==================  =====================
 Segment                                        SS range (ps)       FF range (ps)       Mean SS / FF (ps)
 =============================================  ==================  ==================  =====================
-``core_clk`` pin to top registers              381.4 to 408.6      237.6 to 258.4      388.3 / 245.6
-``core_clk`` pin to lane ``core_clk`` pins     213.4 to 225.1      144.6 to 155.4
-``core_clk`` pin to lane registers             359.7 to 396.5      231.4 to 258.2
-``hclk`` pin to AHB registers                  186.0 to 188.0      97.3 to 104.4       160.5 / 91.8
-``scan_clk`` pin to chain flops                                                        380.0 / 243.9
-``lane_clkK`` pin to lane registers            93.1 to 154.1       49.8 to 86.6
+``core_clk`` pin to top registers              419.7 to 457.8      259.2 to 300.1      423.1 / 270.0
+``core_clk`` pin to lane ``core_clk`` pins     252.3 to 268.5      165.8 to 181.1
+``core_clk`` pin to lane registers             379.8 to 428.8      246.1 to 278.1
+``hclk`` pin to AHB registers                  135.0 to 139.3      71.8 to 79.5        121.9 / 69.2
+``scan_clk`` pin to chain flops                                                        435.4 / 278.2
+``lane_clkK`` pin to lane registers            92.6 to 154.8       49.6 to 86.9
 =============================================  ==================  ==================  =====================
 
 The ``core_clk`` insertion across all levels is at most 408.6 ps at SS
@@ -122,8 +124,8 @@ lanes' registers is 57.3 ps at SS and 33.5 ps at FF against 100 ps. The
 The output bus and the AHB budgets count from the mean arrival of
 ``core_clk`` and ``hclk`` at the block's registers, not from the pin.
 The chip's ``core_clk`` tree must therefore clock the channelizer's capture
-flops at the block pin's arrival plus the block's mean insertion (388.3 ps
-at SS, 245.6 ps at FF on top run T30). Any difference between that arrival
+flops at the block pin's arrival plus the block's mean insertion (423.1 ps
+at SS, 270.0 ps at FF on top run T43). Any difference between that arrival
 and the channelizer's flops is skew, and it comes out of the 591 ps that the
 block leaves outside (section 4). The spread of the block's own registers
 (27.2 ps at SS, 20.8 ps at FF) is already inside the block's budget.
@@ -147,16 +149,16 @@ Ports                                       Clock      Budget outside          A
 ==========================================  =========  ======================  ============================  ============================
 ``laneK_data``, ``laneK_marker``            lane_clkK  340 ps max, 60 ps min   input 340 max, 60 min         input 340 max, 60 min
 ``out_sample``, ``out_overrange``,          core_clk   591 ps max (65%),       output 202.55 max,            output 345.25 max,
-``out_valid``                                          0 min, from registers   -388.3 min                    -245.6 min
-``hsel``, ``haddr``, ``htrans``,            hclk       1.1 ns max, 0 min,      input 1260.5 max, 160.5 min   input 1191.8 max, 91.8 min
+``out_valid``                                          0 min, from registers   -423.1 min                    -270.0 min
+``hsel``, ``haddr``, ``htrans``,            hclk       1.1 ns max, 0 min,      input 1221.9 max, 121.9 min   input 1169.2 max, 69.2 min
 ``hwrite``, ``hsize``, ``hburst``,                     from registers
 ``hprot``, ``hwdata``, ``hready``,
 ``hresetn``
-``hrdata``, ``hreadyout``, ``hresp``        hclk       1.1 ns max, 0 min,      output 939.5 max, -160.5 min  output 1008.2 max, -91.8 min
+``hrdata``, ``hreadyout``, ``hresp``        hclk       1.1 ns max, 0 min,      output 978.1 max, -121.9 min  output 1030.8 max, -69.2 min
                                                        from registers
-``scan_in``, shift mode                     scan_clk   5 ns max, 0 min,        input 5380.0 max, 380.0 min   input 5243.9 max, 243.9 min
+``scan_in``, shift mode                     scan_clk   5 ns max, 0 min,        input 5435.4 max, 435.4 min   input 5278.2 max, 278.2 min
                                                        from registers
-``scan_out``, shift mode                    scan_clk   5 ns max, 0 min,        output 4620.0 max, -380.0     output 4756.1 max, -243.9
+``scan_out``, shift mode                    scan_clk   5 ns max, 0 min,        output 4564.6 max, -435.4     output 4721.8 max, -278.2
                                                        from registers          min                           min
 ``laneK_trim``                              none       700 ps wire bound       no hold                       no hold
 ``core_rst_n``, ``laneK_rst_n``             none       700 ps wire bound       no hold                       no hold
@@ -175,16 +177,16 @@ derate, driving cell or load, which belong to the chip. Every exception in
 it carries its reason. ``make check-integration-sdc`` reads it in both
 modes at SS and FF on the final top and fails on any error, any object that
 matches nothing, or an insertion figure more than 5 ps off the measured
-mean. On top run T30 it passes with the worst slacks below, which are taken
+mean. On top run T43 it passes with the worst slacks below, which are taken
 with ideal port transitions and no derate.
 
 =====  ======  ================  ===============
 Mode   Corner  Setup slack (ps)  Hold slack (ps)
 =====  ======  ================  ===============
-func   SS      +78.6             +36.6
-func   FF      +200.7            +15.7
-shift  SS      +4188.3           +36.6
-shift  FF      +4595.1           +15.7
+func   SS      +68.6             +34.8
+func   FF      +186.8            +14.4
+shift  SS      +4032.9           +34.8
+shift  FF      +4505.4           +14.4
 =====  ======  ================  ===============
 
 5. Resets
