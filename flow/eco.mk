@@ -99,3 +99,16 @@ eco-checks: eco-rtl
 	$(MAKE) --no-print-directory -k checks CHECKS=$(ECO_CHECKS) CHECK_TOP_RTL='$(ECO_TOP_RTL)' \
 	    CHECK_TOP_DEF=$(ECO_FINAL) CHECK_TOP_FINAL=$(SIGNOFF_OUT)/orr_top_eco \
 	    RESTART_TOP_NETLIST=$(ECO_BUILD)/final/orr_top.v MASK_MARGIN_PS=0 MASK_EVENT_NET=event_clipped_masked
+
+# ============================================================================
+# Changed nets
+# ============================================================================
+
+# The list of the nets that the change rerouted and their layers, for the
+# run record: make eco-nets-record RUN=E2
+.PHONY: eco-nets-record
+
+eco-nets-record: $(ECO_FINAL)
+	@test -n "$(RUN)" || { echo "$@: FAIL give RUN, for example RUN=E2"; exit 1; }
+	$(PYTHON) scripts/eco_nets.py --nets $(ECO_BUILD)/route/changed_nets.txt --def $(ECO_FINAL) \
+	    --run $(RUN) --out runs/eco/orr_top_$(RUN)_nets.rst

@@ -36,15 +36,16 @@ ps; T43 takes them where the leaves' inputs see their median arrival.
 =========
 
 ``make check-spares`` gives the counts below on L24 and T43. Leakage is at
-TT; the clock power of the spare flops comes from sign-off's power report
-at about 1.3 uW a flop (spare flops clocked but never toggling).
+TT. Sign-off's power check on the first layouts with spares gave their
+flops about 1.3 uW each (32 uW a lane, 128 uW at the top), clocked while
+their data stays 0.
 
-=====  ======  ======  =====  =====  ====  ========  =============
-Level  Cells   Spares  Share  Flops  Gates  Ties   Area (um2)
-=====  ======  ======  =====  =====  ====  ========  =============
-Lane   11,564  116     1.00%  24     68     24      15.63
-Top    42,275  707     1.67%  104    462    141     83.67
-=====  ======  ======  =====  =====  ====  ========  =============
+=====  ======  ======  =====  =====  =====  ====  ==========
+Level  Cells   Spares  Share  Flops  Gates  Ties  Area (um2)
+=====  ======  ======  =====  =====  =====  ====  ==========
+Lane   11,564  116     1.00%  24     68     24    15.63
+Top    42,275  707     1.67%  104    462    141   83.67
+=====  ======  ======  =====  =====  =====  ====  ==========
 
 Leakage is 83.8 nW in each lane and 564.9 nW at the top. Every point of the
 lane is within 19.4 um of a cluster and every point of the strip within
@@ -80,7 +81,36 @@ tables. The margins for the freeze mask (at least 40 ps of setup at SS) are
 met on every group of paths, with 62.2 ps the least, on the register read
 data (``runs/mask_paths/orr_top_T43.rst``).
 
-4. Not checked
+4. Surviving mutants
+====================
+
+Sign-off's mutation runs of L24 and T43 (the same RTL and bench as 1.1)
+leave the survivors below, by the numbers of its own report. None has an
+own check yet that was seen to kill it: ``make check-gate-reset`` and
+``make check-fourstate`` exercise the resets that most of them touch, but
+neither was run on these mutants, and no test beside the locked bench was
+written. The item stays open.
+
+=====  =========  ===========================================================================
+Level  Mutant     Change
+=====  =========  ===========================================================================
+lane   21, all    bit 1 of a constant inverted in the memory write of ``u_correct.valid_pipe``
+lane   24, all    ``lane_correct.sv:177``: bit 16 of a constant inverted in the reset of
+                  ``u_correct.smp_data``
+lane   26, all    ``lane_deskew.sv:44``: ``line_valid[i] <= 1'b0`` inverted
+lane   30, all    ``lane_correct.sv:62``: ``valid_pipe[i] <= 1'b0`` inverted
+lane   105, ctl   ``lane_estim.sv:66``: ``core_reset_n`` stuck at 1 as the condition of
+                  ``run_line <= '0``
+lane   106, ctl   ``lane_deskew.sv:44``: ``line_valid[i] <= 1'b0`` stuck at 0
+top    22, all    ``orr_snap_ram.sv:14``: SRAM 3's ``addr[5]`` stuck at 1 at the macro pin
+top    90, ctl    ``top_interp.sv:161``: ``!rst_n`` stuck at 0 in ``pipe_clk_en`` of unit 2
+top    112, ctl   ``lane_estim.sv:191``: ``|restore_line`` inverted in lane 6's
+                  ``restore_busy``
+top    118, ctl   ``lane_estim.sv:84``: lane 7's path ``rst_n`` stuck at 1 as the condition of
+                  its reset, in ``load_line``
+=====  =========  ===========================================================================
+
+5. Not checked
 ==============
 
 The router's extraction and sign-off's differ by a few ps at the lane's

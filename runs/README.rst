@@ -61,6 +61,9 @@ L20  2026-12-23 17:29  (3af0d0b)  lane   ECO, sign-off timing, references  -1.6 
 L21  2026-12-23 17:33  (3af0d0b)  lane   route, ECO, sign-off timing,      -1.7      -         +3.4 (FF)    0         0    9,997 synth
                                          root mux not copied
 L22  2026-12-23 17:37  3af0d0b    lane   route, ECO, views, whole          +0.7      0         +19.6/+2.0   0         0    9,997 synth, 11,420 routed
+L23  2026-12-24 01:56  (a66ca71)  lane   route, ECO, reset nets cured      +2.3      -        +19.5/+4.9   -         0    9,997 synth
+L24  2026-12-24 03:01  b1c76e6    lane   route, ECO, views, spares, whole  +0.7      0        +18.5/+4.1   -         0    9,997 synth, 11,448 routed
+                                         sign-off (release 1.2)
                                          sign-off, skew bound 15 ps
 T0   2026-12-22 22:32  none       top    detailed placement, stub RTL      +126      0        +37          0.099     -    4,748 placed
 T1   2026-12-22 22:39  (3c1ca47)  top    placement, stub lane              +17.6     0        +36.9        0.099     -    23,799 synth, 3,688 um2
@@ -102,6 +105,32 @@ T29  2026-12-23 19:13  7b23455    top    route, GDS, whole sign-off,       +40.0
                                          die grown to 111.78 um
 T30  2026-12-23 19:37  33cdc67    top    route, GDS, whole sign-off,       +41.6     0        +30.5/+10.4  36        0    30,529 synth, 37,244 routed
                                          die held (release 1.1)
+T31  2026-12-24 01:10  (b9566b2)  top    route, 1.1 netlist, router's      -70.6     -9231    +28.1/+7.6   556       0    52,572 routed
+                                         cures of every class
+T32  2026-12-24 01:16  (b9566b2)  top    global route failed, nets kept    -         -        -            17,054    -    -
+                                         off the lanes on M6 and M7
+T33  2026-12-24 01:16  (b9566b2)  top    global route, lanes kept clear    -         -        -            1,770     -    13,794 buffers added
+                                         below a 36 um band, stopped
+T34  2026-12-24 01:16  (b9566b2)  top    global route, T33 with lanes 0    -         -        -            1,719     -    14,305 buffers added
+                                         and 7 clear, stopped
+T35  2026-12-24 01:30  (a66ca71)  top    route, cures by class             -128.9    -9109    +28.1/+10.2  -         0    clock buffers resized
+T36  2026-12-24 01:33  (a66ca71)  top    global route, clock nets left     -         -        -            -         -    same counts as T35
+                                         out, stopped
+T37  2026-12-24 01:45  (a66ca71)  top    route, other cells held           -153.2    -9208    +28.6/+10.6  -         0    tree 11 levels deep
+T38  2026-12-24 01:55  (a66ca71)  top    route, ECO nets kept, lane        -58.4     -1575    +26.1/+11.0  -         0    40,512 routed
+                                         cured by the router
+T39  2026-12-24 02:05  (a66ca71)  top    route, lane by class, repair      +31.8     0        +31.5/+11.6  -         0    42,485 routed
+                                         after the cure
+T40  2026-12-24 02:05  a66ca71    top    route, T39 with the ECO nets      +43.2     0        +32.1/+13.3  -         0    40,253 routed
+T41  2026-12-24 02:38  (b1c76e6)  top    route, spares                     +14.0     -        +27.6/+10.2  -         0    SRAM clocks 162 ps apart
+T42  2026-12-24 02:45  (b1c76e6)  top    clock tree, stopped twice by      -         -        -            -         -    -
+                                         script faults
+T43  2026-12-24 03:06  b1c76e6    top    route, GDS, whole sign-off,       +36.3     0        +31.7/+12.6  -         0    30,349 synth, 41,568 routed
+                                         SRAM clocks by arrival (1.2)
+E1   2026-12-24 03:44  03f53bb    top    ECO 1.2.1 on T43, whole           -280.6    -19610   +6.3         -         0    102 spares, 212 nets
+                                         sign-off
+E2   2026-12-24 04:12  4799c48    top    ECO 1.2.1, mask flops by the      -66.6     -571     +32.1/+12.8  -         0    90 spares, 197 nets
+                                         event detection, whole sign-off
 ===  ================  =========  =====  ================================  ========  =======  ===========  ========  ===  ===========================
 
 The synthesis slack of L1 and L2 is the synthesis estimate. L3 had about
@@ -131,6 +160,13 @@ are the same layout, built twice from the same scripts, and T20 was taken
 back (record 013). Global routing of T19 and T21 left 67 gcell edges over
 the adjusted capacity, all with free tracks. Routed cells are the logic
 cells of the final layout, without fill and tap cells.
+
+T31 to T34 ran release 1.1 (b9566b2) with the router's crosstalk cures
+on, and T33 and T34 also with routing blockages over part of the lanes
+(record 021). T35 to T39 ran earlier forms of the cure script that commit
+a66ca71 holds. Their WNS and hold are the flow's figures on its own
+extraction; L24, T43, E1 and E2 give sign-off's (E2's hold is the flow's).
+E runs are ECOs on a routed top (record 023).
 
 2. Records
 ==========
@@ -162,6 +198,10 @@ Record                                   Runs        Subject
                                          T26         nets, shift setup at the north inputs
 ``019_release_1_1.rst``                  L22, T30    release 1.1, before and after by class and gate group
 ``020_top_gates.rst``                    T27 to T30  the top's clock gates balanced, die held
+``021_crosstalk_cures.rst``              T31 to T43  crosstalk cures of every class, nets kept off the
+                                         L23, L24    lanes, cures by class
+``022_release_1_2.rst``                  L24, T43    release 1.2: spares, lane hold margins, sign-off
+``023_eco_1_2_1.rst``                    E1, E2      ECO 1.2.1, the freeze mask on spare cells
 =======================================  ==========  ====================================================
 
 The RTL is frozen at commit e51b4ce, which adds the top's clock gates of
