@@ -62,7 +62,9 @@ rows around each changed net. The ECO script now loads them.
 E1 mapped the mask's flops to the register block's cluster at the west end
 and applied the masks at the lanes' pins; E2 (commit 4799c48) is the
 mapping of section 1. Both whole runs of ``signoff/orr_top_eco.toml`` gave
-the results below.
+the results below; E2 ended SIGNOFF OPEN with 27 checks passed (mutants,
+power at 83.18 mW and static drop among them) and the parasitics, slack and
+electrical rows open.
 
 ============  ==================================  ==================================
 Check         E1 (03f53bb)                        E2 (4799c48)
@@ -78,7 +80,8 @@ routing, drc  PASS, LVS PASS                      PASS
 crossings     FAIL: the entry named the wrong     PASS
               cluster
 slack         FAIL: setup -280.6 ps, 110          FAIL: setup -66.6 ps, 35
-              endpoints                           endpoints, 0.571 ns in all
+              endpoints; hold +6.3 ps             endpoints, 0.571 ns in all;
+                                                  hold +4.4 ps
 electrical    FAIL: slew on up to 46 pins, worst  FAIL: slew on up to 16 pins, worst
               0.605 ns                            0.433 ns
 ============  ==================================  ==================================

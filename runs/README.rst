@@ -129,7 +129,7 @@ T43  2026-12-24 03:06  b1c76e6    top    route, GDS, whole sign-off,       +36.3
                                          SRAM clocks by arrival (1.2)
 E1   2026-12-24 03:44  03f53bb    top    ECO 1.2.1 on T43, whole           -280.6    -19610   +6.3         -         0    102 spares, 212 nets
                                          sign-off
-E2   2026-12-24 04:12  4799c48    top    ECO 1.2.1, mask flops by the      -66.6     -571     +32.1/+12.8  -         0    90 spares, 197 nets
+E2   2026-12-24 04:12  4799c48    top    ECO 1.2.1, mask flops by the      -66.6     -571     +4.4         -         0    90 spares, 197 nets
                                          event detection, whole sign-off
 ===  ================  =========  =====  ================================  ========  =======  ===========  ========  ===  ===========================
 
@@ -165,7 +165,7 @@ T31 to T34 ran release 1.1 (b9566b2) with the router's crosstalk cures
 on, and T33 and T34 also with routing blockages over part of the lanes
 (record 021). T35 to T39 ran earlier forms of the cure script that commit
 a66ca71 holds. Their WNS and hold are the flow's figures on its own
-extraction; L24, T43, E1 and E2 give sign-off's (E2's hold is the flow's).
+extraction; L24, T43, E1 and E2 give sign-off's.
 E runs are ECOs on a routed top (record 023).
 
 2. Records

@@ -33,3 +33,20 @@ orr_top,setup_slack_ns,0.036255
 orr_top,synth_cells,30349
 orr_top,timed_endpoints,35854
 orr_top,wire_length_um,394831
+orr_top_eco,bench_replacements_per_cycle,3
+orr_top_eco,bench_samples_per_cycle,16
+orr_top_eco,bench_sustained_from_ns,967.6
+orr_top_eco,bench_sustained_to_ns,4300.9
+orr_top_eco,cell_area_um2,6215
+orr_top_eco,core_area_um2,19971.8
+orr_top_eco,die_area_um2,45470.2
+orr_top_eco,excepted_endpoints,1430
+orr_top_eco,exceptions,22
+orr_top_eco,hold_slack_ns,0.004376
+orr_top_eco,max_delays_ns,11.609
+orr_top_eco,period_ns,0.909
+orr_top_eco,power_mw,83.1762
+orr_top_eco,setup_slack_ns,-0.066591
+orr_top_eco,synth_cells,30525
+orr_top_eco,timed_endpoints,35870
+orr_top_eco,wire_length_um,401136
