@@ -222,3 +222,10 @@ of the previous die; the points were written again for the new die. In
 release 1.1 the lane's run of L22 gives SIGNOFF PASS, and the top's runs of
 T26 and T30 SIGNOFF OPEN on the same two south-port rows alone (records 018
 and 020).
+In release 1.2 the lane's run of L24 gives SIGNOFF PASS and the top's run
+of T43 SIGNOFF OPEN on the same two rows (record 022). ECO 1.2.1's run E2
+gives SIGNOFF OPEN on those two rows and on its slack and slew misses
+(record 023). ``make signoff`` from a clean checkout of commit 4799c48
+reproduced L24, T43 and E2 to the last digit of their figures; its ECO run
+ended SIGNOFF FAIL on ``record`` alone, because E2's row was committed
+after 4799c48 (in 629d5ed).
