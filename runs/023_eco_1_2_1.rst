@@ -107,6 +107,19 @@ which is a new release, not a metal-only change. Both misses stand in
 4. Not checked
 ==============
 
-Crosstalk on the changed nets. The clean-checkout run of ``make signoff``
-at commit 4799c48 repeats E2 and the project's checks on the ECO's layout
-(README section 9).
+Crosstalk on the changed nets; the ECO's layout was not closed, so no
+check was run on a closed one.
+
+5. Clean checkout
+=================
+
+``make signoff`` from a clean checkout of commit 4799c48 rebuilt the ECO
+and repeated E2's figures to the last digit (setup -66.6 ps, hold +4.4 ps,
+83.18 mW). Its sign-off ended SIGNOFF FAIL on ``record`` alone besides the
+open rows, because E2's row was committed later (629d5ed). ``make
+eco-checks`` on the ECO's layout passed the four-state, freeze latency,
+clock, scan shift (every chain, spare flops in), restart, VT share, channel,
+spare, gate-reset and RTL-equivalence checks, and failed ``check-flat``
+(setup -66.6 ps at SS, at ``spare_hub_freeze_dff_01/D``) and
+``check-mask-paths`` (event detection -43.4 ps, SRAM staging -18.7 ps),
+both from the setup miss of section 3; both stand in ``signoff/pending``.
