@@ -3,10 +3,10 @@
 # ============================================================================
 
 # Included by the root Makefile after flow/top/top.mk, flow/views.mk and
-# flow/eco_function.mk. The frozen design is built as always; the ECO
+# flow/eco_function.mk, whose ECO_BUILD, ECO_TOP_RTL and ECO_RTL_STAMP it
+# uses. The frozen design is built as always; the ECO
 # reads its routed top and changes only the wiring.
 
-ECO_BUILD   := $(BUILD)/eco
 ECO_ORFS    := $(ECO_BUILD)/orfs
 ECO_RESULTS := $(ECO_ORFS)/results/asap7/orr_top/base
 ECO_NETLIST := $(ECO_BUILD)/synth/orr_top.v
