@@ -3,13 +3,27 @@
 # ============================================================================
 --- a/rtl/top/orr_top.sv
 +++ b/rtl/top/orr_top.sv
-@@ -436,11 +436,13 @@
-   logic aligned_frz;
-   logic event_now;
-   logic rollback_frz;
-+  logic [7:0] frz_mask;
+@@ -416,6 +416,8 @@
+   logic [15:0]  asm_clip;
+   logic [7:0]   asm_marker;
+   logic [7:0]   asm_valid;
++  logic [15:0]  event_clip;
++  logic [7:0]   frz_mask;
  
-   top_freeze u_freeze (
+   top_assemble u_assemble (
+     .clk        (core_clock),
+@@ -424,8 +426,10 @@
+     .smp_clip   (smp_clip),
+     .smp_marker (smp_marker),
+     .smp_valid  (smp_valid),
++    .frz_mask   (frz_mask),
+     .asm_data   (asm_data),
+     .asm_clip   (asm_clip),
++    .event_clip (event_clip),
+     .asm_marker (asm_marker),
+     .asm_valid  (asm_valid),
+     .nbr_data   (nbr_data)
+@@ -441,6 +445,7 @@
      .clk          (core_clock),
      .rst_n        (core_rst_top_n),
      .frz_req      (frz_req),
@@ -17,15 +31,16 @@
      .aligned_frz  (aligned_frz),
      .event_now    (event_now),
      .rollback_frz (rollback_frz),
-@@ -564,6 +566,7 @@
+@@ -563,7 +568,7 @@
+     .aligned         (aligned),
      .aligned_next    (aligned_next),
      .asm_valid       (asm_valid),
-     .asm_clip        (asm_clip),
-+    .frz_mask        (frz_mask),
+-    .asm_clip        (asm_clip),
++    .event_clip      (event_clip),
      .lane_snap_wdata (snap_wdata),
      .lane_snap_take  (snap_take),
      .lane_snap_load  (snap_load),
-@@ -608,7 +611,8 @@
+@@ -608,7 +613,8 @@
      .reg_wr         (reg_wr),
      .reg_addr       (reg_addr),
      .reg_wdata      (reg_wdata),
@@ -66,6 +81,48 @@
    );
  
  endmodule
+--- a/rtl/top/top_assemble.sv
++++ b/rtl/top/top_assemble.sv
+@@ -11,10 +11,12 @@
+   input  logic [15:0]  smp_clip,
+   input  logic [7:0]   smp_marker,
+   input  logic [7:0]   smp_valid,
++  input  logic [7:0]   frz_mask,
+ 
+   // Assembly registers
+   output logic [191:0] asm_data,
+   output logic [15:0]  asm_clip,
++  output logic [15:0]  event_clip,
+   output logic [7:0]   asm_marker,
+   output logic [7:0]   asm_valid,
+ 
+@@ -43,6 +45,26 @@
+   end
+ 
+   // ==========================================================================
++  // Event clip register
++  // ==========================================================================
++
++  // The mask is taken here, one stage ahead of the event detection, so that
++  // no gate enters the event OR. Lane k carries samples 2k and 2k+1.
++  logic [15:0] clip_mask;
++
++  for (genvar k = 0; k < 8; k++) begin : g_clip_mask
++    assign clip_mask[2*k +: 2] = {2{frz_mask[k]}};
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      event_clip <= '0;
++    end else begin
++      event_clip <= smp_clip & ~clip_mask;
++    end
++  end
++
++  // ==========================================================================
+   // Neighbour transport
+   // ==========================================================================
+ 
 --- a/rtl/top/top_freeze.sv
 +++ b/rtl/top/top_freeze.sv
 @@ -6,6 +6,7 @@
@@ -127,32 +184,21 @@
  
 --- a/rtl/top/top_snap.sv
 +++ b/rtl/top/top_snap.sv
-@@ -12,6 +12,7 @@
+@@ -11,7 +11,7 @@
+   input  logic         aligned,
    input  logic         aligned_next,
    input  logic [7:0]   asm_valid,
-   input  logic [15:0]  asm_clip,
-+  input  logic [7:0]   frz_mask,
+-  input  logic [15:0]  asm_clip,
++  input  logic [15:0]  event_clip,
    input  logic [255:0] lane_snap_wdata,
    output logic [7:0]   lane_snap_take,
    output logic [7:0]   lane_snap_load,
-@@ -31,11 +32,17 @@
-   // Stream in the assembly register
-   // --------------------------------------------------------------------------
- 
--  logic counted;
--  logic clipped;
-+  logic        counted;
-+  logic        clipped;
-+  logic [15:0] clip_mask;
-+
-+  // Lane k carries samples 2k and 2k+1
-+  for (genvar lane = 0; lane < LANES; lane++) begin : g_clip_mask
-+    assign clip_mask[2*lane +: 2] = {2{frz_mask[lane]}};
-+  end
+@@ -35,7 +35,7 @@
+   logic clipped;
  
    assign counted   = aligned & (&asm_valid);
 -  assign clipped   = |asm_clip;
-+  assign clipped   = |(asm_clip & ~clip_mask);
++  assign clipped   = |event_clip;
    assign event_now = clipped & counted & rollback_en & ~rollback_busy;
  
    // --------------------------------------------------------------------------

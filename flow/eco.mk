@@ -11,14 +11,15 @@ ECO_ORFS    := $(ECO_BUILD)/orfs
 ECO_RESULTS := $(ECO_ORFS)/results/asap7/orr_top/base
 ECO_NETLIST := $(ECO_BUILD)/synth/orr_top.v
 ECO_FINAL   := $(ECO_BUILD)/final/orr_top.def
-ECO_SCRIPT  := flow/eco/frz_mask.tcl
+ECO_SCRIPT  := flow/eco/route.tcl
+ECO_MAPPING := flow/eco/frz_mask.tcl
 ECO_BASE    := $(TOP_BUILD)/final
 
 ORFS_ECO = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/top/config.mk WORK_HOME=$(ECO_ORFS) \
            PROJECT_DIR=$(PROJECT_DIR) TOP_BUILD=$(TOP_BUILD) LANE_BUILD=$(LANE_BUILD) LANE_VIEWS=$(TOP_LANE_VIEWS) \
            DONT_USE_CELLS='$(SYNTH_DONT_USE)' NUM_CORES=$(TOP_THREADS)
 
-.PHONY: eco eco-synth eco-top eco-views
+.PHONY: eco eco-synth eco-estimate eco-top eco-views
 
 eco: eco-synth eco-top eco-views
 
@@ -44,25 +45,85 @@ $(ECO_NETLIST): $(ECO_BUILD)/stamps/synth
 eco-synth: $(ECO_NETLIST)
 
 # ============================================================================
+# Estimate before routing
+# ============================================================================
+
+# The mapping rewired in a session on the routed top, its changed nets
+# estimated from placement and the rest from the routed top's parasitics.
+# It fails under the repair margins of the top's flow in any group, or on a
+# slew, capacitance or fanout limit. ECO_ESTIMATE_MAPPING and ECO_EVENT_NET
+# give another mapping, such as an earlier one taken from the history.
+ECO_ESTIMATE         := $(ECO_BUILD)/estimate
+ECO_ESTIMATE_MAPPING ?= $(ECO_MAPPING)
+ECO_EVENT_NET        ?= u_snap.clipped
+ECO_BASE_SPEF        := $(ECO_BASE)/orr_top.spef
+ECO_SS_LIBS           = $(call kit_libs,SS) $(TOP_SRAM_LIB) $(TOP_LANE_VIEWS)/orr_lane_SS.lib
+ECO_FF_LIBS           = $(call kit_libs,FF) $(TOP_SRAM_LIB) $(TOP_LANE_VIEWS)/orr_lane_FF.lib
+ECO_SETUP_MARGIN_PS  := $(shell sed -n 's/^export SETUP_SLACK_MARGIN *= *//p' flow/top/config.mk)
+ECO_HOLD_MARGIN_PS   := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/top/config.mk)
+
+# $(call eco_estimate_run,MAPPING,EVENT_NET,CHECK,CORNER,MODE,LIBS,MARGIN):
+# one session, its report named after the mapping and the run
+eco_estimate_name = $(ECO_ESTIMATE)/$(notdir $(1:.tcl=))_$(2)_$(3)_$(4)
+eco_estimate_run = BASE_ODB=$(ECO_BASE)/orr_top.odb BASE_SPEF=$(ECO_BASE_SPEF) SDC_FILE=constraints/orr_top_$(5).sdc \
+                   ECO_PLAN=$(ECO_ESTIMATE)/$(notdir $(1:.tcl=.plan)) \
+                   LIB_FILES='$(6)' ECO_MAPPING=$(1) EVENT_NET=$(2) CHECK=$(3) CORNER=$(4) MODE=$(5) MARGIN_PS=$(7) \
+                   ECO_THREADS=$(TOP_THREADS) OUT_FILE=$(call eco_estimate_name,$(1),$(3),$(4),$(5)).rst \
+                   $(ROUTER_RUN) scripts/eco_estimate.tcl > $(call eco_estimate_name,$(1),$(3),$(4),$(5)).log 2>&1; \
+                   status=$$?; cat $(call eco_estimate_name,$(1),$(3),$(4),$(5)).rst 2>/dev/null; echo; \
+                   grep -E '^eco_estimate: ' $(call eco_estimate_name,$(1),$(3),$(4),$(5)).log || status=1; \
+                   [ $$status -eq 0 ] || failed=1
+
+# $(call eco_estimate,MAPPING,EVENT_NET): setup at SS in the functional
+# mode against the setup repair margin, hold at FF in both modes against
+# the hold repair margin. The first session writes the mapping's plan,
+# which the others and the layout session read.
+define eco_estimate
+	$(call require_files,$(ECO_BASE)/orr_top.odb $(ECO_BASE_SPEF) $(1))
+	@test -n "$(ECO_SETUP_MARGIN_PS)" -a -n "$(ECO_HOLD_MARGIN_PS)" \
+	    || { echo "$@: FAIL no SETUP_SLACK_MARGIN or HOLD_SLACK_MARGIN in flow/top/config.mk"; exit 1; }
+	mkdir -p $(ECO_ESTIMATE) && rm -f $(ECO_ESTIMATE)/$(notdir $(1:.tcl=.plan))
+	failed=0; \
+	$(call eco_estimate_run,$(1),$(2),setup,SS,func,$(ECO_SS_LIBS),$(ECO_SETUP_MARGIN_PS)); \
+	$(call eco_estimate_run,$(1),$(2),hold,FF,func,$(ECO_FF_LIBS),$(ECO_HOLD_MARGIN_PS)); \
+	$(call eco_estimate_run,$(1),$(2),hold,FF,shift,$(ECO_FF_LIBS),$(ECO_HOLD_MARGIN_PS)); \
+	exit $$failed
+endef
+
+# The layout stage below needs this mark, which only a passing estimate of
+# the mapping writes
+$(ECO_ESTIMATE)/$(notdir $(ECO_MAPPING:.tcl=.pass)): NUM_CORES = $(TOP_THREADS)
+$(ECO_ESTIMATE)/$(notdir $(ECO_MAPPING:.tcl=.pass)): $(TOP_FINAL) $(ECO_MAPPING) scripts/eco_estimate.tcl flow/eco.mk
+	$(call eco_estimate,$(ECO_MAPPING),u_snap.clipped)
+	touch $@
+
+eco-estimate: NUM_CORES = $(TOP_THREADS)
+eco-estimate:
+	$(call eco_estimate,$(ECO_ESTIMATE_MAPPING),$(ECO_EVENT_NET))
+
+# ============================================================================
 # Metal-only change
 # ============================================================================
 
 $(ECO_BUILD)/stamps/route: $(TOP_FINAL) FORCE
-	$(call write_stamp,$(ECO_BASE)/orr_top.odb $(ECO_BASE)/orr_top.sdc $(ECO_SCRIPT) $(TOP_ROUTE_FLOW) $(TOP_SDC_FUNC) \
-	       $(wildcard $(LANE_BUILD)/final/orr_lane.gds) flow/top/image.tcl flow/eco.mk tools/flow.mk)
+	$(call write_stamp,$(ECO_BASE)/orr_top.odb $(ECO_BASE)/orr_top.sdc $(ECO_BASE_SPEF) $(ECO_SCRIPT) $(ECO_MAPPING) \
+	       $(TOP_ROUTE_FLOW) $(TOP_SDC_FUNC) $(wildcard $(LANE_BUILD)/final/orr_lane.gds) flow/top/image.tcl \
+	       flow/eco.mk tools/flow.mk)
 
 # The spares are rewired on the routed database and the changed nets
 # routed again, then the flow's final report and GDS merge run on the result
 # as they do on the top
 $(ECO_FINAL): NUM_CORES = $(TOP_THREADS)
-$(ECO_FINAL): $(ECO_BUILD)/stamps/route
+$(ECO_FINAL): $(ECO_BUILD)/stamps/route $(ECO_ESTIMATE)/$(notdir $(ECO_MAPPING:.tcl=.pass))
 	rm -rf $(ECO_ORFS) $(ECO_BUILD)/route $(ECO_BUILD)/final && mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/route $(ECO_BUILD)/final
-	BASE_ODB=$(ECO_BASE)/orr_top.odb ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_NETS=$(ECO_BUILD)/route/changed_nets.txt \
+	BASE_ODB=$(ECO_BASE)/orr_top.odb BASE_SPEF=$(ECO_BASE_SPEF) ECO_MAPPING=$(ECO_MAPPING) \
+	    ECO_PLAN=$(ECO_ESTIMATE)/$(notdir $(ECO_MAPPING:.tcl=.plan)) \
+	    ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_NETS=$(ECO_BUILD)/route/changed_nets.txt \
 	    ECO_REPORTS=$(ECO_BUILD)/route ECO_THREADS=$(TOP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 SDC_FILE=$(TOP_SDC_FUNC) \
-	    LIB_FILES='$(call kit_libs,SS) $(TOP_SRAM_LIB) $(TOP_LANE_VIEWS)/orr_lane_SS.lib' \
+	    LIB_FILES='$(ECO_SS_LIBS)' \
 	    $(ROUTER_RUN) $(ECO_SCRIPT) > $(ECO_BUILD)/route/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/route/eco.log; exit 1; }
-	grep -E 'FLW-09(57|59|60)|Number of violations' $(ECO_BUILD)/route/eco.log | tail -80
+	grep -E 'FLW-09(59|60|67|68|69)|Number of violations' $(ECO_BUILD)/route/eco.log | tail -80
 	cp $(ECO_BASE)/orr_top.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_BASE)/orr_top.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds > $(ECO_BUILD)/final/final.log 2>&1 || { tail -30 $(ECO_BUILD)/final/final.log; exit 1; }
@@ -98,7 +159,7 @@ ECO_CHECKS := $(BUILD)/checks_eco
 eco-checks: eco-rtl
 	$(MAKE) --no-print-directory -k checks CHECKS=$(ECO_CHECKS) CHECK_TOP_RTL='$(ECO_TOP_RTL)' \
 	    CHECK_TOP_DEF=$(ECO_FINAL) CHECK_TOP_FINAL=$(SIGNOFF_OUT)/orr_top_eco \
-	    RESTART_TOP_NETLIST=$(ECO_BUILD)/final/orr_top.v MASK_MARGIN_PS=0 MASK_EVENT_NET=event_clipped_masked
+	    RESTART_TOP_NETLIST=$(ECO_BUILD)/final/orr_top.v MASK_MARGIN_PS=0
 
 # ============================================================================
 # Changed nets

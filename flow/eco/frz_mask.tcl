@@ -1,33 +1,20 @@
 # ============================================================================
-# frz_mask.tcl    Freeze mask on spare cells of the routed top
+# frz_mask.tcl    Freeze mask mapped onto spare cells
 # ============================================================================
 
-# The change rewires spare cells and existing pins only. No cell is added,
-# moved, resized or removed, so only the wiring layers change.
-set eco_threads $::env(ECO_THREADS)
-set_thread_count $eco_threads
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(BASE_ODB)
+# Sourced by flow/eco/route.tcl and scripts/eco_estimate.tcl, after the
+# routed top, its constraints and its parasitics are read. Only spare cells
+# and existing pins are rewired: no cell is added, moved, resized or
+# removed. The caller holds block, changed_nets and used_spares; this
+# script also names the mask's flops and the clip-stage flops for the
+# estimate's groups.
+set eco_mask_flops {}
+set eco_clip_flops {}
 
-# The detailed router spreads its changes by timing. Without the
-# constraints loaded it tore up the crowded rows along the lanes' pin edge
-# around the changed nets and left 1,300 to 27,000 violations; with them
-# the same change routes clean.
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set changed_nets {}
-set used_spares {}
-
-# Global routing as in the flow, incremental from here on
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(PLATFORM_DIR)/fastroute.tcl
-set_global_routing_layer_adjustment M6-M7 0.15
-global_route -start_incremental
+# A changed net longer than 40 um starts at a spare repeater and gets one
+# more about every repeat_um. The repeaters are x2 and x4 buffers, which
+# drive that length well within the slew limit.
+set repeat_um 90.0
 
 # ============================================================================
 # Lookups
@@ -49,9 +36,9 @@ proc net_of {name} {
   return $net
 }
 
-# Net on the output of a register, by the register name that synthesis gave.
-# The database keeps brackets in instance names escaped.
-proc register_output {name} {
+# Register by the name that synthesis gave it. The database keeps brackets
+# in instance names escaped.
+proc register_inst {name} {
   set name [string map {[ \\[ ] \\]} $name]
   set matches {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -62,61 +49,84 @@ proc register_output {name} {
   if {[llength $matches] != 1} {
     utl::error FLW 953 "frz_mask.tcl: [llength $matches] registers named $name"
   }
-  set net [[lindex $matches 0] findITerm QN]
-  if {$net eq "NULL" || [$net getNet] eq "NULL"} {
-    utl::error FLW 954 "frz_mask.tcl: register $name has no QN net"
-  }
-  return [$net getNet]
+  return [lindex $matches 0]
 }
 
-proc register_inst {name} {
-  set name [string map {[ \\[ ] \\]} $name]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string first "${name}\$" [$inst getName]] == 0} {
-      return $inst
-    }
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 954 "frz_mask.tcl: [$inst getName]/$pin has no net"
   }
-  utl::error FLW 955 "frz_mask.tcl: no register named $name"
+  return [$iterm getNet]
 }
 
-# Centre of an instance in microns
 proc centre_of {inst} {
   set box [$inst getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# Nearest unused spare of a master family to a spot, so that each gate
-# sits by the logic that it serves. The mask's flops come from the register
-# block's own cluster, whose flops are on the core_clk tree.
-proc take_spare {family x y {pattern spare_*}} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+proc centroid {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0] / [llength $points]}]
+    set y [expr {$y + [lindex $point 1] / [llength $points]}]
+  }
+  list $x $y
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Clock arrival at a register's clock pin, from the routed top's parasitics
+proc clock_arrival {inst} {
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  if {[llength $pin] != 1} {
+    utl::error FLW 961 "frz_mask.tcl: no clock pin on [$inst getName]"
+  }
+  get_property $pin arrival_max_rise
+}
+
+# ============================================================================
+# Spares and wiring
+# ============================================================================
+
+# Nearest unused spare of the given masters' families to a spot, or ""
+proc nearest_spare {families spot {pattern spare_*}} {
   set best ""
   set best_distance 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $pattern [$inst getName]]} continue
-    if {![regexp "^${family}_ASAP7" [[$inst getMaster] getName]]} continue
-    if {[lsearch -exact $::used_spares [$inst getName]] >= 0} continue
-    lassign [centre_of $inst] spare_x spare_y
-    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    set name [$inst getName]
+    if {![string match $pattern $name]} continue
+    if {[lsearch -exact $::used_spares $name] >= 0} continue
+    set family [lindex [split [[$inst getMaster] getName] _] 0]
+    if {[lsearch -exact $families $family] < 0} continue
+    set spare_distance [distance [centre_of $inst] $spot]
+    if {$best eq "" || $spare_distance < $best_distance} {
       set best $inst
-      set best_distance $distance
+      set best_distance $spare_distance
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 956 "frz_mask.tcl: no spare $family left near $x $y"
-  }
-  lappend ::used_spares [$best getName]
-  $best setDoNotTouch 0
-  utl::info FLW 957 [format "frz_mask.tcl: %s for %s at %.1f %.1f, %.1f um away" \
-                       [$best getName] $family $x $y $best_distance]
   return $best
 }
 
-# Moves PIN of INST onto NET, and notes both nets for rerouting
-# Tie nets of the spares and the cells of the status decode's cone are held;
-# they are let go for the change and held again after it.
+proc take_spare {families spot {pattern spare_*}} {
+  set spare [nearest_spare $families $spot $pattern]
+  if {$spare eq ""} {
+    utl::error FLW 956 "frz_mask.tcl: no spare of $families left near $spot"
+  }
+  lappend ::used_spares [$spare getName]
+  $spare setDoNotTouch 0
+  utl::info FLW 957 [format "frz_mask.tcl: %s at %.1f %.1f, %.1f um from %.1f %.1f" \
+                       [$spare getName] {*}[centre_of $spare] [distance [centre_of $spare] $spot] {*}$spot]
+  return $spare
+}
+
+# Moves PIN of INST onto NET, and notes both nets for rerouting. Tie nets
+# of the spares and the nets of the kept ECO points are held; they are let
+# go for the change and held again after it.
 proc rewire {inst pin net} {
   set inst_held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
@@ -134,116 +144,494 @@ proc rewire {inst pin net} {
   lappend ::changed_nets $net
 }
 
-# A spare gate on the given input nets, driving a new net NAME
-proc spare_gate {family x y name inputs} {
-  set gate [take_spare $family $x $y]
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 962 "frz_mask.tcl: net $name exists"
+  }
+  return $net
+}
+
+# A spare gate on the given pins and nets, driving a new net NAME
+proc spare_gate {families spot name inputs} {
+  set gate [take_spare $families $spot]
   foreach {pin net} $inputs {
     rewire $gate $pin $net
   }
-  set out [odb::dbNet_create [ord::get_db_block] $name]
+  set out [new_net $name]
   rewire $gate Y $out
   return $out
 }
 
-# ============================================================================
-# Mask register in the core-domain register block
-# ============================================================================
-
-set reset_low  [register_output core_rst_top_n]
-set state_n    [lmap bit {0 1 2} {register_output "u_ahb.u_regbus.state\[$bit\]"}]
-set request_n  [register_output u_ahb.u_regbus.u_req_sync.q]
-set lane_n     [register_output u_ahb.payload_lane]
-set write_n    [register_output u_ahb.payload_write]
-set reg_n      [lmap bit {0 1} {register_output "u_ahb.payload_reg\[$bit\]"}]
-
-# The decode's gates stand among the registers that they read, so that each
-# of these carries one short load more
-set decode_x 0.0
-set decode_y 0.0
-set decode_registers {u_ahb.u_regbus.state[0] u_ahb.u_regbus.state[1] u_ahb.u_regbus.state[2]
-                      u_ahb.u_regbus.u_req_sync.q u_ahb.payload_lane u_ahb.payload_write
-                      u_ahb.payload_reg[0] u_ahb.payload_reg[1]}
-foreach name $decode_registers {
-  lassign [centre_of [register_inst $name]] x y
-  set decode_x [expr {$decode_x + $x / [llength $decode_registers]}]
-  set decode_y [expr {$decode_y + $y / [llength $decode_registers]}]
-}
-
-# Status access to offset 0xC in IDLE with the request seen: the qualifier
-# of the status read, with payload_reg[1:0] = 3. IDLE is state 1.
-set idle_request [spare_gate NOR2x1 $decode_x $decode_y frz_mask_idle_request \
-                    [list A [lindex $state_n 0] B $request_n]]
-set offset_c     [spare_gate NOR2x1 $decode_x $decode_y frz_mask_offset_c \
-                    [list A [lindex $reg_n 0] B [lindex $reg_n 1]]]
-set state_high   [spare_gate AND2x2 $decode_x $decode_y frz_mask_state_high \
-                    [list A [lindex $state_n 1] B [lindex $state_n 2]]]
-set access_low   [spare_gate AND2x2 $decode_x $decode_y frz_mask_access_low \
-                    [list A $idle_request B $offset_c]]
-set access_high  [spare_gate AND2x2 $decode_x $decode_y frz_mask_access_high \
-                    [list A $state_high B $lane_n]]
-set access_n     [spare_gate NAND2x1 $decode_x $decode_y frz_mask_access_n \
-                    [list A $access_low B $access_high]]
-set access       [spare_gate INVx1 $decode_x $decode_y frz_mask_access \
-                    [list A $access_n]]
-set read_mask    [spare_gate AND2x2 $decode_x $decode_y frz_mask_read \
-                    [list A $access B $write_n]]
-set write_mask   [spare_gate NOR2x1 $decode_x $decode_y frz_mask_write \
-                    [list A $access_n B $write_n]]
-set keep_mask    [spare_gate OR2x2 $decode_x $decode_y frz_mask_keep \
-                    [list A $access_n B $write_n]]
-
-# The reset register stands in the strip's middle and drives the whole
-# synchronous reset tree: it gets one buffer, which carries the mask's
-# eight loads
-lassign [centre_of [register_inst core_rst_top_n]] reset_x reset_y
-set reset_far [spare_gate BUFx2 $reset_x $reset_y frz_mask_reset [list A $reset_low]]
-
-# The mask's flops come from the freeze register's cluster in the strip's
-# middle, beside the event detection that they gate, whose paths into the
-# clock gates' enables leave no time for a wire across the strip. Their
-# next-value logic stands at the west end, by the payload and the spare
-# AND-OR cells of the register block's cluster, and each bit crosses the
-# strip twice, through a spare buffer each way. The westward copy of each
-# bit also serves the read data.
-set clipped [net_of u_snap.clipped]
-lassign [centre_of [[lindex [$clipped getITerms] 0] getInst]] event_x event_y
-
-proc far_buffer {net x y name} {
-  return [spare_gate BUFx4 $x $y $name [list A $net]]
-}
-
-set mask_n {}
-for {set bit 0} {$bit < 8} {incr bit} {
-  set flop [take_spare SDFHx1 $event_x $event_y spare_hub_freeze_dff_*]
-  set flop_n [[$flop findITerm QN] getNet]
-  if {$flop_n eq "NULL"} {
-    set flop_n [odb::dbNet_create $block frz_mask_n_$bit]
-    rewire $flop QN $flop_n
+# AND of two nets on an AND2, or on an AND-OR cell whose OR inputs stay tied
+# low. AO21 cells, which the read data need, serve only where no other is
+# within 15 um.
+proc spare_and {spot name a b} {
+  set families {AND2x2 AO22x1}
+  set nearest [nearest_spare $families $spot]
+  if {$nearest eq "" || [distance [centre_of $nearest] $spot] > 8.0} {
+    set families {AND2x2 AO22x1 AO21x1}
   }
-  lassign [centre_of $flop] flop_x flop_y
-  lappend mask_n $flop_n
-  set west_n [far_buffer $flop_n $flop_x $flop_y frz_mask_west_n_$bit]
+  set gate [take_spare $families $spot]
+  if {[string match AND2* [[$gate getMaster] getName]]} {
+    set pins {A B}
+  } else {
+    set pins {A1 A2}
+  }
+  rewire $gate [lindex $pins 0] $a
+  rewire $gate [lindex $pins 1] $b
+  set out [new_net $name]
+  rewire $gate Y $out
+  return $out
+}
 
-  # Next value in true form, cleared by the reset; the flop's QN is the
-  # inverted mask
-  set data   [register_inst "u_ahb.payload_wdata\[$bit\]"]
-  lassign [centre_of $data] data_x data_y
-  set next_n [spare_gate AO22x1 $data_x $data_y frz_mask_next_n_$bit \
-                [list A1 $write_mask A2 [[$data findITerm QN] getNet] B1 $keep_mask B2 $west_n]]
-  set next   [spare_gate NOR2x1 $data_x $data_y frz_mask_next_$bit \
-                [list A $next_n B $reset_far]]
-  rewire $flop D [far_buffer $next $data_x $data_y frz_mask_next_far_$bit]
+# Carries NET from FROM to TO through spare repeaters, one at the start and
+# one about every repeat_um after it. Inverters serve where no buffer is
+# within 50 um, and a last inverter restores the sense. Returns the net at
+# TO.
+proc repeat_net {net from to name} {
+  set length [distance $from $to]
+  if {$length <= 40.0} {
+    return $net
+  }
+  set count [expr {int(ceil($length / $::repeat_um))}]
+  set inverted 0
+  for {set step 0} {$step < $count} {incr step} {
+    set share [expr {double($step) / $count}]
+    set spot [list [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $share}] \
+                   [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $share}]]
+    set buffer ""
+    foreach families {{BUFx4 BUFx2} {INVx2} {INVx1}} {
+      set buffer [nearest_spare $families $spot]
+      if {$buffer ne "" && [distance [centre_of $buffer] $spot] <= 50.0} break
+    }
+    set buffer [take_spare $families $spot]
+    rewire $buffer A $net
+    set net [new_net ${name}_$step]
+    rewire $buffer Y $net
+    if {[string match INV* [[$buffer getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+  }
+  if {$inverted} {
+    set net [spare_gate {INVx2 INVx1} $to ${name}_sense [list A $net]]
+  }
+  return $net
+}
 
-  # Read data gains the mask where the offset 0xC read selects it and the
-  # old logic gives 0
+# The next value of a register whose D is reached through a chain of hold
+# buffers, taken after COUNT buffers of that chain, with a spare inverter
+# beside it, an x1 where one stands within 8 um. Paths from the hclk
+# payload into core_clk registers meet in shift mode on one clock, where
+# the hclk tree runs about 100 ps ahead, and the flow gave its own such
+# paths these buffers, which a metal-only change cannot add.
+proc held_next_n {register count name} {
+  set net [pin_net $register D]
+  set chain {}
+  while 1 {
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} break
+    set chain [linsert $chain 0 $net]
+    set net [pin_net $driver A]
+  }
+  if {[llength $chain] == 0 || [llength $chain] < $count} {
+    utl::error FLW 968 "frz_mask.tcl: fewer than $count hold buffers drive [$register getName]/D"
+  }
+  utl::info FLW 972 "frz_mask.tcl: next value of [$register getName] taken after $count of [llength $chain] hold buffers"
+  set net [expr {$count ? [lindex $chain [expr {$count - 1}]] : [pin_net [[[lindex $chain 0] getFirstOutput] getInst] A]}]
+  set spot [centre_of [[$net getFirstOutput] getInst]]
+  set families {INVx1}
+  set nearest [nearest_spare $families $spot]
+  if {$nearest eq "" || [distance [centre_of $nearest] $spot] > 8.0} {
+    set families {INVx1 INVx2}
+  }
+  return [spare_gate $families $spot $name [list A $net]]
+}
+
+# ============================================================================
+# Read data plan
+# ============================================================================
+
+# The D of each read data register is driven by an AND-OR or OR gate of the
+# read multiplexer, directly or through hold buffers. The mask joins one
+# AND term of that gate, the one whose inputs have the most slack: each
+# input of the term is ORed with the read term, since
+# (a | r) & (b | r) = a & b | r, and the gate's paths through its other
+# terms stay as they are. Where every term holds the register's tightest
+# input, the read term joins at D instead.
+proc and_terms {master} {
+  set letters {A B C D E F}
+  set family [lindex [split $master _] 0]
+  set terms {}
+  if {[regexp {^AO(\d+)x} $family -> sizes]} {
+    foreach size [split $sizes ""] letter $letters {
+      if {$size eq ""} break
+      if {$size == 1} {
+        lappend terms [list $letter]
+      } else {
+        set pins {}
+        for {set index 1} {$index <= $size} {incr index} {
+          lappend pins $letter$index
+        }
+        lappend terms $pins
+      }
+    }
+  } elseif {[regexp {^OR(\d)x} $family -> count]} {
+    foreach letter [lrange $letters 0 [expr {$count - 1}]] {
+      lappend terms [list $letter]
+    }
+  }
+  return $terms
+}
+
+proc pin_slack {inst pin} {
+  get_property [get_pins "[$inst getName]/$pin"] slack_max
+}
+
+# The gate of the read multiplexer that drives a register's D, through the
+# register's hold buffers if it has any, and the net that it drives
+proc read_gate {rdata} {
+  set net [pin_net $rdata D]
+  while 1 {
+    set driver [[$net getFirstOutput] getInst]
+    if {[llength [$net getITerms]] != 2} {
+      return [list "" $net]
+    }
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return [list $driver $net]
+    }
+    set net [pin_net $driver A]
+  }
+}
+
+proc plan_rdata_terms {} {
+  set terms {}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set rdata  [register_inst "u_ahb.u_regbus.rdata\[$bit\]"]
+    set driver [lindex [read_gate $rdata] 0]
+    set d_slack [pin_slack $rdata D]
+    set best_term {}
+    set best_slack $d_slack
+    if {$driver ne ""} {
+      foreach term [and_terms [[$driver getMaster] getName]] {
+        set term_slack [tcl::mathfunc::min {*}[lmap pin $term {pin_slack $driver $pin}]]
+        if {$term_slack > $best_slack} {
+          set best_term $term
+          set best_slack $term_slack
+        }
+      }
+    }
+    lappend terms $best_term
+    utl::info FLW 970 [format "frz_mask.tcl: rdata\[%d\] D %.1f ps, term {%s} %.1f ps" $bit $d_slack $best_term $best_slack]
+  }
+  return $terms
+}
+
+# ============================================================================
+# Clip-stage flops
+# ============================================================================
+
+# The event start reads u_snap.clipped, the OR of the 16 asm_clip registers
+# built by synthesis from AND gates of their QN. Its leaves move to 16
+# clip-stage flops, each loading its asm_clip register's own next value
+# under the mask bit of its lane, so that the cone, its buffers and the
+# gate enables stay as routed. Each leaf pin is found by tracing the cone's
+# inputs back through buffers to an asm_clip register.
+set clip_regs {}
+for {set sample 0} {$sample < 16} {incr sample} {
+  lappend clip_regs [register_inst "u_assemble.asm_clip\[$sample\]"]
+}
+
+proc cone_leaves {clipped clip_regs} {
+  set leaves {}
+  set cone [list $clipped]
+  for {set index 0} {$index < [llength $cone] && $index < 64} {incr index} {
+    set driver [[[lindex $cone $index] getFirstOutput] getInst]
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set source $net
+      set source_driver [[$source getFirstOutput] getInst]
+      while {[regexp {^BUF} [[$source_driver getMaster] getName]]} {
+        set source [pin_net $source_driver A]
+        set source_driver [[$source getFirstOutput] getInst]
+      }
+      set sample [lsearch -exact $clip_regs $source_driver]
+      if {$sample >= 0} {
+        lappend leaves [list $sample $driver [[$iterm getMTerm] getName]]
+        continue
+      }
+      if {[regexp {^(INV|BUF|SDFH|DFF)} [[$driver getMaster] getName]]} {
+        utl::error FLW 963 "frz_mask.tcl: cone of [$clipped getName] holds [$driver getName], not an AND or NAND"
+      }
+      lappend cone $net
+    }
+  }
+
+  # A cone gate that also feeds other logic would carry the mask there
+  foreach net [lrange $cone 1 end] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $cone [pin_net [$iterm getInst] Y]] < 0} {
+        utl::error FLW 964 "frz_mask.tcl: [$net getName] leaves the cone of [$clipped getName]"
+      }
+    }
+  }
+  if {[llength $leaves] != 16} {
+    utl::error FLW 965 "frz_mask.tcl: [llength $leaves] leaves in the cone of [$clipped getName], expected 16"
+  }
+  return $leaves
+}
+
+set leaves [cone_leaves [net_of u_snap.clipped] $clip_regs]
+
+# Each clip-stage flop is the spare flop of core_clk nearest to its leaf
+# whose clock arrives no later than its asm_clip register's. The earliest
+# registers choose first, as they have the fewest candidates. The mask's
+# own flops come from the register block's cluster, 150 um away, and are
+# left out here.
+proc plan_clip_flops {leaves clip_regs} {
+  set order {}
+  foreach leaf $leaves {
+    lassign $leaf sample gate pin
+    lappend order [list $sample [clock_arrival [lindex $clip_regs $sample]] $gate $pin]
+  }
+  set chosen {}
+  foreach entry [lsort -real -index 1 $order] {
+    lassign $entry sample arrival gate pin
+    set leaf_spot [centre_of $gate]
+    set best ""
+    set best_distance 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {![string match spare_*_dff_* $name] || [string match spare_hub_regbus_* $name]} continue
+      if {[dict exists $chosen $name]} continue
+      if {![string match *core_clock [[pin_net $inst CLK] getName]]} continue
+      if {[clock_arrival $inst] > $arrival} continue
+      set flop_distance [distance [centre_of $inst] $leaf_spot]
+      if {$best eq "" || $flop_distance < $best_distance} {
+        set best $inst
+        set best_distance $flop_distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 966 "frz_mask.tcl: no spare flop clocked by $arrival ps or earlier for asm_clip\[$sample\]"
+    }
+    dict set chosen [$best getName] $sample
+    utl::info FLW 967 [format "frz_mask.tcl: asm_clip\[%d\] clock %.1f ps, %s clock %.1f ps, %.1f um from %s/%s" \
+                         $sample $arrival [$best getName] [clock_arrival $best] $best_distance [$gate getName] $pin]
+  }
+  set flops [lrepeat 16 ""]
+  dict for {name sample} $chosen {
+    lset flops $sample $name
+  }
+  return [list [dict keys $chosen] $flops]
+}
+
+# ============================================================================
+# Plan
+# ============================================================================
+
+# The choices that rest on timing, the read data terms, the clip-stage
+# flops and the order of the written data's taps, are made from the routed top's slack and clock arrivals
+# at SS in the functional mode, before any change, and kept in ECO_PLAN.
+# A session of another corner or mode, and the layout session, read them
+# from there, so that every session maps alike.
+if {[info exists ::env(ECO_PLAN)] && [file exists $::env(ECO_PLAN)]} {
+  source $::env(ECO_PLAN)
+  utl::info FLW 971 "frz_mask.tcl: plan read from $::env(ECO_PLAN)"
+} else {
+  set plan_rdata [plan_rdata_terms]
+  set plan_data_order [lsort -command {apply {{a b} {
+    expr {[pin_slack [register_inst "u_ahb.u_regbus.access_wdata\[$a\]"] D] <
+          [pin_slack [register_inst "u_ahb.u_regbus.access_wdata\[$b\]"] D] ? -1 : 1}}}} {0 1 2 3 4 5 6 7}]
+  lassign [plan_clip_flops $leaves $clip_regs] plan_clip_order plan_clip_flops
+  if {[info exists ::env(ECO_PLAN)]} {
+    set channel [open $::env(ECO_PLAN) w]
+    puts $channel "# ECO plan written by frz_mask.tcl at SS in the functional mode"
+    puts $channel [list set plan_rdata $plan_rdata]
+    puts $channel [list set plan_clip_order $plan_clip_order]
+    puts $channel [list set plan_clip_flops $plan_clip_flops]
+    puts $channel [list set plan_data_order $plan_data_order]
+    close $channel
+  }
+}
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+set reg_state   [lmap bit {0 1 2} {register_inst "u_ahb.u_regbus.state\[$bit\]"}]
+set reg_request [register_inst u_ahb.u_regbus.u_req_sync.q]
+set reg_lane    [register_inst u_ahb.payload_lane]
+set reg_write   [register_inst u_ahb.payload_write]
+set reg_offset  [lmap bit {0 1} {register_inst "u_ahb.payload_reg\[$bit\]"}]
+set reg_reset   [register_inst core_rst_top_n]
+
+# Every register drives QN only: each net below is the inverted register
+set state_n   [lmap reg $reg_state {pin_net $reg QN}]
+set request_n [pin_net $reg_request QN]
+set lane_n    [pin_net $reg_lane QN]
+set write_n   [pin_net $reg_write QN]
+set offset_n  [lmap reg $reg_offset {pin_net $reg QN}]
+
+# ============================================================================
+# Access decode
+# ============================================================================
+
+# Status access to offset 0xC in IDLE with the request seen: IDLE is state
+# 1, payload_reg[1:0] = 3 and payload_lane low. The decode stands among the
+# state, request and payload registers at the west end, on the one cluster
+# there, which has a gate of each kind: every register QN takes one short
+# branch, and the payload's paths to the read data stay short.
+set decode_spot [centroid [lmap reg [concat $reg_state $reg_request $reg_lane $reg_offset] {centre_of $reg}]]
+set offset_c     [spare_gate NOR2x1 $decode_spot frz_mask_offset_c \
+                    [list A [lindex $offset_n 0] B [lindex $offset_n 1]]]
+set state_low    [spare_gate AO21x1 $decode_spot frz_mask_state_low \
+                    [list A1 [lindex $state_n 1] A2 [lindex $state_n 2]]]
+set lane_state   [spare_gate AO22x1 $decode_spot frz_mask_lane_state [list A1 $state_low A2 $lane_n]]
+set access_high  [spare_gate AND2x2 $decode_spot frz_mask_access_high [list A $offset_c B $lane_state]]
+set idle_n       [spare_gate OR2x2 $decode_spot frz_mask_idle_n [list A [lindex $state_n 0] B $request_n]]
+set idle_request [spare_gate {INVx1 INVx2} $decode_spot frz_mask_idle_request [list A $idle_n]]
+set access_n     [spare_gate NAND2x1 $decode_spot frz_mask_access_n \
+                    [list A $idle_request B $access_high]]
+
+# The written data's taps take the inverters nearest to their chains before
+# any other gate here, the chains with the least setup slack first, so that
+# those carry the shortest branches
+set data_n [lrepeat 8 ""]
+foreach bit $plan_data_order {
+  lset data_n $bit [held_next_n [register_inst "u_ahb.u_regbus.access_wdata\[$bit\]"] 1 frz_mask_data_n_$bit]
+}
+
+# The write qualifier stands by payload_write, whose QN feeds the read
+# data's tight paths and so takes only short branches here. The read term
+# passes two buffers, which drive its 15 loads and hold its paths from the
+# hclk payload in shift mode. The write term reads the next value of
+# access_wdata's neighbour access_write instead, for the same reason: it
+# equals payload_write whenever the mask is written, and the reset clears
+# the mask in any other case.
+set write_spot [centre_of $reg_write]
+set access_n_west [repeat_net $access_n $decode_spot $write_spot frz_mask_access_west]
+set access       [spare_gate {INVx1 INVx2} $write_spot frz_mask_access [list A $access_n_west]]
+set read_early   [spare_and $write_spot frz_mask_read_early $access $write_n]
+set read_late    [spare_gate {BUFx2 BUFx4} $write_spot frz_mask_read_late [list A $read_early]]
+set read_mask    [spare_gate {BUFx2 BUFx4} $write_spot frz_mask_read [list A $read_late]]
+set write_late_n [held_next_n [register_inst u_ahb.u_regbus.access_write] 0 frz_mask_write_late_n]
+set write_late_n [repeat_net $write_late_n $decode_spot $write_spot frz_mask_write_west]
+set write_mask   [spare_gate NOR2x1 $write_spot frz_mask_write [list A $access_n_west B $write_late_n]]
+set keep_mask    [spare_gate OR2x2 $write_spot frz_mask_keep [list A $access_n_west B $write_late_n]]
+
+# ============================================================================
+# Mask register
+# ============================================================================
+
+# The reset comes from the synchronous reset's buffer tree: its nearest net
+# in the sense of core_rst_top_n's QN (high in reset)
+proc reset_tap {register spot} {
+  set queue [list [list [pin_net $register QN] 0]]
+  set best ""
+  set best_distance 0
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    set driver [[$net getFirstOutput] getInst]
+    if {!$inverted} {
+      set tap_distance [distance [centre_of $driver] $spot]
+      if {$best eq "" || $tap_distance < $best_distance} {
+        set best $net
+        set best_distance $tap_distance
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        lappend queue [list [pin_net $load Y] [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+      }
+    }
+  }
+  return $best
+}
+
+set mask_flops {}
+set mask_n {}
+set hub_spot [centroid [lmap bit {0 1 2 3 4 5 6 7} {centre_of [register_inst "u_ahb.payload_wdata\[$bit\]"]}]]
+for {set bit 0} {$bit < 8} {incr bit} {
+  set flop [take_spare SDFHx1 $hub_spot spare_hub_regbus_dff_*]
+  lappend mask_flops $flop
+  lappend eco_mask_flops [$flop getName]
+  lappend mask_n [pin_net $flop QN]
+}
+set mask_spot [centroid [lmap flop $mask_flops {centre_of $flop}]]
+set reset_net [reset_tap $reg_reset $mask_spot]
+set reset_spot [centre_of [[$reset_net getFirstOutput] getInst]]
+set reset_local [repeat_net $reset_net $reset_spot $mask_spot frz_mask_reset]
+
+# Next value: the written data on a write, else the mask itself, cleared in
+# reset. QN of the flop is the inverted mask, so the AND-OR gives the
+# inverted next value and the NOR both restores it and applies the reset.
+# The written data comes from the next value of access_wdata, which equals
+# payload_wdata whenever the mask is written (IDLE with the request seen,
+# out of reset), taken behind one of its hold buffers.
+for {set bit 0} {$bit < 8} {incr bit} {
+  set flop [lindex $mask_flops $bit]
+  set spot [centre_of $flop]
+  set next_n [spare_gate AO22x1 $spot frz_mask_next_n_$bit \
+                [list A1 $write_mask A2 [lindex $data_n $bit] B1 $keep_mask B2 [lindex $mask_n $bit]]]
+  set next   [spare_gate NOR2x1 $spot frz_mask_next_$bit [list A $next_n B $reset_local]]
+  rewire $flop D $next
+}
+
+# Read data: the mask joins where the offset 0xC read selects it and the
+# old logic gives 0, on the term of the plan above or at D
+for {set bit 0} {$bit < 8} {incr bit} {
   set rdata  [register_inst "u_ahb.u_regbus.rdata\[$bit\]"]
-  lassign [centre_of $rdata] rdata_x rdata_y
-  set mask   [spare_gate INVx1 $rdata_x $rdata_y frz_mask_$bit [list A $west_n]]
-  set old_d  [[$rdata findITerm D] getNet]
-  set read_d [spare_gate AO21x1 $rdata_x $rdata_y frz_mask_rdata_$bit \
-                [list A1 $read_mask A2 $mask B $old_d]]
+  set driver [lindex [read_gate $rdata] 0]
+  set best_term [lindex $plan_rdata $bit]
+  set spot  [centre_of $rdata]
+  set mask  [spare_gate {INVx1 INVx2} $spot frz_mask_$bit [list A [lindex $mask_n $bit]]]
+  if {[llength $best_term]} {
+    foreach pin $best_term {
+      set joined [spare_gate AO21x1 [centre_of $driver] frz_mask_rdata_${bit}_$pin \
+                    [list A1 $read_mask A2 $mask B [pin_net $driver $pin]]]
+      rewire $driver $pin $joined
+    }
+    utl::info FLW 969 "frz_mask.tcl: rdata\[$bit\] takes the mask on [$driver getName]/[join $best_term ,]"
+    continue
+  }
+  set read_d [spare_gate AO21x1 $spot frz_mask_rdata_$bit [list A1 $read_mask A2 $mask B [pin_net $rdata D]]]
   rewire $rdata D $read_d
+}
 
+# ============================================================================
+# Clip stage
+# ============================================================================
+
+# The leaves move to the clip-stage flops' QN, repeated when far, in the
+# order of the plan
+set clip_flops [lmap name $plan_clip_flops {inst_of $name}]
+set clip_ands  [lrepeat 16 ""]
+foreach name $plan_clip_order {
+  set flop [inst_of $name]
+  lappend used_spares $name
+  $flop setDoNotTouch 0
+  lappend eco_clip_flops $name
+  set sample [lsearch -exact $plan_clip_flops $name]
+  set leaf [lsearch -inline -index 0 $leaves $sample]
+  lassign $leaf sample gate pin
+  set leaf_net [repeat_net [pin_net $flop QN] [centre_of $flop] [centre_of $gate] event_clip_leaf_$sample]
+  rewire $gate $pin $leaf_net
+}
+
+# The mask's AND stands by each flop; the asm_clip register's next value
+# reaches it, repeated where the register is far
+for {set sample 0} {$sample < 16} {incr sample} {
+  set flop [lindex $clip_flops $sample]
+  set reg  [lindex $clip_regs $sample]
+  set flop_spot [centre_of $flop]
+  set data [repeat_net [pin_net $reg D] [centre_of $reg] $flop_spot event_clip_data_$sample]
+  lset clip_ands $sample [list $data $flop]
 }
 
 # ============================================================================
@@ -252,11 +640,11 @@ for {set bit 0} {$bit < 8} {incr bit} {
 
 # A lane's frz_req feeds only the freeze OR, through a chain of repair
 # buffers and inverters from the lane's pin. The mask is applied at the end
-# of the chain, beside the OR and the mask's flops: an AND with the
-# inverted mask where the chain keeps the request's sense, an OR with the
-# mask where it inverts it.
+# of the chain, beside the OR: an AND with the inverted mask where the chain
+# keeps the request's sense, an OR with the mask where it inverts it.
+set frz_ends {}
 for {set lane 0} {$lane < 8} {incr lane} {
-  set net [[[inst_of u_lane$lane] findITerm frz_req] getNet]
+  set net [pin_net [inst_of u_lane$lane] frz_req]
   set inverted 0
   while 1 {
     set loads {}
@@ -270,7 +658,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
       set load [[lindex $loads 0] getInst]
       set master [[$load getMaster] getName]
       if {[regexp {^(BUF|HB|INV)} $master]} {
-        set next [[$load findITerm Y] getNet]
+        set next [pin_net $load Y]
         if {[string match INV* $master]} {
           set inverted [expr {!$inverted}]
         }
@@ -279,59 +667,46 @@ for {set lane 0} {$lane < 8} {incr lane} {
     if {$next eq ""} break
     set net $next
   }
-  lassign [centre_of [[lindex $loads 0] getInst]] load_x load_y
+  lappend frz_ends [list $net $inverted $loads]
+}
+
+# ============================================================================
+# Mask bits to the clip stage and the freeze OR
+# ============================================================================
+
+# Each bit leaves its flop once and is repeated along the strip, first to
+# its lane's freeze request gate, whose path through the freeze OR is the
+# tighter, and from there to the middle of its lane's two clip-stage ANDs.
+# The farthest lanes take their repeaters first.
+set request_mask_n [lrepeat 8 ""]
+foreach lane {7 6 5 4 3 2 1 0} {
+  lassign [lindex $frz_ends $lane] request inverted loads
+  set request_spot [centre_of [[lindex $loads 0] getInst]]
+  set flop_spot [centre_of [lindex $mask_flops $lane]]
+  set lane_mask_n [repeat_net [lindex $mask_n $lane] $flop_spot $request_spot frz_mask_request_$lane]
+  lset request_mask_n $lane $lane_mask_n
   if {$inverted} {
-    set mask [spare_gate INVx1 $load_x $load_y frz_req_mask_$lane [list A [lindex $mask_n $lane]]]
-    set masked [spare_gate OR2x2 $load_x $load_y frz_req_masked_$lane [list A $net B $mask]]
+    set lane_mask [spare_gate {INVx1 INVx2} $request_spot frz_req_mask_$lane [list A $lane_mask_n]]
+    set masked [spare_gate OR2x2 $request_spot frz_req_masked_$lane [list A $request B $lane_mask]]
   } else {
-    set masked [spare_gate AND2x2 $load_x $load_y frz_req_masked_$lane \
-                  [list A $net B [lindex $mask_n $lane]]]
+    set masked [spare_and $request_spot frz_req_masked_$lane $request $lane_mask_n]
   }
   foreach iterm $loads {
     rewire [$iterm getInst] [[$iterm getMTerm] getName] $masked
   }
 }
 
-# ============================================================================
-# Clips that start an event
-# ============================================================================
-
-# u_snap.clipped keeps its own driver cone from synthesis. A new OR of the
-# lanes' clips, each under its mask bit, takes over its loads. QN of each
-# asm_clip register is the inverted clip. Each lane's OR sits by its two
-# registers; the masks are applied beside the loads of u_snap.clipped, next
-# to the mask's flops.
-set clipped_loads [$clipped getITerms]
-
-set lane_clip {}
-for {set lane 0} {$lane < 8} {incr lane} {
-  set even   [register_inst "u_assemble.asm_clip\[[expr {2 * $lane}]\]"]
-  set odd    [register_inst "u_assemble.asm_clip\[[expr {2 * $lane + 1}]\]"]
-  lassign [centre_of $even] even_x even_y
-  lassign [centre_of $odd] odd_x odd_y
-  set x [expr {($even_x + $odd_x) / 2}]
-  set y [expr {($even_y + $odd_y) / 2}]
-  lappend lane_clip [spare_gate NAND2x1 $x $y event_clip_$lane \
-                       [list A [[$even findITerm QN] getNet] B [[$odd findITerm QN] getNet]]]
-}
-set pair_clip {}
-for {set pair 0} {$pair < 4} {incr pair} {
-  set low [expr {2 * $pair}]
-  set high [expr {2 * $pair + 1}]
-  lappend pair_clip [spare_gate AO22x1 $event_x $event_y \
-                       event_clip_pair_$pair \
-                       [list A1 [lindex $lane_clip $low] A2 [lindex $mask_n $low] \
-                             B1 [lindex $lane_clip $high] B2 [lindex $mask_n $high]]]
-}
-set half_low  [spare_gate OR2x2 $event_x $event_y event_clip_low \
-                 [list A [lindex $pair_clip 0] B [lindex $pair_clip 1]]]
-set half_high [spare_gate OR2x2 $event_x $event_y event_clip_high \
-                 [list A [lindex $pair_clip 2] B [lindex $pair_clip 3]]]
-set masked_clipped [spare_gate OR2x2 $event_x $event_y event_clipped_masked \
-                      [list A $half_low B $half_high]]
-foreach iterm $clipped_loads {
-  if {[$iterm isInputSignal]} {
-    rewire [$iterm getInst] [[$iterm getMTerm] getName] $masked_clipped
+foreach lane {0 1 2 3 4 5 6 7} {
+  lassign [lindex $frz_ends $lane] request inverted loads
+  set request_spot [centre_of [[lindex $loads 0] getInst]]
+  set even_spot [centre_of [lindex $clip_flops [expr {2 * $lane}]]]
+  set odd_spot  [centre_of [lindex $clip_flops [expr {2 * $lane + 1}]]]
+  set clip_mask_n [repeat_net [lindex $request_mask_n $lane] $request_spot \
+                     [centroid [list $even_spot $odd_spot]] frz_mask_clip_$lane]
+  foreach sample [list [expr {2 * $lane}] [expr {2 * $lane + 1}]] {
+    lassign [lindex $clip_ands $sample] data flop
+    set masked [spare_and [centre_of $flop] event_clip_next_$sample $data $clip_mask_n]
+    rewire $flop D $masked
   }
 }
 
@@ -384,26 +759,5 @@ foreach iterm [$term_out getITerms] {
   }
 }
 utl::info FLW 959 "frz_mask.tcl: [$term getName] bypassed in the status decode"
-
-# ============================================================================
-# Routing of the changed nets
-# ============================================================================
-
 set changed_nets [lsort -unique $changed_nets]
-set report [open $::env(ECO_NETS) w]
-foreach net $changed_nets {
-  puts $report [$net getName]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-close $report
 utl::info FLW 960 "frz_mask.tcl: [llength $used_spares] spares used, [llength $changed_nets] nets changed"
-
-global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/congestion.rpt
-
-detailed_route -output_drc $::env(ECO_REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $::env(ECO_REPORTS)/antenna.rpt
-
-write_db $::env(ECO_ODB)
