@@ -176,8 +176,10 @@ Core reset during a core-domain AHB access         ERROR response
 ``FRZ_MASK`` write during an event                 the rollback completes and stays counted
                                                    in ``EVENTS``, and the new mask applies
                                                    to the clips after it
-``FRZ_MASK`` write and lane K clip in one cycle    the clip is judged by the old value of
-                                                   bit K, later clips by the new one, so
+``FRZ_MASK`` write and lane K clip near it         the freeze takes the new value of bit K
+                                                   one cycle before the event start, so a
+                                                   clip may be judged by either value at
+                                                   each (specification section 14.4), and
                                                    the order is free for software
 Core reset during an ``FRZ_MASK`` write            ERROR or OKAY response, and the mask
                                                    reads 0 after the reset either way

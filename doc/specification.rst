@@ -636,11 +636,17 @@ sub-ADCs. ``FRZ_MASK`` takes lanes out of the freeze and the events. Bit
 With the mask set, ``frz(m)`` of section 6 and the start of an event in
 section 7.3 count only the clipped samples and the invalid lanes of
 unmasked lanes. The terms for a stream that is not aligned and for a
-rollback window are unchanged. The mask is applied at the inputs of the top
-freeze register and of the event detection, in the same cycle, so no
-register is added and an unmasked lane keeps the freeze latency of 4
-cycles. ``FRZ_MASK`` is in the core_clk domain. It is cleared by
-``core_rst_n`` and kept through ``hresetn`` and the lane resets.
+rollback window are unchanged. ``FRZ_MASK`` is in the core_clk domain. It
+is cleared by ``core_rst_n`` and kept through ``hresetn`` and the lane
+resets.
+
+The mask is applied at two registers. The top freeze register ORs the
+masked ``frz_req`` bits, so no stage is added and an unmasked lane keeps
+the freeze latency of 4 cycles. The event clip register, which is loaded
+from ``smp_clip`` in parallel with the assembly register, holds the clip
+flags of unmasked lanes, and the event detection reads it in place of the
+assembly register's flags. The assembly register still feeds the clip map
+and replacement with every flag.
 
 14.2 Estimates under the mask
 -----------------------------
@@ -669,9 +675,32 @@ Software must clear ``CTRL.auto_trim`` in lanes ``K-1``, ``K`` and ``K+1``
 before it sets bit ``K``. Otherwise a lane stuck at full scale drives the
 skew estimates of sub-ADCs ``2K-1`` and ``2K+2`` past ``TRIM_TH``, their
 trims step by one code in every block, and the snapshots store them.
-Snapshots taken while bit ``K`` is set hold the invalid estimates of the
-table, and a rollback can restore them after the bit is cleared. Once bit
-``K`` is cleared those estimates converge again from the values they hold.
+
+Once bit ``K`` is cleared the estimates of the table converge again from
+the values they hold, by 1/8 of the remaining error in each block update,
+and the snapshots of that time hold them too. A slot leaves the list only
+when it is discarded or when 64 newer slots are valid, so a snapshot of the
+masked period can stay restorable for up to 64 intervals. An event in
+interval ``i`` restores the newest slot of an interval up to ``i-2``, and
+discards only slots ``i-1`` and ``i``. The first snapshot after a cycle
+``V`` is taken within one interval of it, and from two intervals after
+that snapshot on, every event restores it or a newer one. Software
+therefore sets ``auto_trim`` in lanes ``K-1``, ``K`` and ``K+1`` again only
+when both of these hold:
+
+1. The skew estimates of sub-ADCs ``2K-1`` to ``2K+2``, read in the lanes'
+   ``ESTn`` registers, have come back within ``TRIM_TH``. Let ``V`` be
+   the cycle of that read.
+2. Three snapshot intervals (3,072 core cycles) have passed since ``V``,
+   with ``CTRL.snap_en`` set and ``EVENTS`` unchanged.
+
+An event within those three intervals can discard the first snapshot after
+``V`` and restore an older one, so a change of ``EVENTS`` starts the wait
+again from step 1. Set earlier, the trims of sub-ADCs ``2K-1`` to ``2K+2``
+can follow a restored estimate of the masked period. For example, with bit
+3 cleared at aligned cycle 1,250 and ``auto_trim`` set again at once, an
+event in interval 3 restores the snapshot of cycle 1,024, taken under the
+mask.
 
 14.3 A masked lane that goes invalid
 ------------------------------------
@@ -707,12 +736,42 @@ and no event is counted.
 14.4 Writing the mask
 ---------------------
 
-A write takes effect in the core cycle in which the core side takes the
-request (section 9), and the top freeze register and the event detection
-use the new value from the next cycle on. A request judged in the cycle of
-the write uses the old value. Software cannot place a write on a core
-cycle, so a clip of lane ``K`` within a few cycles of a write to bit ``K``
-may or may not freeze the estimators and start an event.
+A write loads ``FRZ_MASK`` in the core cycle in which the core side takes
+the request (section 9). Let ``W`` be the next cycle, the first in which
+the register holds the new value. The freeze OR uses the new value from
+cycle ``W`` on, so the top freeze register shows it from ``W+1``. The
+event clip register samples the mask together with ``smp_clip``, so the
+event detection uses the new value from cycle ``W+1`` on, one cycle later
+than the freeze OR, and an event that it starts is counted in ``EVENTS``
+from the cycle after. In cycle ``W`` the freeze OR already takes the new
+value and the event detection still the old one.
+
+One clip passes the two points 4 cycles apart (sections 4.3 and 6). The
+table below gives the value of bit ``K`` that judges a clip of lane ``K``
+by the cycle ``c`` in which its flags are in the deskew output register.
+
+=================  ==========  ===========================
+Cycle ``c``        Freeze OR   Event start and ``EVENTS``
+=================  ==========  ===========================
+``W-5`` or before  old         old
+``W-4`` to ``W-2`` old         new
+``W-1`` or later   new         new
+=================  ==========  ===========================
+
+A clip whose flags reach the event detection in cycle ``W`` (``c`` =
+``W-5``) is judged by the old value at both points. A clip in the three
+cycles ``W-4`` to ``W-2`` is judged differently at the two points. When
+bit ``K`` is set, such a clip freezes the estimators as in section 6, but
+starts no event and is not counted. When bit ``K`` is cleared, it starts an
+event at its stream cycle ``n`` and is counted, but sends no freeze request
+of its own. Its samples are then accumulated, and the event's restore,
+which replaces the state before stream cycle ``n+9``, removes them again.
+With ``CTRL.rollback_en`` at 0 no event starts, and the clip is
+accumulated as under the old value.
+
+Software cannot place a write on a core cycle, so a clip of lane ``K``
+within a few cycles of a write to bit ``K`` may fall into any row of the
+table.
 
 A write during an event, while a rollback is in progress, does not stop
 that event. Its freeze of stream cycles ``n+4`` to ``n+8``, the restore and
@@ -720,9 +779,9 @@ the load complete, and the event stays counted in ``EVENTS``. The new mask
 applies to the clips that follow, so a lane whose bit was set starts no
 event after the rollback ends. A lane that clips on every sample while
 unmasked starts an event every 9 cycles, one right after the other, and a
-write of its bit stops them after the rollback in progress. Clearing bit
-``K`` puts lane ``K`` back into the freeze and the events from the next
-cycle on.
+write of its bit stops them after the rollback in progress. Its clips of
+the table's middle rows still freeze the estimators. Clearing bit ``K``
+puts lane ``K`` back into the freeze and the events by the table.
 
 14.5 Verification
 -----------------
@@ -741,8 +800,18 @@ estimate must have made at least two block updates in a window of 600
 cycles. The testbench does not wait for the settled values, which take 64
 to 72 block updates, so that all eight lanes fit in one short run. After
 the reset of masked lane 3 it reads the skew estimates of sub-ADCs 5 and 8,
-which tell how many invalid stream cycles were accumulated. The table
-below lists where each property of this section is checked.
+which tell how many invalid stream cycles were accumulated.
+
+For a write against one clip, the testbench places the clip on core
+cycles before the edge on which the AHB slave raises its request, one
+trial per cycle, with ``snap_en`` at 0 so that an event of another lane
+restores the reset state before each trial. The offset estimate after one
+block update tells a frozen clip from an accumulated one, and ``EVENTS``
+tells an event. The testbench cannot see cycle ``W`` itself, so it checks
+the order of the rows of the table in section 14.4, exactly three cycles
+for the middle row, and that the freeze OR and the event start change at
+the same cycles for a set and a cleared bit. The table below lists where
+each property of this section is checked.
 
 .. list-table::
    :header-rows: 1
@@ -774,3 +843,17 @@ below lists where each property of this section is checked.
    * - write during an event (section 14.4)
      - ``test_mask_write_during_rollbacks``
      - ``mask_events``
+   * - write against one clip, set and cleared, each row of the table in
+       section 14.4
+     - ``test_mask_write_against_one_clip``
+     - ``mask_window``
+   * - bits 0 and 7: skew of sub-ADCs 15 and 0 past ``TRIM_TH`` through
+       the wrap, no trim moves (section 14.2)
+     - ``test_masked_stuck_lane_leaves_other_estimates_valid``
+     - ``mask_trim``
+   * - ``auto_trim`` set again before the wait restores an invalid
+       snapshot and moves trims, after the wait no trim moves (section
+       14.2)
+     - ``test_auto_trim_before_the_wait_restores_an_invalid_snapshot``,
+       ``test_auto_trim_after_the_wait_keeps_the_trims``
+     - ``mask_trim``

@@ -3,12 +3,13 @@
 # ============================================================================
 --- a/model/orr_model.py
 +++ b/model/orr_model.py
-@@ -29,12 +29,15 @@
+@@ -29,12 +29,16 @@
  FREEZE_FIRST   = 4
  FREEZE_LAST    = 8
  LOAD_DELAY     = 9
 +FREEZE_STAGE   = 2
 +ALIGNED_STAGE  = 7
++EVENT_STAGE    = 5
  CANCEL_SPAN    = 15
  N_INTERP       = 3
  EVENTS_MAX     = 0xFFFF
@@ -19,7 +20,7 @@
  LANE_BASE      = 0x1000
  LANE_STRIDE    = 0x100
  
-@@ -77,6 +80,7 @@
+@@ -77,6 +81,7 @@
      trim_th: np.ndarray
      snap_en: np.ndarray
      rollback_en: np.ndarray
@@ -27,7 +28,7 @@
      trim_writes: dict
  
  
-@@ -95,6 +99,7 @@
+@@ -95,6 +100,7 @@
          trim_th=np.full((n_cycles, SUB_ADCS), 0x400, dtype=np.int64),
          snap_en=np.ones(n_cycles, dtype=bool),
          rollback_en=np.ones(n_cycles, dtype=bool),
@@ -35,7 +36,7 @@
          trim_writes={},
      )
      ordered = sorted(enumerate(writes), key=lambda item: (write_cycle(item[1][0], aligned_start), item[0]))
-@@ -106,6 +111,9 @@
+@@ -106,6 +112,9 @@
              config.snap_en[cycle:] = bool(data & 1)
              config.rollback_en[cycle:] = bool(data & 2)
              continue
@@ -45,7 +46,7 @@
          if address < LANE_BASE or address >= LANE_BASE + LANES * LANE_STRIDE or address & 3:
              continue
          lane = (address - LANE_BASE) // LANE_STRIDE
-@@ -195,21 +203,41 @@
+@@ -195,21 +204,41 @@
  # Events, freeze and snapshots
  # ----------------------------------------------------------------------------
  
@@ -92,7 +93,7 @@
      for cycle in events:
          frozen[cycle + FREEZE_FIRST:cycle + FREEZE_LAST + 1] = True
      enable = np.zeros(n_cycles, dtype=bool)
-@@ -218,13 +246,11 @@
+@@ -218,13 +247,11 @@
      return frozen, enable
  
  
@@ -108,7 +109,7 @@
          busy = any(cycle - EVENT_SPAN <= n < cycle for n in events)
          cancel = any(cycle <= n <= cycle + CANCEL_SPAN for n in events)
          if not snap_en[cycle]:
-@@ -235,7 +261,6 @@
+@@ -235,7 +262,6 @@
              lost[cycle] = (k, "cancelled")
          else:
              taken[cycle] = k
@@ -116,7 +117,7 @@
      return taken, lost
  
  
-@@ -322,19 +347,35 @@
+@@ -322,19 +348,40 @@
      event_count: int
  
  
@@ -144,10 +145,15 @@
 -    event_cycles = find_events(clip_any, aligned_start, config.rollback_en)
 -    frozen, enable = freeze_map(clip_any, aligned_start, event_cycles)
 -    snap_taken, snap_lost = snapshot_plan(n_cycles, aligned_start, event_cycles, config.snap_en)
-+    # masked lanes request no freeze and start no event
-+    masked = np.repeat(config.frz_mask, 2, axis=1)
-+    clip_any = (clip & ~masked).any(axis=1)
-+    requests = clip_any | (~valid & ~config.frz_mask).any(axis=1)
++    # Masked lanes request no freeze and start no event. A mask write at
++    # stream cycle w reaches the freeze OR with the requests of cycle w, and
++    # the event clip register, a stage after the lane output, with the clips
++    # of cycle w - (EVENT_STAGE - FREEZE_STAGE).
++    lead = EVENT_STAGE - FREEZE_STAGE
++    event_mask = np.concatenate((config.frz_mask[lead:], np.repeat(config.frz_mask[-1:], lead, axis=0)))
++    clip_freeze = (clip & ~np.repeat(config.frz_mask, 2, axis=1)).any(axis=1)
++    clip_any = (clip & ~np.repeat(event_mask, 2, axis=1)).any(axis=1)
++    requests = clip_freeze | (~valid & ~config.frz_mask).any(axis=1)
 +    counted, unaligned_from, back = alignment(valid, aligned_start, realigned)
 +    aligned_index = np.cumsum(counted) - 1
 +    boundaries = [int(cycle) for cycle in np.flatnonzero(counted)
@@ -158,7 +164,7 @@
      event_set = set(event_cycles)
      term_off, term_pow, term_skw = estimator_terms(corrected)
  
-@@ -368,7 +409,7 @@
+@@ -368,7 +415,7 @@
  
          # event: discard young slots and pick the restore
          if cycle in event_set:
@@ -169,7 +175,7 @@
              restored_k, restored = (slots[-1][0], slots[-1][1]) if slots else (None, State())
 --- a/tests/model/test_model.py
 +++ b/tests/model/test_model.py
-@@ -304,6 +304,174 @@
+@@ -304,6 +304,295 @@
  
  
  # ----------------------------------------------------------------------------
@@ -179,6 +185,10 @@
 +# A masked lane that goes invalid freezes the block this many stream cycles
 +# after an unmasked one would
 +MASKED_INVALID_DELAY = 5
++
++# Stream cycles by which the event start takes a mask write before the
++# freeze OR
++MASK_LEAD = 3
 +
 +
 +def mask_write(lanes):
@@ -277,12 +287,129 @@
 +    written = make_cases.ALIGNED + write
 +    assert cycles[0] == stuck and np.all(np.diff(cycles) == model.EVENT_SPAN + 1)
 +    last = cycles[-1]
-+    assert last < written <= last + model.EVENT_SPAN
++    assert last < written - MASK_LEAD <= last + model.EVENT_SPAN + 1
 +
-+    # the event in progress keeps its freeze and restore, then the estimators run
-+    assert result.frozen[last + model.FREEZE_FIRST:last + model.FREEZE_LAST + 1].all()
-+    assert not result.frozen[last + model.FREEZE_LAST + 1:].any()
-+    assert result.enable[last + model.LOAD_DELAY + 1:].all()
++    # The event in progress keeps its freeze and restore. The clips after it
++    # freeze up to the write and start no event, then the estimators run.
++    assert result.frozen[last + model.FREEZE_FIRST:written].all()
++    assert not result.frozen[written:].any()
++    assert result.enable[written + 1:].all()
++
++
++# ----------------------------------------------------------------------------
++# Freeze mask: a write while the lane clips
++# ----------------------------------------------------------------------------
++
++WRITE_CYCLE = make_cases.ALIGNED + 1500
++
++
++@pytest.mark.parametrize("setting", [True, False])
++@pytest.mark.parametrize("offset", range(-MASK_LEAD - 3, 2))
++def test_mask_write_against_one_clip(setting, offset):
++    lane = 5
++    case = make_cases.case_skew_zero()
++    raw = case.raw[:WRITE_CYCLE + 600].copy()
++    clipped = WRITE_CYCLE + offset
++    raw[clipped, 2 * lane] = model.CODE_MAX
++    old, new = (0, 1 << lane) if setting else (1 << lane, 0)
++    writes = list(case.writes) + [(model.INIT_WRITE, model.TOP_FRZ_MASK, old),
++                                  (WRITE_CYCLE - make_cases.ALIGNED, model.TOP_FRZ_MASK, new)]
++    result = model.run(raw, make_cases.MARKER, writes)
++
++    # the freeze OR takes the new value from the write on, the event start
++    # MASK_LEAD cycles earlier
++    freeze_masked = (offset >= 0) == setting
++    event_masked = (offset >= -MASK_LEAD) == setting
++    assert result.frozen[clipped] != freeze_masked
++    assert [event["cycle"] for event in result.events] == ([] if event_masked else [clipped])
++    assert result.event_count == (0 if event_masked else 1)
++
++
++# ----------------------------------------------------------------------------
++# Freeze mask: auto_trim after the mask is cleared
++# ----------------------------------------------------------------------------
++
++RULE_LANE      = 3
++RULE_SET       = 50
++RULE_STUCK     = (100, 1200)
++RULE_CLEAR     = 1250
++RULE_TRIM_TH   = 0x4000
++RULE_WAIT      = 3 * model.INTERVAL
++RULE_EVENT_LAG = 40
++RULE_CHECK     = 3 * model.BLOCK + 200
++
++
++def rule_sub_adcs():
++    return [(2 * RULE_LANE + offset) % model.SUB_ADCS for offset in range(-1, 3)]
++
++
++def rule_run(auto_trim_at=None, event_at=None, n_aligned=None):
++    """Constant inputs, lane 3 stuck and masked, auto_trim set again in lanes 2 to 4 at auto_trim_at."""
++    if n_aligned is None:
++        n_aligned = event_at + RULE_CHECK
++    n_cycles = make_cases.ALIGNED + n_aligned
++    raw = np.tile(np.array([1000, -600] * model.LANES, dtype=np.int64), (n_cycles, 1))
++    stuck = slice(make_cases.ALIGNED + RULE_STUCK[0], make_cases.ALIGNED + RULE_STUCK[1])
++    raw[stuck, 2 * RULE_LANE:2 * RULE_LANE + 2] = model.CODE_MAX
++    neighbours = [(RULE_LANE + offset) % model.LANES for offset in (-1, 0, 1)]
++    writes = [make_cases.CONTROL]
++    for lane in range(model.LANES):
++        writes.append((model.INIT_WRITE, model.lane_address(lane, model.REG_CTRL), int(lane not in neighbours)))
++        writes.append((model.INIT_WRITE, model.lane_address(lane, model.REG_TRIM_TH), RULE_TRIM_TH))
++    writes += [(RULE_SET, model.TOP_FRZ_MASK, 1 << RULE_LANE), (RULE_CLEAR, model.TOP_FRZ_MASK, 0)]
++    if auto_trim_at is not None:
++        writes += [(auto_trim_at, model.lane_address(lane, model.REG_CTRL), 1) for lane in neighbours]
++    if event_at is not None:
++        raw[make_cases.ALIGNED + event_at, 14] = model.CODE_MAX
++    return model.run(raw, make_cases.MARKER, writes, n_candidates=n_cycles)
++
++
++def valid_again():
++    """First aligned cycle after the clear from which the skew estimates stay within TRIM_TH."""
++    result = rule_run(n_aligned=RULE_CLEAR + 8 * model.INTERVAL)
++    outside = [cycle for cycle, state in result.states.items()
++               if np.abs(state.skw[rule_sub_adcs()]).max() > RULE_TRIM_TH]
++    return max(outside) + 1 - make_cases.ALIGNED
++
++
++def snapshot_cycles(result):
++    return {snap["k"]: snap["cycle"] - make_cases.ALIGNED for snap in result.snapshots if snap["written"]}
++
++
++def restored_cycle(result):
++    restored = result.events[-1]["restored"]
++    return None if restored is None else snapshot_cycles(result)[restored]
++
++
++@pytest.mark.parametrize("early", ["after_clear", "after_valid"])
++def test_auto_trim_before_the_wait_restores_an_invalid_snapshot(early):
++    # Set again at once, an event in the third interval goes back to the
++    # snapshot of the masked period. Set once the estimates are valid again,
++    # an event one interval later goes back two, to a snapshot taken before.
++    start = valid_again()
++    assert RULE_CLEAR < start < RULE_CLEAR + 4 * model.INTERVAL
++    if early == "after_clear":
++        auto_trim_at, event_at, restored_before = RULE_CLEAR + 100, 3 * model.INTERVAL + 50, RULE_CLEAR
++    else:
++        auto_trim_at, event_at, restored_before = start + model.INTERVAL, start + model.INTERVAL + RULE_EVENT_LAG, start
++    result = rule_run(auto_trim_at=auto_trim_at, event_at=event_at)
++    assert result.event_count == 1
++    assert restored_cycle(result) < restored_before
++    trims = last_state(result).trim[rule_sub_adcs()]
++    assert np.abs(trims).max() > 0
++
++
++def test_auto_trim_after_the_wait_keeps_the_trims():
++    start = valid_again()
++    later = start + RULE_WAIT
++    result = rule_run(auto_trim_at=later, event_at=later + RULE_EVENT_LAG)
++    assert result.event_count == 1
++    assert restored_cycle(result) >= start
++    assert not last_state(result).trim.any()
++
++    # the snapshot of the masked period is still in the list
++    kept = [snapshot_cycles(result)[k] for k, _ in result.slots]
++    assert min(kept) < RULE_CLEAR
 +
 +
 +# ----------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # ============================================================================
 --- /dev/null
 +++ b/tb/orr_mask_tb.sv
-@@ -0,0 +1,999 @@
+@@ -0,0 +1,1306 @@
 +// ============================================================================
 +// orr_mask_tb.sv    Freeze mask testbench of orr_top
 +// ============================================================================
@@ -59,6 +59,7 @@
 +  localparam logic [31:0] REG_FRZ_MASK = 32'h0000_010C;
 +
 +  localparam int LANE_CTRL    = 0;
++  localparam int LANE_TRIM_TH = 3;
 +  localparam int LANE_EST0_LO = 12;
 +  localparam int LANE_EST0_HI = 13;
 +
@@ -967,6 +968,310 @@
 +  endtask
 +
 +  // ==========================================================================
++  // Run: mask_window
++  // ==========================================================================
++
++  // A write of bit WINDOW_LANE against one clip of that lane. The clip is
++  // sent after core edge WINDOW_FIRST to WINDOW_LAST, counted from the first
++  // core edge after the hclk edge on which the slave raises its request, so
++  // that it reaches the deskew output around the load of the mask. Each
++  // trial starts from the reset state, restored by an event of RESET_LANE
++  // with snap_en at 0. The offset estimate tells a frozen clip from an
++  // accumulated one, and EVENTS tells an event.
++  localparam int WINDOW_LANE  = 5;
++  localparam int RESET_LANE   = 1;
++  localparam int WINDOW_FIRST = -14;
++  localparam int WINDOW_LAST  = -6;
++  localparam int WINDOW_SPLIT = 3;
++  localparam int TRIAL_READ   = 330;
++
++  localparam int SEEN_EVENT  = 0;
++  localparam int SEEN_FROZEN = 1;
++  localparam int SEEN_ADDED  = 2;
++
++  // The offset estimate lies on the sequence of the constant input
++  function automatic logic offset_on_sequence(input int sub_adc, input logic [15:0] value);
++    longint target;
++    longint estimate;
++    target   = (longint'(dc_code(sub_adc)) * BLOCK) >>> 4;
++    estimate = 0;
++    for (int n = 0; n < 64; n++) begin
++      if (value == estimate[15:0]) return 1'b1;
++      estimate = estimate + ((target - estimate) >>> 3);
++    end
++    return 1'b0;
++  endfunction
++
++  function automatic string seen_name(input int seen);
++    return seen == SEEN_EVENT ? "event" : (seen == SEEN_FROZEN ? "frozen" : "accumulated");
++  endfunction
++
++  task automatic window_trial(input logic setting, input logic rollback, input int offset, output int seen);
++    logic [31:0] events_before;
++    logic [31:0] events_after;
++    logic [31:0] estimate;
++    logic [7:0]  old_mask;
++    logic [7:0]  new_mask;
++    int          start;
++    realtime     write_edge;
++    realtime     request_edge;
++    realtime     clip_time;
++    int          request_core;
++
++    old_mask = setting ? 8'h00 : 8'h01 << WINDOW_LANE;
++    new_mask = setting ? 8'h01 << WINDOW_LANE : 8'h00;
++
++    // Old mask, reset state
++    reg_write(REG_FRZ_MASK, {24'd0, old_mask});
++    if (!rollback) reg_write(REG_CTRL, 32'h2);
++    clip_sample(2 * RESET_LANE);
++    start = core_cycles;
++    core_wait(40);
++    if (!rollback) reg_write(REG_CTRL, 32'h0);
++    reg_read(REG_EVENTS, events_before);
++
++    // The slave raises the request two hclk edges after the write starts.
++    // Both edges are set ahead, and a request edge within 20 ps of a core
++    // edge is skipped.
++    write_edge = last_hclk_edge + 8 * HCLK_PERIOD;
++    forever begin
++      request_edge = write_edge + 2 * HCLK_PERIOD;
++      request_core = int'($ceil(request_edge / core_period - 0.5));
++      if ((real'(request_core) + 0.5) * core_period - request_edge > 0.02
++          && request_edge - (real'(request_core) - 0.5) * core_period > 0.02) break;
++      write_edge += HCLK_PERIOD;
++    end
++    clip_time = (real'(request_core + offset) + 0.5) * core_period + 0.05;
++    fork
++      begin
++        #(write_edge + AHB_DRIVE - $realtime);
++        reg_write(REG_FRZ_MASK, {24'd0, new_mask});
++      end
++      begin
++        #(clip_time - $realtime);
++        clip_request[2 * WINDOW_LANE] = 1'b1;
++      end
++    join
++
++    // One block update after the reset state
++    wait (core_cycles >= start + TRIAL_READ);
++    reg_read(lane_reg(WINDOW_LANE, LANE_EST0_LO), estimate);
++    reg_read(REG_EVENTS, events_after);
++    if (events_after == events_before + 1) begin
++      seen = SEEN_EVENT;
++    end else if (events_after != events_before) begin
++      fail($sformatf("clip at offset %0d: EVENTS went from %0d to %0d", offset, events_before, events_after));
++      seen = SEEN_EVENT;
++    end else begin
++      seen = offset_on_sequence(2 * WINDOW_LANE, estimate[15:0]) ? SEEN_FROZEN : SEEN_ADDED;
++    end
++  endtask
++
++  // Offsets of a sweep, each with what the clip did
++  typedef int sweep_t [WINDOW_LAST - WINDOW_FIRST + 1];
++
++  task automatic window_sweep(input logic setting, input logic rollback, output sweep_t seen);
++    string line;
++    string action;
++    string state;
++    line   = "";
++    action = "clearing";
++    state  = "off";
++    if (setting) action = "setting";
++    if (rollback) state = "on";
++    for (int offset = WINDOW_FIRST; offset <= WINDOW_LAST; offset++) begin
++      window_trial(setting, rollback, offset, seen[offset - WINDOW_FIRST]);
++      line = {line, $sformatf(" %0d:%s", offset, seen_name(seen[offset - WINDOW_FIRST]))};
++    end
++    $display("mask write %s bit %0d, rollback %s:%s", action, WINDOW_LANE, state, line);
++  endtask
++
++  // First offset from which every trial saw the given result, after at
++  // least two that saw the other one, or -1000
++  function automatic int boundary(input sweep_t seen, input int from, input int earlier, input int later);
++    int first;
++    first = -1000;
++    for (int index = $size(seen) - 1; index >= from; index--) begin
++      if (seen[index] != later) break;
++      first = index;
++    end
++    if (first < from + 2 || first > $size(seen) - 2) return -1000;
++    for (int index = from; index < first; index++) begin
++      if (seen[index] != earlier) return -1000;
++    end
++    return first;
++  endfunction
++
++  task automatic run_mask_window();
++    sweep_t seen;
++    int     event_first;
++    int     freeze_first;
++    int     found;
++
++    clocks_go = 1'b1;
++    release_resets(1'b1);
++    reg_write(REG_CTRL, 32'h2);
++    wait_rise(0, "alignment");
++    core_wait(64);
++
++    // Setting the bit: event, then frozen without an event for WINDOW_SPLIT
++    // cycles, then accumulated
++    window_sweep(1'b1, 1'b1, seen);
++    event_first  = -1000;
++    freeze_first = -1000;
++    for (int index = 0; index < $size(seen); index++) begin
++      if (seen[index] != SEEN_EVENT) begin
++        event_first = index;
++        break;
++      end
++    end
++    if (event_first >= 2) begin
++      freeze_first = boundary(seen, event_first, SEEN_FROZEN, SEEN_ADDED);
++    end
++    if (event_first < 2 || freeze_first < 0 || freeze_first - event_first != WINDOW_SPLIT) begin
++      fail($sformatf("setting the bit: expected events, then %0d frozen clips with no event, then accumulated ones",
++                     WINDOW_SPLIT));
++    end
++
++    // Clearing it with rollback on: accumulated, then an event from the
++    // same offset as above
++    window_sweep(1'b0, 1'b1, seen);
++    found = boundary(seen, 0, SEEN_ADDED, SEEN_EVENT);
++    if (found != event_first) begin
++      fail($sformatf("clearing the bit: events start at offset %0d, expected %0d",
++                     found + WINDOW_FIRST, event_first + WINDOW_FIRST));
++    end
++
++    // Clearing it with rollback off: accumulated, then frozen from the
++    // freeze offset above
++    window_sweep(1'b0, 1'b0, seen);
++    found = boundary(seen, 0, SEEN_ADDED, SEEN_FROZEN);
++    if (found != freeze_first) begin
++      fail($sformatf("clearing the bit, rollback off: freezes start at offset %0d, expected %0d",
++                     found + WINDOW_FIRST, freeze_first + WINDOW_FIRST));
++    end
++    $display("mask write: event start takes the new value from offset %0d, freeze OR from offset %0d",
++             event_first + WINDOW_FIRST, freeze_first + WINDOW_FIRST);
++  endtask
++
++  // ==========================================================================
++  // Run: mask_trim
++  // ==========================================================================
++
++  // Bits 0, 3 and 7, with auto_trim cleared in lanes 6, 7, 0 and 1 and in
++  // lanes 2 to 4. Lanes 0 and 3 stick, then lanes 7 and 3, so that each
++  // skew estimate across the wrap passes TRIM_TH in turn. After the mask is
++  // cleared, auto_trim is set again in lanes 2 to 4 by the rule and an event
++  // of lane 5 rolls back. No trim may move at any time.
++  localparam int          RULE_LANE    = 3;
++  localparam int          RULE_WAIT    = 3 * 1024;
++  localparam int          RULE_LIMIT   = 12000;
++  localparam logic [19:0] RULE_TRIM_TH = 20'h04000;
++  localparam logic [19:0] WRAP_TRIM_TH = 20'h00400;
++
++  function automatic int magnitude(input int value);
++    return value < 0 ? -value : value;
++  endfunction
++
++  task automatic run_mask_trim();
++    logic [31:0] events_before;
++    logic [31:0] events_now;
++    int          valid_cycle;
++    int          largest;
++
++    clocks_go = 1'b1;
++    release_resets(1'b1);
++    reg_write(REG_CTRL, 32'h3);
++    for (int k = 0; k < 8; k++) begin
++      reg_write(lane_reg(k, LANE_CTRL), (k == 5) ? 32'h1 : 32'h0);
++      reg_write(lane_reg(k, LANE_TRIM_TH), (k >= 2 && k <= 4) ? RULE_TRIM_TH : WRAP_TRIM_TH);
++    end
++    reg_write(REG_FRZ_MASK, 32'h89);
++    wait_rise(0, "alignment");
++    trim_watch = 1'b1;
++    reg_read(REG_EVENTS, events_before);
++
++    // Lane 0 stuck: the skew of sub-ADC 15 passes TRIM_TH through the wrap
++    wait_lane_edge(0);
++    lane_stuck[0]         = 1'b1;
++    lane_stuck[RULE_LANE] = 1'b1;
++    core_wait(700);
++    read_state(15);
++    read_state(2);
++    if (magnitude(skew_of(15)) <= int'(WRAP_TRIM_TH) || magnitude(skew_of(2)) <= int'(WRAP_TRIM_TH)) begin
++      fail($sformatf("lane 0 stuck: skew of sub-ADCs 15 and 2 %0d and %0d, expected beyond TRIM_TH",
++                     skew_of(15), skew_of(2)));
++    end
++    $display("lane 0 stuck and masked: skew of sub-ADCs 15 and 2 %0d and %0d", skew_of(15), skew_of(2));
++
++    // Lane 7 stuck: the skew of sub-ADC 0 passes TRIM_TH through the wrap
++    wait_lane_edge(7);
++    lane_stuck[0] = 1'b0;
++    lane_stuck[7] = 1'b1;
++    core_wait(700);
++    read_state(0);
++    read_state(13);
++    if (magnitude(skew_of(0)) <= int'(WRAP_TRIM_TH) || magnitude(skew_of(13)) <= int'(WRAP_TRIM_TH)) begin
++      fail($sformatf("lane 7 stuck: skew of sub-ADCs 0 and 13 %0d and %0d, expected beyond TRIM_TH",
++                     skew_of(0), skew_of(13)));
++    end
++    $display("lane 7 stuck and masked: skew of sub-ADCs 0 and 13 %0d and %0d", skew_of(0), skew_of(13));
++
++    // Lanes released and the mask cleared
++    lane_stuck[7]         = 1'b0;
++    lane_stuck[RULE_LANE] = 1'b0;
++    core_wait(16);
++    reg_write(REG_FRZ_MASK, 32'h0);
++    reg_check(REG_EVENTS, events_before, "EVENTS with lanes 0, 3 and 7 stuck and masked");
++
++    // Rule, step 1: the skew estimates of sub-ADCs 5 to 8 back within TRIM_TH
++    valid_cycle = -1;
++    while (valid_cycle < 0 && core_cycles < RULE_LIMIT) begin
++      largest = 0;
++      for (int s = 2 * RULE_LANE - 1; s <= 2 * RULE_LANE + 2; s++) begin
++        read_state(s);
++        if (magnitude(skew_of(s)) > largest) largest = magnitude(skew_of(s));
++      end
++      if (largest <= int'(RULE_TRIM_TH)) begin
++        valid_cycle = core_cycles;
++      end else begin
++        core_wait(BLOCK / 2);
++      end
++    end
++    if (valid_cycle < 0) begin
++      fail("the skew estimates of sub-ADCs 5 to 8 never came back within TRIM_TH");
++      return;
++    end
++
++    // Step 2: three intervals with EVENTS unchanged, then auto_trim
++    wait (core_cycles >= valid_cycle + RULE_WAIT);
++    reg_check(REG_EVENTS, events_before, "EVENTS before auto_trim is set again");
++    for (int k = RULE_LANE - 1; k <= RULE_LANE + 1; k++) begin
++      reg_write(lane_reg(k, LANE_CTRL), 32'h1);
++    end
++
++    // An event of lane 5 restores a snapshot taken after the estimates were
++    // valid again, and no trim follows a masked one
++    clip_sample(10);
++    core_wait(3 * BLOCK + 64);
++    reg_read(REG_EVENTS, events_now);
++    if (events_now != events_before + 1) begin
++      fail($sformatf("clip of lane 5: EVENTS %0d, expected %0d", events_now, events_before + 1));
++    end
++    largest = 0;
++    for (int s = 2 * RULE_LANE - 1; s <= 2 * RULE_LANE + 2; s++) begin
++      read_state(s);
++      if (magnitude(skew_of(s)) > largest) largest = magnitude(skew_of(s));
++    end
++    if (largest > int'(RULE_TRIM_TH)) begin
++      fail($sformatf("after the rollback the largest skew of sub-ADCs 5 to 8 is %0d, beyond TRIM_TH", largest));
++    end
++    $display("auto_trim set again %0d cycles after the skew was valid at cycle %0d: rollback, largest skew %0d",
++             RULE_WAIT, valid_cycle, largest);
++    trim_watch = 1'b0;
++  endtask
++
++  // ==========================================================================
 +  // Run selection and watchdog
 +  // ==========================================================================
 +
@@ -997,6 +1302,8 @@
 +      "mask_regs":   run_mask_regs();
 +      "mask_lanes":  run_mask_lanes();
 +      "mask_events": run_mask_events();
++      "mask_window": run_mask_window();
++      "mask_trim":   run_mask_trim();
 +      default:       fail($sformatf("unknown run %s", test_name));
 +    endcase
 +    finish_run();

@@ -57,7 +57,8 @@ eco-model: eco-rtl
 # The locked bench (its patched copy) with the runs of the design file, and
 # the mask bench with the runs that sign-off takes as its extra bench
 ECO_BENCH     := $(ECO_BUILD)/bench
-ECO_MASK_RUNS := +test=mask_regs,+seed=1 +test=mask_lanes,+seed=2 +test=mask_events,+seed=3
+ECO_MASK_RUNS := +test=mask_regs,+seed=1 +test=mask_lanes,+seed=2 +test=mask_events,+seed=3 \
+                 +test=mask_window,+seed=4 +test=mask_trim,+seed=5
 ECO_MAIN_RUNS  = $(shell $(PYTHON) -c "import json; \
                    print(' '.join(run.replace(' ', ',') for run in json.load(open('$(ECO_DESIGN)'))['bench']['plusargs']))")
 ECO_PERIOD    := 0.909
@@ -83,7 +84,7 @@ eco-bench: $(ECO_BENCH)/orr_tb/obj/sim $(ECO_BENCH)/orr_mask_tb/obj/sim
 	        if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -qE "^(BENCH FAIL|ERROR)" $$log; then \
 	            echo "eco-bench: PASS $$name"; else echo "eco-bench: FAIL $$name"; fi' sh RUN \
 	    | sort | tee $(ECO_BENCH)/runs/summary.txt
-	@grep -h -E '^(masked lane|lane [0-7] stuck|mask write)' $(ECO_BENCH)/runs/orr_mask_tb.*.log
+	@grep -h -E '^(masked lane|lane [0-7] stuck|mask write|auto_trim set)' $(ECO_BENCH)/runs/orr_mask_tb.*.log
 	@if grep -q 'FAIL' $(ECO_BENCH)/runs/summary.txt \
 	    || [ $$(grep -c PASS $(ECO_BENCH)/runs/summary.txt) -ne $(words $(ECO_MAIN_RUNS) $(ECO_MASK_RUNS)) ]; then \
 	    echo "eco-bench: FAIL"; exit 1; fi

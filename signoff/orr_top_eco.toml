@@ -35,7 +35,8 @@ reason = "ECO 1.2.1 is a metal-only change on spare cells"
 [[extra_bench]]
 top       = "orr_mask_tb"
 files     = ["build/eco/src/tb/models/fakeram7_64x256.sv", "build/eco/src/tb/orr_mask_tb.sv"]
-plusargs  = ["+test=mask_regs +seed=1", "+test=mask_lanes +seed=2", "+test=mask_events +seed=3"]
+plusargs  = ["+test=mask_regs +seed=1", "+test=mask_lanes +seed=2", "+test=mask_events +seed=3",
+             "+test=mask_window +seed=4", "+test=mask_trim +seed=5"]
 timescale = "1ns/1ps"
 
 # ============================================================================
