@@ -228,6 +228,8 @@ MASK_DIR       := $(CHECKS)/mask_paths
 MASK_RUNS      := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(MASK_DIR)/$(mode)_$(corner).txt))
 MASK_MARGIN_PS ?= 40
 MASK_EVENT_NET ?= u_snap.clipped
+MASK_FLOPS     ?=
+CLIP_FLOPS     ?=
 
 # One session for each mode and corner, on the top's sign-off netlist and
 # parasitics with the lane views
@@ -237,6 +239,7 @@ $(MASK_DIR)/%.txt: FORCE
 	    LIB_FILES='$(call kit_libs,$(call flat_corner,$*)) $(CHECK_SRAM_LIB) $(call CHECK_LANE_LIB,$(call flat_corner,$*))' \
 	    TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF_$(call flat_corner,$*)) \
 	    SDC_FILE=constraints/orr_top_$(call flat_mode,$*).sdc EVENT_NET=$(MASK_EVENT_NET) OUT_FILE=$@ \
+	    MASK_FLOPS='$(MASK_FLOPS)' CLIP_FLOPS='$(CLIP_FLOPS)' \
 	    $(STA) -no_init -exit scripts/mask_paths.tcl > $(MASK_DIR)/$*.log 2>&1
 
 $(CHECKS)/mask_paths.rst: $(MASK_RUNS) FORCE
@@ -248,7 +251,7 @@ check-mask-paths: $(CHECKS)/mask_paths.rst
 	$(call require_tool,$(STA))
 	@failed=0; for run in $(MASK_RUNS); do \
 	    log=$(MASK_DIR)/$$(basename $$run .txt).log; \
-	    if grep -q 'mask_paths: FAIL' $$log || [ $$(grep -c '^path ' $$run 2>/dev/null) -ne 6 ]; then \
+	    if grep -q 'mask_paths: FAIL' $$log || [ $$(grep -c '^path ' $$run 2>/dev/null) -ne "$$(sed -n 's/^groups //p' $$run 2>/dev/null)" ]; then \
 	        failed=1; grep -h 'mask_paths: FAIL' $$log || tail -5 $$log; echo "$@: FAIL $$(basename $$run .txt)"; fi; \
 	done; \
 	grep -h 'mask_paths: ' $(MASK_DIR)/table.log; \

@@ -159,7 +159,9 @@ ECO_CHECKS := $(BUILD)/checks_eco
 eco-checks: eco-rtl
 	$(MAKE) --no-print-directory -k checks CHECKS=$(ECO_CHECKS) CHECK_TOP_RTL='$(ECO_TOP_RTL)' \
 	    CHECK_TOP_DEF=$(ECO_FINAL) CHECK_TOP_FINAL=$(SIGNOFF_OUT)/orr_top_eco \
-	    RESTART_TOP_NETLIST=$(ECO_BUILD)/final/orr_top.v MASK_MARGIN_PS=0
+	    RESTART_TOP_NETLIST=$(ECO_BUILD)/final/orr_top.v MASK_MARGIN_PS=0 \
+	    MASK_FLOPS='$(shell sed -n 's/^mask_flops //p' $(ECO_BUILD)/route/flops.txt 2>/dev/null)' \
+	    CLIP_FLOPS='$(shell sed -n 's/^clip_flops //p' $(ECO_BUILD)/route/flops.txt 2>/dev/null)'
 
 # ============================================================================
 # Changed nets

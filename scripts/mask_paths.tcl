@@ -48,6 +48,8 @@ if {[env_or MASK_TABLE ""] ne ""} {
         }
         lappend rows [list $group $mode $corner $setup $hold $endpoint]
         incr count
+      } elseif {[regexp {^groups (\d+)$} $line -> expected]} {
+        set groups_of($file) $expected
       } elseif {[string match "path *" $line]} {
         fail "$file: unparsed line: $line"
       }
@@ -55,6 +57,8 @@ if {[env_or MASK_TABLE ""] ne ""} {
     close $channel
     if {$count == 0} {
       fail "$file holds no path"
+    } elseif {![info exists groups_of($file)] || $groups_of($file) != $count} {
+      fail "$file holds $count groups, not the number that its session named"
     }
   }
 
@@ -188,13 +192,43 @@ proc worst {group args} {
                  $group $::mode $::corner $setup_slack $hold_slack $endpoint]
 }
 
+# An ECO names its mask flops and clip-stage flops, whose paths join the
+# table
+proc flop_pins {names pin} {
+  set pins {}
+  foreach name $names {
+    set found [get_pins -quiet "$name/$pin"]
+    if {[llength $found] != 1} {
+      fail "no pin $name/$pin"
+      continue
+    }
+    lappend pins $found
+  }
+  return $pins
+}
+set mask_flops [env_or MASK_FLOPS ""]
+set clip_flops [env_or CLIP_FLOPS ""]
+
 set out [open $::env(OUT_FILE) w]
+set groups 6
 worst freeze_from_frz_req -from $frz_req -to $freeze
 worst freeze_from_event   -through $clipped -to $freeze
 worst sram_staging        -through $clipped -to $staging
 worst event_slot_gates    -through $clipped -to $gates
 worst event_all           -through $clipped
 worst register_read_data  -to $read_data
+if {[llength $mask_flops]} {
+  worst mask_next_value -to [flop_pins $mask_flops D]
+  worst mask_fanout     -from [flop_pins $mask_flops CLK]
+  incr groups 2
+}
+if {[llength $clip_flops]} {
+  worst asm_clip_data         -to [data_pins {u_assemble.asm_clip*}]
+  worst clip_stage_data       -to [flop_pins $clip_flops D]
+  worst clip_stage_to_enables -from [flop_pins $clip_flops CLK]
+  incr groups 3
+}
+puts $out "groups $groups"
 close $out
 
 set channel [open $::env(OUT_FILE) r]

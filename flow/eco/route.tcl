@@ -45,6 +45,13 @@ foreach net $changed_nets {
 }
 close $report
 
+# The mask's flops and the clip-stage flops, whose paths the ECO's checks
+# report
+set report [open $::env(ECO_REPORTS)/flops.txt w]
+puts $report "mask_flops $eco_mask_flops"
+puts $report "clip_flops $eco_clip_flops"
+close $report
+
 global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/congestion.rpt
 
 detailed_route -output_drc $::env(ECO_REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
