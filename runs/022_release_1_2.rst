@@ -79,7 +79,8 @@ The slack of every mode and corner against 1.1 is in
 sign-off folders are gone, so its column is read from the committed 1.1
 tables. The margins for the freeze mask (at least 40 ps of setup at SS) are
 met on every group of paths, with 62.2 ps the least, on the register read
-data (``runs/mask_paths/orr_top_T43.rst``).
+data (``runs/mask_paths/orr_top_T43.rst``). The check then took the first
+path group of each search; sorted by slack it reads 61.9 ps (record 025).
 
 4. Surviving mutants
 ====================

@@ -175,14 +175,14 @@ if {[llength $failures]} {
 # One row a group: the worst path of each kind. A search frees the paths of
 # the one before, so each path is read before the next search.
 proc worst {group args} {
-  set setup [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+  set setup [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$args]
   if {[llength $setup] == 0} {
     fail "$group: no timed setup path"
     return
   }
   set setup_slack [get_property [lindex $setup 0] slack]
   set endpoint    [get_full_name [get_property [lindex $setup 0] endpoint]]
-  set hold [find_timing_paths -path_delay min -group_path_count 1 {*}$args]
+  set hold [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack {*}$args]
   if {[llength $hold] == 0} {
     fail "$group: no timed hold path"
     return
