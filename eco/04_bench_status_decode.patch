@@ -3,7 +3,7 @@
 # ============================================================================
 --- a/tb/orr_tb.sv
 +++ b/tb/orr_tb.sv
-@@ -1568,7 +1568,7 @@
+@@ -1572,7 +1572,7 @@
      // Errors
      expect_error(32'h0000_0010, 1'b0, 3'd2);
      expect_error(32'h0000_00FC, 1'b1, 3'd2);

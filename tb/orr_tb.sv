@@ -229,6 +229,7 @@ module orr_tb;
   int           stim_mode    = STIM_ZERO;
   int           stim_base    = 0;
   logic [11:0]  dc_code      = '0;
+  int           dc_clip      = -1;
   logic         end_armed    = 1'b0;
 
   logic [31:0]  meta  [16];
@@ -252,6 +253,9 @@ module orr_tb;
         return {cycle % MARKER_PERIOD == 0, stream_code(cycle, 2 * lane + 1), stream_code(cycle, 2 * lane)};
       end
       STIM_DC: begin
+        if (cycle == dc_clip) begin
+          return {cycle % MARKER_PERIOD == 0, 12'h7FF, 12'h7FF};
+        end
         return {cycle % MARKER_PERIOD == 0, dc_code, dc_code};
       end
       STIM_CASE: begin
@@ -1708,6 +1712,69 @@ module orr_tb;
       fail("valid outputs during DC traffic differ from the DC code");
     end
     check_counters(1, "at the end");
+    check_dc_restore();
+  endtask
+
+  // Rollback to a DC snapshot with zero upper beats: a code below 1,024
+  // keeps the power estimate under bit 16, and skew and trim stay 0. Only
+  // one stream cycle is clipped, because an event nine cycles after the last
+  // reaches the lanes while the previous load still holds the restore line.
+  // Rollback is then switched off and a full-scale input freezes the
+  // estimators long before their next block update.
+  task automatic check_dc_restore();
+    logic [31:0] data;
+    logic [31:0] words [8][4];
+    int          rises_before;
+
+    // Core reset in mid-traffic
+    rises_before = rises;
+    fork
+      core_reset_pulse(16);
+      begin
+        @(negedge core_rst_n);
+        dc_code = 12'sd300;
+      end
+    join
+    wait_rise(rises_before, 400, "realignment after the core reset in DC traffic");
+
+    // Three snapshots, the oldest two intervals back
+    wait (out_index == 3 * 1024 + 100);
+    reg_read(REG_STATUS, data);
+    if (data[14:8] != 7'd3 || data[1:0] != 2'b01) begin
+      fail($sformatf("STATUS 0x%08h before the DC rollback: expected 3 valid slots", data));
+    end
+
+    // One event, then freeze
+    dc_clip = newest_lane_cycle() + 8;
+    wait (lane_cycle[0] == dc_clip + 40);
+    reg_write(REG_CTRL, 32'h0);
+    repeat (8) @(posedge core_clk);
+    dc_code = 12'h7FF;
+    repeat (40) @(posedge core_clk);
+    reg_check(REG_EVENTS, 32'h1, "EVENTS after one clipped DC cycle");
+
+    // Restored states
+    for (int k = 0; k < 8; k++) begin
+      for (int r = 0; r < 4; r++) begin
+        reg_read(lane_reg(k, LANE_EST0_LO + r), words[k][r]);
+      end
+    end
+    if (words[0][0] == '0 || words[0][1] != '0 || words[0][2] != words[0][0] || words[0][3] != '0) begin
+      fail($sformatf("lane 0 restored DC state 0x%08h_%08h 0x%08h_%08h: expected equal low words, not 0, and 0 high words",
+                     words[0][1], words[0][0], words[0][3], words[0][2]));
+    end
+    for (int k = 1; k < 8; k++) begin
+      for (int r = 0; r < 4; r++) begin
+        if (words[k][r] != words[0][r]) begin
+          fail($sformatf("lane %0d EST register %0d after the DC rollback: 0x%08h, lane 0 has 0x%08h",
+                         k, LANE_EST0_LO + r, words[k][r], words[0][r]));
+        end
+      end
+    end
+    $display("DC rollback: lane 0 restored low words 0x%08h", words[0][0]);
+    dc_code = 12'sd300;
+    check_dc_state(0, 0, words[0][0], words[0][1]);
+    reg_write(REG_CTRL, 32'h3);
   endtask
 
   // Every valid output sample equals the DC code
@@ -1989,7 +2056,7 @@ module orr_tb;
       "restart":    limit_us = 12.0;
       "reset_all":  limit_us = 30.0;
       "rollback":   limit_us = 30.0;
-      "regs":       limit_us = 40.0;
+      "regs":       limit_us = 50.0;
       "long_run":   limit_us = 100.0;
       default:      limit_us = 20.0;
     endcase
