@@ -11,6 +11,17 @@ def   = "build/lane/final/orr_lane.def"
 gds   = "build/lane/final/orr_lane.gds"
 
 # ============================================================================
+# Lane port bench
+# ============================================================================
+
+# The north ports around core resets, which the top bench cannot see
+[[extra_bench]]
+top       = "lane_ports_tb"
+files     = ["tb/lane_ports_tb.sv"]
+plusargs  = ["+seed=1", "+seed=2", "+seed=3 +verilator+rand+reset+2"]
+timescale = "1ns/1ps"
+
+# ============================================================================
 # Modes
 # ============================================================================
 
