@@ -321,3 +321,46 @@ and the cost of the cures through it.
      - medium
      - Release 1.2 holds at least 40 ps of setup at SS on these paths and reports them before the ECO.
      - ``make check-mask-paths`` on release 1.2 (``runs/mask_paths/``), the ECO's whole sign-off run
+
+8. Review of the third mapping of ECO 1.2.1
+===========================================
+
+After two mappings of the freeze mask missed timing, the plan for a third
+was reviewed in the same way, working a lane stuck through a clear of its
+bit, the wrapped neighbours of lanes 0 and 7, and the margins of the
+pre-route estimate through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - Snapshots taken under the mask come back after it is cleared: bit 3 set with lane 3 clipping, cleared with ``auto_trim`` set again at once in lanes 2 to 4, and a later event of lane 0 restores a slot written under the mask, so the trims of sub-ADCs 5 to 8 follow the masked period's estimates.
+     - high
+     - Specification section 14.2: after clearing bit K, software sets ``auto_trim`` again in lanes K-1 to K+1 only once the skew estimates of sub-ADCs 2K-1 to 2K+2 are back within ``TRIM_TH`` and three snapshot intervals have passed with ``EVENTS`` unchanged.
+     - ECO mask bench run ``mask_trim`` (bit 3 set with lane 3 stuck, cleared, the stated wait, an event from lane 5, no trim moves), model tests ``test_auto_trim_before_the_wait_restores_an_invalid_snapshot`` and ``test_auto_trim_after_the_wait_keeps_the_trims``
+   * - R24
+     - Neighbours wrap around: masking lane 7 without the modulo leaves sub-ADC 0 trimming on the dead sample 15, and masking lane 0 leaves sub-ADC 15.
+     - high
+     - Indices modulo 16 and 8 in the specification (section 14.2).
+     - ECO mask bench run ``mask_trim`` (``FRZ_MASK`` = 0x89 with lanes 0 and 7 stuck in turn: the trims of sub-ADCs 15 and 0 do not move, ``EVENTS`` unchanged)
+   * - R25
+     - A pre-route check that routes any mapping with positive estimated slack is weaker than the release's repair margins and ignores slew, on which E2 missed at 16 pins.
+     - high
+     - ``make eco-estimate`` requires the top flow's repair margins (20 ps setup at SS, 10 ps hold at FF in both modes) in every group and over the whole top, and no slew, capacitance or fanout limit broken; the layout stage runs only after it passes.
+     - The estimate on E2's mapping (setup -119.1 ps, 16 slew pins, against sign-off's -66.6 ps and 16 pins) and on E3 beside E3's sign-off figures (run record 025)
+   * - R26
+     - A multicycle constraint on the read data endpoints also covers the top's own status sources, such as ``EVENTS``, which can change in the cycle before capture, so a torn read passes timing.
+     - medium
+     - No multicycle constraint was written: every path of the mapping meets one cycle.
+     - The ECO's sign-off slack on the read data at one cycle (``check-mask-paths``: 44.1 ps at SS, run E3b)
+   * - R27
+     - The clip-stage flops change two groups called unchanged: the launch of the gate enables (new flops on their own clock leaves, x1 outputs, more wire) and the lane-to-top net into ``asm_clip``, which gains the AND's load.
+     - medium
+     - Each clip-stage flop has a clock no later than its ``asm_clip`` register's, both arrivals reported; both groups are in the estimate and in the ECO's mask path check.
+     - Arrival table of run record 025; ``check-mask-paths`` on E3b: clip stage to enables 112.0 ps (T43 93.9 ps from ``asm_clip``), ``asm_clip`` data 212.3 ps at SS

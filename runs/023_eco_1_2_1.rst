@@ -101,8 +101,10 @@ came from up to 45 um away, with x1 spares driving its nets. Two other
 mappings (the lanes' ORs or the whole event OR at the event detection)
 gave -139 ps and worse by the flow's extraction and were dropped. Closing
 the ECO needs spare hubs sized and placed for this mapping in the base,
-which is a new release, not a metal-only change. Both misses stand in
-``signoff/pending``.
+which is a new release, not a metal-only change. Both misses stood in
+``signoff/pending``. That judgement was wrong: a third mapping on the same
+base, which keeps its gates out of the two tightest groups, closed the ECO
+(record 025).
 
 4. Not checked
 ==============

@@ -131,6 +131,10 @@ E1   2026-12-24 03:44  03f53bb    top    ECO 1.2.1 on T43, whole           -280.
                                          sign-off
 E2   2026-12-24 04:12  4799c48    top    ECO 1.2.1, mask flops by the      -66.6     -571     +4.4         -         0    90 spares, 197 nets
                                          event detection, whole sign-off
+E3a  2026-12-24 07:16  (d9ecac2)  top    ECO 1.2.1, mask at the clip       +35.4     0        -40.6        -         0    127 spares, 255 nets
+                                         stage, hold missed in shift
+E3b  2026-12-24 07:30  d9ecac2    top    ECO 1.2.1, E3a with the payload   +34.7     0        +12.6        -         0    142 spares, 272 nets
+                                         taken behind hold buffers
 ===  ================  =========  =====  ================================  ========  =======  ===========  ========  ===  ===========================
 
 The synthesis slack of L1 and L2 is the synthesis estimate. L3 had about
@@ -165,8 +169,8 @@ T31 to T34 ran release 1.1 (b9566b2) with the router's crosstalk cures
 on, and T33 and T34 also with routing blockages over part of the lanes
 (record 021). T35 to T39 ran earlier forms of the cure script that commit
 a66ca71 holds. Their WNS and hold are the flow's figures on its own
-extraction; L24, T43, E1 and E2 give sign-off's.
-E runs are ECOs on a routed top (record 023).
+extraction; L24, T43 and E1 to E3b give sign-off's.
+E runs are ECOs on a routed top (records 023 and 025).
 
 2. Records
 ==========
@@ -202,6 +206,8 @@ Record                                   Runs        Subject
                                          L23, L24    lanes, cures by class
 ``022_release_1_2.rst``                  L24, T43    release 1.2: spares, lane hold margins, sign-off
 ``023_eco_1_2_1.rst``                    E1, E2      ECO 1.2.1, the freeze mask on spare cells
+``024_mutant_tests.rst``                 bench       tests for the surviving mutants of release 1.2
+``025_eco_third_mapping.rst``            E3a, E3b    ECO 1.2.1 at the clip stage, estimate before routing
 =======================================  ==========  ====================================================
 
 The RTL is frozen at commit e51b4ce, which adds the top's clock gates of

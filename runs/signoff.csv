@@ -42,11 +42,11 @@ orr_top_eco,core_area_um2,19971.8
 orr_top_eco,die_area_um2,45470.2
 orr_top_eco,excepted_endpoints,1430
 orr_top_eco,exceptions,22
-orr_top_eco,hold_slack_ns,0.004376
+orr_top_eco,hold_slack_ns,0.012604
 orr_top_eco,max_delays_ns,11.609
 orr_top_eco,period_ns,0.909
-orr_top_eco,power_mw,83.1762
-orr_top_eco,setup_slack_ns,-0.066591
-orr_top_eco,synth_cells,30525
-orr_top_eco,timed_endpoints,35870
-orr_top_eco,wire_length_um,401136
+orr_top_eco,power_mw,83.1723
+orr_top_eco,setup_slack_ns,0.034701
+orr_top_eco,synth_cells,30513
+orr_top_eco,timed_endpoints,35902
+orr_top_eco,wire_length_um,399519
