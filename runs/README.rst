@@ -235,3 +235,8 @@ gives SIGNOFF OPEN on those two rows and on its slack and slew misses
 reproduced L24, T43 and E2 to the last digit of their figures; its ECO run
 ended SIGNOFF FAIL on ``record`` alone, because E2's row was committed
 after 4799c48 (in 629d5ed).
+ECO 1.2.1's third mapping, run E3b, gives SIGNOFF OPEN on the top's two
+rows alone (record 025). The whole runs of L24, T43 and E3b on the bench
+of record 024 were recorded, and ``make signoff`` from a clean checkout of
+commit 9f3085e repeated all three to the last digit, with ``record``
+passing at every level.
