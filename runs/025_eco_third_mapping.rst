@@ -314,6 +314,13 @@ design's twelve runs and the five mask runs (``mask_window`` and
 of all mutants and 90% of control), gate simulation passed 24 items, and
 DRC passed.
 
+The verdict lines of the clean-checkout run of ``make signoff`` at commit
+9f3085e::
+
+   SIGNOFF PASS orr_lane: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+   SIGNOFF OPEN orr_top (not signed off): 28 passed; open: parasitics, electrical; not applicable: lock, frozen, antenna, faults
+   SIGNOFF OPEN orr_top_eco (not signed off): 28 passed; open: parasitics, electrical; not applicable: lock, antenna, rebuilt, faults
+
 8. Not checked
 ==============
 
