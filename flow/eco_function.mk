@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_function.mk    Patched sources and function checks of ECO 1.2.1
+# eco_function.mk    Patched sources and function checks of the ECOs
 # ============================================================================
 
 # Included by the root Makefile after flow/checks.mk, whose VERILATOR,
@@ -9,13 +9,26 @@
 # ECO_TOP_RTL is the patched RTL and ECO_RTL_STAMP the file that marks the
 # copy as made, for the layout stage of the ECO.
 
+# ECO selects the change: 1.2.1 on the release's top, or 1.2.2 on the
+# layout of 1.2.1, whose patches come after those of 1.2.1
+ECO ?= 1.2.1
+
+ifeq ($(ECO),1.2.1)
 ECO_BUILD     := $(BUILD)/eco
-ECO_SRC       := $(ECO_BUILD)/src
 ECO_DESIGN    := designs/orr_top_eco.json
 ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+else ifeq ($(ECO),1.2.2)
+ECO_BUILD     := $(BUILD)/eco2
+ECO_DESIGN    := designs/orr_top_eco2.json
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/1.2.2/*.patch))
+else
+$(error ECO is 1.2.1 or 1.2.2, not $(ECO))
+endif
+
+ECO_SRC       := $(ECO_BUILD)/src
 ECO_SOURCES    = $(shell find rtl model tb tests -type f -not -path '*/__pycache__/*' | sort)
 ECO_RTL_STAMP := $(ECO_SRC)/patches.log
-ECO_TOP_RTL    = $(patsubst build/eco/src/%,$(ECO_SRC)/%,$(call design_files,$(ECO_DESIGN)))
+ECO_TOP_RTL    = $(patsubst build/$(notdir $(ECO_BUILD))/src/%,$(ECO_SRC)/%,$(call design_files,$(ECO_DESIGN)))
 
 .PHONY: eco-rtl eco-model eco-bench
 
