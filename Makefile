@@ -403,14 +403,21 @@ include flow/eco.mk
 
 top: route-top
 
-# Sign-off of every level, lane first because the top reads its verdict,
-# then the project's own checks, then ECO 1.2.1 on the release's top and the
-# same checks on it. Every step runs, and the target fails at the end if any
-# of them failed.
-SIGNOFF_STEPS := "signoff run signoff/orr_lane.toml" "signoff run signoff/orr_top.toml" "$(MAKE) -k checks" \
-                 "signoff run signoff/orr_top_eco.toml" "$(MAKE) -k eco-checks"
+# ECO 1.2.2 is made on the layout of ECO 1.2.1, in a make of its own
+.PHONY: eco2
 
-signoff: all views eco eco-rtl
+eco2: eco eco-rtl
+	$(MAKE) --no-print-directory ECO=1.2.2 eco eco-rtl
+
+# Sign-off of every level, lane first because the top reads its verdict,
+# then the project's own checks, then ECO 1.2.1 on the release's top and
+# ECO 1.2.2 on that, each with the same checks. Every step runs, and the
+# target fails at the end if any of them failed.
+SIGNOFF_STEPS := "signoff run signoff/orr_lane.toml" "signoff run signoff/orr_top.toml" "$(MAKE) -k checks" \
+                 "signoff run signoff/orr_top_eco.toml" "$(MAKE) -k eco-checks" \
+                 "signoff run signoff/orr_top_eco2.toml" "$(MAKE) -k ECO=1.2.2 eco-checks"
+
+signoff: all views eco eco-rtl eco2
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	    echo "== $$step"; $$step || failed=1; \
 	done; \

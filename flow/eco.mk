@@ -1,19 +1,32 @@
 # ============================================================================
-# eco.mk    ECO 1.2.1 on the routed top of release 1.2
+# eco.mk    Metal-only ECOs on the routed top of release 1.2
 # ============================================================================
 
 # Included by the root Makefile after flow/top/top.mk, flow/views.mk and
-# flow/eco_function.mk, whose ECO_BUILD, ECO_TOP_RTL and ECO_RTL_STAMP it
-# uses. The frozen design is built as always; the ECO
-# reads its routed top and changes only the wiring.
+# flow/eco_function.mk, whose ECO, ECO_BUILD, ECO_TOP_RTL and ECO_RTL_STAMP
+# it uses. The frozen design is built as always; ECO 1.2.1 reads its routed
+# top and ECO 1.2.2 the routed top of ECO 1.2.1, and each changes only the
+# wiring. make ECO=1.2.2 eco needs ECO 1.2.1's layout, which make eco builds.
 
 ECO_ORFS    := $(ECO_BUILD)/orfs
 ECO_RESULTS := $(ECO_ORFS)/results/asap7/orr_top/base
 ECO_NETLIST := $(ECO_BUILD)/synth/orr_top.v
 ECO_FINAL   := $(ECO_BUILD)/final/orr_top.def
 ECO_SCRIPT  := flow/eco/route.tcl
-ECO_MAPPING := flow/eco/frz_mask.tcl
-ECO_BASE    := $(TOP_BUILD)/final
+
+ifeq ($(ECO),1.2.1)
+ECO_MAPPING   := flow/eco/frz_mask.tcl
+ECO_BASE      := $(TOP_BUILD)/final
+ECO_CONFIG    := orr_top_eco
+ECO_REGISTERS :=
+else
+ECO_MAPPING   := flow/eco/rearm.tcl
+ECO_BASE      := $(BUILD)/eco/final
+ECO_CONFIG    := orr_top_eco2
+ECO_REGISTERS := u_snap.roll_phase* u_snap.rollback_busy*
+endif
+
+ECO_BASE_DEF := $(ECO_BASE)/orr_top.def
 
 ORFS_ECO = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/top/config.mk WORK_HOME=$(ECO_ORFS) \
            PROJECT_DIR=$(PROJECT_DIR) TOP_BUILD=$(TOP_BUILD) LANE_BUILD=$(LANE_BUILD) LANE_VIEWS=$(TOP_LANE_VIEWS) \
@@ -68,16 +81,16 @@ eco_estimate_name = $(ECO_ESTIMATE)/$(notdir $(1:.tcl=))_$(2)_$(3)_$(4)
 eco_estimate_run = BASE_ODB=$(ECO_BASE)/orr_top.odb BASE_SPEF=$(ECO_BASE_SPEF) SDC_FILE=constraints/orr_top_$(5).sdc \
                    ECO_PLAN=$(ECO_ESTIMATE)/$(notdir $(1:.tcl=.plan)) \
                    LIB_FILES='$(6)' ECO_MAPPING=$(1) EVENT_NET=$(2) CHECK=$(3) CORNER=$(4) MODE=$(5) MARGIN_PS=$(7) \
-                   ECO_THREADS=$(TOP_THREADS) OUT_FILE=$(call eco_estimate_name,$(1),$(3),$(4),$(5)).rst \
+                   GROUP_REGISTERS='$(ECO_REGISTERS)' ECO_THREADS=$(TOP_THREADS) OUT_FILE=$(call eco_estimate_name,$(1),$(3),$(4),$(5)).rst \
                    $(ROUTER_RUN) scripts/eco_estimate.tcl > $(call eco_estimate_name,$(1),$(3),$(4),$(5)).log 2>&1; \
                    status=$$?; cat $(call eco_estimate_name,$(1),$(3),$(4),$(5)).rst 2>/dev/null; echo; \
                    grep -E '^eco_estimate: ' $(call eco_estimate_name,$(1),$(3),$(4),$(5)).log || status=1; \
                    [ $$status -eq 0 ] || failed=1
 
-# $(call eco_estimate,MAPPING,EVENT_NET): setup at SS in the functional
-# mode against the setup repair margin, hold at FF in both modes against
-# the hold repair margin. The first session writes the mapping's plan,
-# which the others and the layout session read.
+# $(call eco_estimate,MAPPING,EVENT_NET): setup at SS against the setup
+# repair margin and hold at FF against the hold repair margin, each in both
+# modes. The first session writes the mapping's plan, which the others and
+# the layout session read.
 define eco_estimate
 	$(call require_files,$(ECO_BASE)/orr_top.odb $(ECO_BASE_SPEF) $(1))
 	@test -n "$(ECO_SETUP_MARGIN_PS)" -a -n "$(ECO_HOLD_MARGIN_PS)" \
@@ -85,6 +98,7 @@ define eco_estimate
 	mkdir -p $(ECO_ESTIMATE) && rm -f $(ECO_ESTIMATE)/$(notdir $(1:.tcl=.plan))
 	failed=0; \
 	$(call eco_estimate_run,$(1),$(2),setup,SS,func,$(ECO_SS_LIBS),$(ECO_SETUP_MARGIN_PS)); \
+	$(call eco_estimate_run,$(1),$(2),setup,SS,shift,$(ECO_SS_LIBS),$(ECO_SETUP_MARGIN_PS)); \
 	$(call eco_estimate_run,$(1),$(2),hold,FF,func,$(ECO_FF_LIBS),$(ECO_HOLD_MARGIN_PS)); \
 	$(call eco_estimate_run,$(1),$(2),hold,FF,shift,$(ECO_FF_LIBS),$(ECO_HOLD_MARGIN_PS)); \
 	exit $$failed
@@ -93,7 +107,7 @@ endef
 # The layout stage below needs this mark, which only a passing estimate of
 # the mapping writes
 $(ECO_ESTIMATE)/$(notdir $(ECO_MAPPING:.tcl=.pass)): NUM_CORES = $(TOP_THREADS)
-$(ECO_ESTIMATE)/$(notdir $(ECO_MAPPING:.tcl=.pass)): $(TOP_FINAL) $(ECO_MAPPING) scripts/eco_estimate.tcl flow/eco.mk
+$(ECO_ESTIMATE)/$(notdir $(ECO_MAPPING:.tcl=.pass)): $(ECO_BASE_DEF) $(ECO_MAPPING) scripts/eco_estimate.tcl flow/eco.mk
 	$(call eco_estimate,$(ECO_MAPPING),u_snap.clipped)
 	touch $@
 
@@ -105,7 +119,7 @@ eco-estimate:
 # Metal-only change
 # ============================================================================
 
-$(ECO_BUILD)/stamps/route: $(TOP_FINAL) FORCE
+$(ECO_BUILD)/stamps/route: $(ECO_BASE_DEF) FORCE
 	$(call write_stamp,$(ECO_BASE)/orr_top.odb $(ECO_BASE)/orr_top.sdc $(ECO_BASE_SPEF) $(ECO_SCRIPT) $(ECO_MAPPING) \
 	       $(TOP_ROUTE_FLOW) $(TOP_SDC_FUNC) $(wildcard $(LANE_BUILD)/final/orr_lane.gds) flow/top/image.tcl \
 	       flow/eco.mk tools/flow.mk)
@@ -151,17 +165,19 @@ eco-views: $(ECO_FINAL)
 
 # The checks of the release, on the patched RTL, the ECO's layout and its
 # sign-off results. The mask's paths there must meet timing; the margin
-# that the release kept for them is spent.
-ECO_CHECKS := $(BUILD)/checks_eco
+# that the release kept for them is spent. The mask and clip-stage flops
+# are those that ECO 1.2.1 took.
+ECO_CHECKS := $(BUILD)/checks_$(ECO_CONFIG:orr_top_%=%)
+ECO_FLOPS  := $(BUILD)/eco/route/flops.txt
 
 .PHONY: eco-checks
 
 eco-checks: eco-rtl
 	$(MAKE) --no-print-directory -k checks CHECKS=$(ECO_CHECKS) CHECK_TOP_RTL='$(ECO_TOP_RTL)' \
-	    CHECK_TOP_DEF=$(ECO_FINAL) CHECK_TOP_FINAL=$(SIGNOFF_OUT)/orr_top_eco \
+	    CHECK_TOP_DEF=$(ECO_FINAL) CHECK_TOP_FINAL=$(SIGNOFF_OUT)/$(ECO_CONFIG) \
 	    RESTART_TOP_NETLIST=$(ECO_BUILD)/final/orr_top.v MASK_MARGIN_PS=0 \
-	    MASK_FLOPS='$(shell sed -n 's/^mask_flops //p' $(ECO_BUILD)/route/flops.txt 2>/dev/null)' \
-	    CLIP_FLOPS='$(shell sed -n 's/^clip_flops //p' $(ECO_BUILD)/route/flops.txt 2>/dev/null)'
+	    MASK_FLOPS='$(shell sed -n 's/^mask_flops //p' $(ECO_FLOPS) 2>/dev/null)' \
+	    CLIP_FLOPS='$(shell sed -n 's/^clip_flops //p' $(ECO_FLOPS) 2>/dev/null)'
 
 # ============================================================================
 # Changed nets

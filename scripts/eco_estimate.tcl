@@ -62,6 +62,7 @@ set wire_r_per_um [env_or WIRE_R_OHM_PER_UM 20.0]
 set wire_c_per_um [env_or WIRE_C_FF_PER_UM 0.173]
 set base_event    u_snap.clipped
 set event_net     [env_or EVENT_NET $base_event]
+set group_registers [env_or GROUP_REGISTERS {}]
 
 # ============================================================================
 # Routed top
@@ -117,7 +118,8 @@ proc worst_path {args} {
 }
 
 # The groups of make check-mask-paths, and those of the mapping itself:
-# the mask's flops, the clip-stage flops and the assembly clip registers
+# the mask's flops, the clip-stage flops, the assembly clip registers and
+# the registers that GROUP_REGISTERS names
 proc group_table {} {
   set groups {}
   set frz_req  [get_pins -quiet u_lane*/frz_req]
@@ -136,6 +138,9 @@ proc group_table {} {
     lappend groups [list event_all -through $event]
   }
   lappend groups [list register_read_data -to $rdata]
+  if {[llength $::group_registers]} {
+    lappend groups [list mapped_registers -to [data_pins $::group_registers]]
+  }
   lappend groups [list asm_clip_data -to $asm_clip]
 
   set mask_d   [pins_named [lmap flop $::eco_mask_flops {string cat $flop /D}]]
