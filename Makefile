@@ -394,6 +394,7 @@ ci: ci-lane
 
 include flow/top/top.mk
 include flow/checks.mk
+include flow/survivors.mk
 include flow/buffers.mk
 include flow/gating.mk
 include flow/ci.mk
