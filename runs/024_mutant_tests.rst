@@ -301,7 +301,8 @@ Four survivors remain in sign-off's report: lane 105 and top 22, 90 and
 118. Both levels stay above their bars. At a release the lane bench does
 not count, so lane 21, 24, 26, 30 and 106 count there as survivors again.
 The lane bench was not run on the netlists (``--only gatesim``), and
-``--only coverage,mutants`` of the top was not repeated. The proof copy of
-``top_interp``, the SRAM probe, the output comparison and the two broken
-copies of the lane RTL were run from scratch copies and are not part of
-the project.
+``--only coverage,mutants`` of the top was not repeated. The output
+comparison and the two broken copies of the lane RTL were run from scratch
+copies and are not part of the project. The proof of top mutant 90 and
+the SRAM probe of top mutant 22 run from the repository as ``make
+survivor-checks`` (record 026).

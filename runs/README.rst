@@ -208,6 +208,7 @@ Record                                   Runs        Subject
 ``023_eco_1_2_1.rst``                    E1, E2      ECO 1.2.1, the freeze mask on spare cells
 ``024_mutant_tests.rst``                 bench       tests for the surviving mutants of release 1.2
 ``025_eco_third_mapping.rst``            E3a, E3b    ECO 1.2.1 at the clip stage, estimate before routing
+``026_survivor_checks.rst``              checks      proof and SRAM probe of top mutants 90 and 22
 =======================================  ==========  ====================================================
 
 The RTL is frozen at commit e51b4ce, which adds the top's clock gates of
