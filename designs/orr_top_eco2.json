@@ -146,7 +146,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco2/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -161,7 +161,9 @@
       "+test=reset_all +seed=9 +verilator+rand+reset+2",
       "+test=regs +seed=10",
       "+test=skew_zero +seed=11",
-      "+test=long_run +seed=12"
+      "+test=long_run +seed=12",
+      "+test=event_spacing +seed=13",
+      "+test=sustained_clip +seed=14"
     ],
     "timescale": "1ns/1ps"
   },
