@@ -102,3 +102,57 @@ eco-bench: $(ECO_BENCH)/orr_tb/obj/sim $(ECO_BENCH)/orr_mask_tb/obj/sim
 	    || [ $$(grep -c PASS $(ECO_BENCH)/runs/summary.txt) -ne $(words $(ECO_MAIN_RUNS) $(ECO_MASK_RUNS)) ]; then \
 	    echo "eco-bench: FAIL"; exit 1; fi
 	@echo "eco-bench: PASS $(words $(ECO_MAIN_RUNS) $(ECO_MASK_RUNS)) runs"
+
+# ============================================================================
+# Re-armed rollback against the older RTL
+# ============================================================================
+
+# The event runs of ECO 1.2.2's patched bench, built on the RTL of release
+# 1.2, of ECO 1.2.1 and of ECO 1.2.2. Each run must fail with ERROR lines on
+# the two older ones, which drop a restore beat on events 9 cycles apart,
+# and pass on ECO 1.2.2.
+REARM_FAULT := $(BUILD)/eco2/rearm_fault
+REARM_RUNS  := +test=event_spacing,+seed=13 +test=sustained_clip,+seed=14
+REARM_RTL   := release_1.2:designs/orr_top.json eco_1.2.1:designs/orr_top_eco.json \
+               eco_1.2.2:designs/orr_top_eco2.json
+REARM_BENCH := $(BUILD)/eco2/src/tb/models/fakeram7_64x256.sv $(CHECK_CELL_MODEL) $(BUILD)/eco2/src/tb/orr_tb.sv
+
+.PHONY: eco-rearm-fault
+
+eco-rearm-fault:
+	@$(MAKE) --no-print-directory ECO=1.2.1 eco-rtl
+	@$(MAKE) --no-print-directory ECO=1.2.2 eco-rtl
+	$(call require_tool,$(VERILATOR))
+	rm -rf $(REARM_FAULT) && mkdir -p $(REARM_FAULT)
+
+	@for entry in $(REARM_RTL); do \
+	    rtl=$${entry%%:*}; dir=$(REARM_FAULT)/$$rtl; mkdir -p $$dir/runs; \
+	    $(PYTHON) -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" $${entry#*:} \
+	        > $$dir/files.f; \
+	    printf '%s\n' $(REARM_BENCH) >> $$dir/files.f; \
+	    echo "eco-rearm-fault: build on $$rtl"; \
+	    $(VERILATOR) --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	        --top-module orr_tb --Mdir $$dir/obj -o sim -f $$dir/files.f > $$dir/build.log 2>&1 \
+	        || { tail -20 $$dir/build.log; echo "eco-rearm-fault: FAIL build on $$rtl"; exit 1; }; \
+	done
+
+	@verdict=PASS; \
+	for entry in $(REARM_RTL); do \
+	    rtl=$${entry%%:*}; dir=$(REARM_FAULT)/$$rtl; \
+	    for run in $(REARM_RUNS); do \
+	        args=$$(echo $$run | tr , " "); name=$$(echo $$args | tr -d + | tr " =" "_-"); log=$$dir/runs/$$name.log; \
+	        start=$$(date +%s.%N); \
+	        $$dir/obj/sim $$args +period_ns=$(ECO_PERIOD) > $$log 2>&1; status=$$?; \
+	        seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	        errors=$$(grep -c '^ERROR' $$log); \
+	        if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && [ $$errors -eq 0 ]; then \
+	            result=passes; else result=fails; fi; \
+	        if [ $$rtl = eco_1.2.2 ]; then expected=$$([ $$result = passes ] && echo yes); \
+	        else expected=$$([ $$result = fails ] && [ $$errors -gt 0 ] && echo yes); fi; \
+	        if [ -n "$$expected" ]; then mark="as expected"; else mark="NOT as expected"; verdict=FAIL; fi; \
+	        printf 'eco-rearm-fault: %-11s %-25s %s %s (%d ERROR lines, %.1f s)\n' \
+	            $$rtl $$name $$result "$$mark" $$errors $$seconds; \
+	        grep -m 10 '^ERROR' $$log | sed 's/^/    /'; \
+	    done; \
+	done; \
+	echo "eco-rearm-fault: $$verdict"; [ $$verdict = PASS ]
