@@ -114,9 +114,13 @@ Offset   Name       Type  Reset       Bits
 0x000    ID         RO    0x4F525201  identification
 0x004    CTRL       RW    0x00000003  0 snap_en, 1 rollback_en
 0x008    SCRATCH    RW    0x00000000  31:0 free
-0x100    STATUS     RO    0           0 aligned, 1 rollback in progress,
-                                      14:8 valid slots, 21:16 next slot
-0x104    EVENTS     RO    0           15:0 events (saturating)
+0x100    STATUS     RO    0           0 aligned, 1 rollback in progress
+                                      (9 core cycles per event, 8 before
+                                      ECO 1.2.2), 14:8 valid slots, 21:16
+                                      next slot
+0x104    EVENTS     RO    0           15:0 events (saturating), at most one
+                                      in every 10 stream cycles (9 before
+                                      ECO 1.2.2)
 0x108    ALIGNS     RO    0           15:0 completed alignments (saturating)
 0x10C    FRZ_MASK   RW    0           7:0 bit K takes lane K out of the freeze and the
                                       events (ECO 1.2.1 only)
@@ -127,6 +131,10 @@ quasi-static. ``FRZ_MASK`` is a core-domain register, cleared by
 ``core_rst_n`` and kept through ``hresetn`` and the lane resets. Bits 31:8
 read 0. Its function and the software rule that goes with it are in the
 specification, section 14.
+
+ECO 1.2.2 adds no register. It ends every rollback one cycle later, which
+``STATUS`` bit 1 and the count in ``EVENTS`` show under a sustained clip
+(specification, section 15).
 
 5. Lane registers
 =================
@@ -169,7 +177,9 @@ Case                                               Outcome
 ``top_align`` and AHB on a lane register bus       ``top_align`` goes first, AHB waits
 Snapshot write and rollback read on an SRAM        an event cancels a snapshot not yet
                                                    written, so they never meet
-Clip during a rollback                             part of the same event, no new rollback
+Clip during a rollback (stream cycles ``n+1`` to   part of the same event, no new rollback
+``n+9`` of an event, ``n+8`` before ECO 1.2.2)
+Snapshot boundary during a rollback                not taken
 Register write to TRIM and automatic trim step     the register write wins
 Two reads of a 64-bit estimate                     LO then HI return one state
 Core reset during a core-domain AHB access         ERROR response

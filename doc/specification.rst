@@ -750,13 +750,13 @@ One clip passes the two points 4 cycles apart (sections 4.3 and 6). The
 table below gives the value of bit ``K`` that judges a clip of lane ``K``
 by the cycle ``c`` in which its flags are in the deskew output register.
 
-=================  ==========  ===========================
-Cycle ``c``        Freeze OR   Event start and ``EVENTS``
-=================  ==========  ===========================
-``W-5`` or before  old         old
-``W-4`` to ``W-2`` old         new
-``W-1`` or later   new         new
-=================  ==========  ===========================
+==================  ==========  ===========================
+Cycle ``c``         Freeze OR   Event start and ``EVENTS``
+==================  ==========  ===========================
+``W-5`` or before   old         old
+``W-4`` to ``W-2``  old         new
+``W-1`` or later    new         new
+==================  ==========  ===========================
 
 A clip whose flags reach the event detection in cycle ``W`` (``c`` =
 ``W-5``) is judged by the old value at both points. A clip in the three
@@ -857,3 +857,104 @@ each property of this section is checked.
      - ``test_auto_trim_before_the_wait_restores_an_invalid_snapshot``,
        ``test_auto_trim_after_the_wait_keeps_the_trims``
      - ``mask_trim``
+
+
+15. Re-armed rollback (ECO 1.2.2)
+=================================
+
+ECO 1.2.2 is a second metal-only change of the top, made on the layout of
+ECO 1.2.1. It ends every rollback one cycle later, so that two events are
+at least 10 stream cycles apart. The lane, the registers and the ports are
+unchanged, and so are the restore and load timing of section 7.4 and the
+snapshot rules of section 7.2. Release 1.2 and ECO 1.2.1 keep the fault of
+section 15.2.
+
+15.1 Events and rollback
+------------------------
+
+An event starts at stream cycle ``n`` under the conditions of section 7.3.
+Clips in stream cycles ``n+1`` to ``n+9`` belong to the same event, so the
+next event can start at ``n+10`` at the earliest. Release 1.2 and ECO
+1.2.1 end the event at ``n+8`` and can start the next one at ``n+9``. The
+freeze of stream cycles ``n+4`` to ``n+8``, the restore and the load
+before stream cycle ``n+9`` stay as in section 7.3. A clip in stream cycle
+``n+9`` starts no event and freezes the estimators through its own freeze
+request (section 6).
+
+The rollback is in progress for 9 core cycles of each event, one more than
+before, and ``STATUS`` bit 1 follows it. A boundary ``S_k`` with an event
+in stream cycles ``S_k-9`` to ``S_k-1`` therefore falls inside the rollback
+and is not taken. An event in stream cycles ``S_k`` to ``S_k+15`` cancels
+the snapshot as in section 7.2.
+
+A clip that lasts ``L`` stream cycles on every lane, with
+``CTRL.rollback_en`` at 1, starts events at ``n``, ``n+10``, ``n+20`` and
+so on. ``EVENTS`` then counts one event in every 10 cycles, ``ceil(L/10)``
+in all, where release 1.2 counts ``ceil(L/9)``. Each event discards slots
+and restores one by the rules of section 7.3. Every boundary from the
+first clipped cycle to the last lies inside a rollback or on the start of
+an event, so no snapshot is taken during the clip. For the same reason a
+lane that clips on every sample while unmasked (section 14.4) starts an
+event every 10 cycles.
+
+15.2 Reason for the minimum spacing
+-----------------------------------
+
+Each lane keeps the four beats of a restore in its restore line until the
+load takes effect. The line holds from the cycle in which the lane
+registers ``snap_load`` through the five cycles after it, which for an
+event at ``n`` are the cycles that register the neighbours of stream
+cycles ``n+9`` to ``n+14``. The beats of the next event at ``n'`` are
+registered with the neighbours of ``n'+5`` to ``n'+8`` (section 7.4).
+
+With ``n' = n+9``, beat 0 arrives in the last cycle of the hold and is
+lost. Beats 1 to 3 shift in after it, and beat 3 of the previous restore
+stands in the place of beat 0. Every lane then loads bits 31:0 of the
+state of sub-ADC ``2k`` (its offset estimate and the low 16 bits of its
+power estimate) with bits 63:32 that the previous restore gave sub-ADC
+``2k+1``. A strong blocker that saturates the ADC for tens of cycles does
+this on every event after the first, so the offset and power estimates of
+every even sub-ADC are restored wrong. With ``n' >= n+10``, beat 0 arrives
+in the first cycle after the hold and reaches the line on the edge that
+loads the previous restore.
+
+15.3 Verification
+-----------------
+
+The reference model and its tests, and the top testbench of the ECO, are
+patches in eco/ that make applies after those of ECO 1.2.1. The testbench
+drives every sub-ADC with its own constant code and writes its own trim,
+so the four beats of each lane's snapshot differ and slot ``k`` holds the
+estimates after ``4k-1`` block updates, which the testbench computes.
+After each event it switches rollback off, holds full scale on every lane
+to freeze the estimators before their next block update, and compares the
+four estimate registers of every lane with the restored slot, ``EVENTS``
+with the count of section 15.1 and ``STATUS`` with the slot list. Both
+runs fail on the RTL of release 1.2 and ECO 1.2.1.
+
+The table below lists where each property of this section is checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Property
+     - Model test
+     - Testbench run
+   * - clips in ``n+1`` to ``n+9`` belong to the event, for clip pairs 1 to
+       18 cycles apart
+     - ``test_events_are_at_least_ten_cycles_apart``
+     - ``event_spacing`` (9 to 18 cycles)
+   * - every beat restored after events 10 to 18 cycles apart, and after a
+       clip pair 9 cycles apart (section 15.2)
+     - ``test_event_spacing_run``
+     - ``event_spacing``
+   * - a clip of 40 or more cycles counts one event in every 10 and every
+       state is restored whole
+     - ``test_sustained_clip_counts_one_event_in_ten``,
+       ``test_sustained_clip_run``
+     - ``sustained_clip`` (60 cycles)
+   * - boundary taken after an event at ``S_k-10``, lost after one at
+       ``S_k-9`` to ``S_k+15``
+     - ``test_boundary_inside_the_longer_rollback_is_skipped``
+     - ``sustained_clip`` (``S_k-10`` and ``S_k-9``)
