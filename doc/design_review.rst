@@ -364,3 +364,56 @@ pre-route estimate through it.
      - medium
      - Each clip-stage flop has a clock no later than its ``asm_clip`` register's, both arrivals reported; both groups are in the estimate and in the ECO's mask path check.
      - Arrival table of run record 025; ``check-mask-paths`` on E3b: clip stage to enables 112.0 ps (T43 93.9 ps from ``asm_clip``), ``asm_clip`` data 212.3 ps at SS
+
+9. Review of the ECO 1.2.2 plan
+===============================
+
+The plan to re-arm the rollback one cycle later, as a second metal-only
+change, was reviewed in the same way. The reviewers worked a sustained clip
+through the counter phase by phase, the lanes' position against the south
+edge, the order of ``make signoff``, and the counter's next-state logic as
+synthesis built it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R28
+     - A port band between the lanes and the south edge moves the lanes 1.1 to 1.6 um off the edge, against the floorplan of the specification, which has them abut it.
+     - high
+     - No band. The lanes keep abutting the south edge, so the two south-port ``tool:`` rows stay, with the lane's port buffers and the channel check standing in.
+     - ``make check-channels`` on the ECO 1.2.2 layout through ``make ECO=1.2.2 eco-checks`` (lanes on the edge, each south port on its lane pin), run F1
+   * - R29
+     - With a band, the spare and floorplan scripts take the logic area as the core above the lanes, so the spare grid's lower row lands over the lanes.
+     - medium
+     - Withdrawn with the band. A later move of the lanes must take these region queries to the lanes' upper edge and keep the band by a hard blockage.
+     - None for this change
+   * - R30
+     - Dropping ECO 1.2.1's patches and configuration breaks ``make signoff``, whose release build depends on the ECO and its checks.
+     - medium
+     - ECO 1.2.1 stays as built. ``make signoff`` builds release 1.2, ECO 1.2.1 and ECO 1.2.2 in order, each with its own configuration, and ECO 1.2.1 rebuilds to the same DEF after its spare lookups moved to ``flow/eco/spares.tcl``.
+     - ``make signoff`` from a clean checkout of the final build commit (README section 9)
+   * - R31
+     - Synthesis may have merged the phase-8 decode into the counter's next-state logic. Changing the decode alone then lets the counter leave phase 8 for a wrong phase, and the load and freeze phases of the next event move.
+     - high
+     - The routed counter holds the phase-8 decode in two more places: bit 3 counts through an AO32 that is low in phase 8, and bit 1 counts under the inverted hold condition, which holds the decode. The mapping rewires both to the run condition and bit 3 to the plain carry, and equivalence proves the layout against the patched RTL.
+     - Sign-off equivalence of ECO 1.2.2 against its patched RTL, and the spacing runs of the ECO's bench on its final netlist (run F1)
+   * - R32
+     - A bench run that fails with no mutant stops that configuration's mutant and gate-level checks, so the restore test cannot stand in release 1.2's own bench as a listed miss without losing those figures.
+     - medium
+     - The test goes into the ECO's patched bench. ``make eco-rearm-fault`` shows it failing on the RTL of release 1.2 and ECO 1.2.1, and the README lists the fault as open there and closed by ECO 1.2.2.
+     - The failing lines on both RTLs and the passing runs on ECO 1.2.2's RTL and netlist (run record 027)
+
+The review also found sound that, with the re-arm at phase 9, the next
+event's beat 0 reaches each lane in the first cycle after its restore hold,
+on the edge that loads the previous restore, which is timed today; that a
+clip in cycle ``n+9`` joins the event and is frozen by its own clip; that a
+snapshot boundary inside the longer rollback is skipped, and under a
+sustained clip every take is cancelled and ``EVENTS`` counts one event in
+10 cycles; and that a mask write during an event and a core reset keep the
+rows of the specification's mask section.

@@ -230,6 +230,7 @@ MASK_MARGIN_PS ?= 40
 MASK_EVENT_NET ?= u_snap.clipped
 MASK_FLOPS     ?=
 CLIP_FLOPS     ?=
+MASK_REGISTERS ?=
 
 # One session for each mode and corner, on the top's sign-off netlist and
 # parasitics with the lane views
@@ -239,7 +240,7 @@ $(MASK_DIR)/%.txt: FORCE
 	    LIB_FILES='$(call kit_libs,$(call flat_corner,$*)) $(CHECK_SRAM_LIB) $(call CHECK_LANE_LIB,$(call flat_corner,$*))' \
 	    TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF_$(call flat_corner,$*)) \
 	    SDC_FILE=constraints/orr_top_$(call flat_mode,$*).sdc EVENT_NET=$(MASK_EVENT_NET) OUT_FILE=$@ \
-	    MASK_FLOPS='$(MASK_FLOPS)' CLIP_FLOPS='$(CLIP_FLOPS)' \
+	    MASK_FLOPS='$(MASK_FLOPS)' CLIP_FLOPS='$(CLIP_FLOPS)' MASK_REGISTERS='$(MASK_REGISTERS)' \
 	    $(STA) -no_init -exit scripts/mask_paths.tcl > $(MASK_DIR)/$*.log 2>&1
 
 $(CHECKS)/mask_paths.rst: $(MASK_RUNS) FORCE

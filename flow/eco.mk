@@ -175,7 +175,7 @@ ECO_FLOPS  := $(BUILD)/eco/route/flops.txt
 eco-checks: eco-rtl
 	$(MAKE) --no-print-directory -k checks CHECKS=$(ECO_CHECKS) CHECK_TOP_RTL='$(ECO_TOP_RTL)' \
 	    CHECK_TOP_DEF=$(ECO_FINAL) CHECK_TOP_FINAL=$(SIGNOFF_OUT)/$(ECO_CONFIG) \
-	    RESTART_TOP_NETLIST=$(ECO_BUILD)/final/orr_top.v MASK_MARGIN_PS=0 \
+	    RESTART_TOP_NETLIST=$(ECO_BUILD)/final/orr_top.v MASK_MARGIN_PS=0 MASK_REGISTERS='$(ECO_REGISTERS)' \
 	    MASK_FLOPS='$(shell sed -n 's/^mask_flops //p' $(ECO_FLOPS) 2>/dev/null)' \
 	    CLIP_FLOPS='$(shell sed -n 's/^clip_flops //p' $(ECO_FLOPS) 2>/dev/null)'
 

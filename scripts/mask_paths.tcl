@@ -222,6 +222,11 @@ if {[llength $mask_flops]} {
   worst mask_fanout     -from [flop_pins $mask_flops CLK]
   incr groups 2
 }
+set mapped_registers [env_or MASK_REGISTERS ""]
+if {[llength $mapped_registers]} {
+  worst mapped_registers -to [data_pins $mapped_registers]
+  incr groups
+}
 if {[llength $clip_flops]} {
   worst asm_clip_data         -to [data_pins {u_assemble.asm_clip*}]
   worst clip_stage_data       -to [flop_pins $clip_flops D]
