@@ -161,9 +161,7 @@
       "+test=reset_all +seed=9 +verilator+rand+reset+2",
       "+test=regs +seed=10",
       "+test=skew_zero +seed=11",
-      "+test=long_run +seed=12",
-      "+test=event_spacing +seed=13",
-      "+test=sustained_clip +seed=14"
+      "+test=long_run +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

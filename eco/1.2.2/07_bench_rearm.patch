@@ -78,7 +78,7 @@
    // Rollback is then switched off and a full-scale input freezes the
    // estimators long before their next block update.
    task automatic check_dc_restore();
-@@ -1856,9 +1882,260 @@
+@@ -1856,9 +1882,283 @@
    endtask
  
    // ==========================================================================
@@ -154,7 +154,7 @@
 +  endtask
 +
 +  task automatic start_level_traffic();
-+    random_phases();
++    if (!clocks_go) random_phases();
 +    clocks_go  = 1'b1;
 +    stim_mode  = STIM_LEVEL;
 +    watch_mode = WATCH_LEVEL;
@@ -250,6 +250,29 @@
 +    repeat (16) @(posedge core_clk);
 +  endtask
 +
++  // Every domain back in reset and the output monitor cleared, so that the
++  // rollback run can start the event tests from reset after its case. The
++  // lane clocks keep their phases, because a phase changed under a running
++  // clock would schedule its next edge in the past.
++  task automatic restart_from_reset();
++    check_on    = 1'b0;
++    stim_mode   = STIM_ZERO;
++    watch_mode  = 0;
++    end_armed   = 1'b0;
++    dc_clip     = -1;
++    clip_from   = -1;
++    clip_to     = -1;
++    clip_single = '{-1, -1};
++    core_rst_n  = 1'b0;
++    hresetn     = 1'b0;
++    for (int k = 0; k < 8; k++) lane_rst_n[k] = 1'b0;
++    repeat (32) @(posedge core_clk);
++    last_valid = 1'b0;
++    rises      = 0;
++    falls      = 0;
++    out_index  = 0;
++  endtask
++
 +  // Pairs of clipped stream cycles at every spacing from one under the
 +  // minimum to eight over it, in random order. Snapshots stop after slot 2,
 +  // so that every event from interval 3 on restores slot 1.
@@ -339,7 +362,7 @@
    task automatic run_case(input string name);
      string       folder;
      int          handle;
-@@ -1877,7 +2154,7 @@
+@@ -1877,7 +2177,7 @@
      logic [1023:0] final_state;
      real         samples_per_cycle;
  
@@ -348,7 +371,7 @@
      folder = {folder, "/", name, "/"};
      handle = $fopen({folder, "meta.hex"}, "r");
      if (handle == 0) begin
-@@ -2053,12 +2330,13 @@
+@@ -2053,12 +2353,13 @@
      for (int k = 0; k < 8; k++) deskew_read[k] = 0;
  
      case (test_name)
@@ -360,7 +383,7 @@
 -      default:      limit_us = 20.0;
 +      "restart":        limit_us = 12.0;
 +      "reset_all":      limit_us = 30.0;
-+      "rollback":       limit_us = 30.0;
++      "rollback":       limit_us = 80.0;
 +      "regs":           limit_us = 50.0;
 +      "long_run":       limit_us = 100.0;
 +      "event_spacing":  limit_us = 30.0;
@@ -368,7 +391,7 @@
      endcase
      fork
        begin
-@@ -2069,12 +2347,14 @@
+@@ -2069,12 +2370,21 @@
      join_none
  
      case (test_name)
@@ -385,6 +408,13 @@
 +      "regs":           run_regs();
 +      "event_spacing":  run_event_spacing();
 +      "sustained_clip": run_sustained_clip();
++      "rollback": begin
++        run_case("rollback");
++        restart_from_reset();
++        run_event_spacing();
++        restart_from_reset();
++        run_sustained_clip();
++      end
 +      default:          run_case(test_name);
      endcase
      finish_run();
