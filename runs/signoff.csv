@@ -50,3 +50,20 @@ orr_top_eco,setup_slack_ns,0.034701
 orr_top_eco,synth_cells,30513
 orr_top_eco,timed_endpoints,35902
 orr_top_eco,wire_length_um,399519
+orr_top_eco2,bench_replacements_per_cycle,3
+orr_top_eco2,bench_samples_per_cycle,16
+orr_top_eco2,bench_sustained_from_ns,967.6
+orr_top_eco2,bench_sustained_to_ns,4300.9
+orr_top_eco2,cell_area_um2,6215
+orr_top_eco2,core_area_um2,19971.8
+orr_top_eco2,die_area_um2,45470.2
+orr_top_eco2,excepted_endpoints,1430
+orr_top_eco2,exceptions,22
+orr_top_eco2,hold_slack_ns,0.012604
+orr_top_eco2,max_delays_ns,11.609
+orr_top_eco2,period_ns,0.909
+orr_top_eco2,power_mw,83.1626
+orr_top_eco2,setup_slack_ns,0.034709
+orr_top_eco2,synth_cells,30510
+orr_top_eco2,timed_endpoints,35902
+orr_top_eco2,wire_length_um,399553
