@@ -412,11 +412,13 @@ eco2: eco eco-rtl
 
 # Sign-off of every level, lane first because the top reads its verdict,
 # then the project's own checks, then ECO 1.2.1 on the release's top and
-# ECO 1.2.2 on that, each with the same checks. Every step runs, and the
-# target fails at the end if any of them failed.
+# ECO 1.2.2 on that, each with the same checks, and last the restore fault
+# on the three RTLs and the checks of the top's surviving mutants. Every
+# step runs, and the target fails at the end if any of them failed.
 SIGNOFF_STEPS := "signoff run signoff/orr_lane.toml" "signoff run signoff/orr_top.toml" "$(MAKE) -k checks" \
                  "signoff run signoff/orr_top_eco.toml" "$(MAKE) -k eco-checks" \
-                 "signoff run signoff/orr_top_eco2.toml" "$(MAKE) -k ECO=1.2.2 eco-checks"
+                 "signoff run signoff/orr_top_eco2.toml" "$(MAKE) -k ECO=1.2.2 eco-checks" \
+                 "$(MAKE) eco-rearm-fault" "$(MAKE) survivor-checks"
 
 signoff: all views eco eco-rtl eco2
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
