@@ -135,6 +135,8 @@ E3a  2026-12-24 07:16  (d9ecac2)  top    ECO 1.2.1, mask at the clip       +35.4
                                          stage, hold missed in shift
 E3b  2026-12-24 07:30  d9ecac2    top    ECO 1.2.1, E3a with the payload   +34.7     0        +12.6        -         0    142 spares, 272 nets
                                          taken behind hold buffers
+F1   2026-12-24 15:37  (bf49e73)  top    ECO 1.2.2 on E3b, re-arm at       +34.7     0        +12.6        -         0    1 spare, 10 nets
+                                         phase 9, whole sign-off
 ===  ================  =========  =====  ================================  ========  =======  ===========  ========  ===  ===========================
 
 The synthesis slack of L1 and L2 is the synthesis estimate. L3 had about
@@ -169,7 +171,8 @@ T31 to T34 ran release 1.1 (b9566b2) with the router's crosstalk cures
 on, and T33 and T34 also with routing blockages over part of the lanes
 (record 021). T35 to T39 ran earlier forms of the cure script that commit
 a66ca71 holds. Their WNS and hold are the flow's figures on its own
-extraction; L24, T43 and E1 to E3b give sign-off's.
+extraction; L24, T43, E1 to E3b and F1 give sign-off's. F1 is the first
+run of ECO 1.2.2 (record 027); its worst paths are those of E3b.
 E runs are ECOs on a routed top (records 023 and 025).
 
 2. Records
@@ -209,6 +212,7 @@ Record                                   Runs        Subject
 ``024_mutant_tests.rst``                 bench       tests for the surviving mutants of release 1.2
 ``025_eco_third_mapping.rst``            E3a, E3b    ECO 1.2.1 at the clip stage, estimate before routing
 ``026_survivor_checks.rst``              checks      proof and SRAM probe of top mutants 90 and 22
+``027_eco_1_2_2.rst``                    F1          ECO 1.2.2, the rollback re-armed at phase 9
 =======================================  ==========  ====================================================
 
 The RTL is frozen at commit e51b4ce, which adds the top's clock gates of
@@ -241,3 +245,5 @@ rows alone (record 025). The whole runs of L24, T43 and E3b on the bench
 of record 024 were recorded, and ``make signoff`` from a clean checkout of
 commit 9f3085e repeated all three to the last digit, with ``record``
 passing at every level.
+ECO 1.2.2's run F1 gives SIGNOFF OPEN on the same two rows alone (record
+027).
