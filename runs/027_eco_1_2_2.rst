@@ -178,7 +178,10 @@ Coverage, lines / branches             90 / 90%        99.2 / 95.2%        99.2 
     SIGNOFF FAIL orr_top_eco2 (not signed off): 29 passed; failed: parasitics, electrical; not applicable: antenna, rebuilt, faults
 
 A release run counts the two listed ``tool:`` rows as failed, and no
-other check failed.
+other check failed. ``make signoff`` from a clean checkout of commit f0f7f39 rebuilt
+every level and both ECOs to the same DEFs and repeated F1's figures to
+the last digit (``record`` passed), and its project checks, ``make
+eco-rearm-fault`` and ``make survivor-checks`` passed.
 
 Coverage counts the mask bench with the design's bench; the design's
 bench alone reaches 99.0% of lines and 95.0% of branches in both ECOs. The

@@ -246,4 +246,6 @@ of record 024 were recorded, and ``make signoff`` from a clean checkout of
 commit 9f3085e repeated all three to the last digit, with ``record``
 passing at every level.
 ECO 1.2.2's run F1 gives SIGNOFF OPEN on the same two rows alone (record
-027).
+027). ``make signoff`` from a clean checkout of commit f0f7f39 repeated
+L24, T43, E3b and F1 to the last digit, with ``record`` passing at every
+level.
