@@ -142,7 +142,7 @@ every mode and corner, ``runs/mask_paths/orr_top_F1.rst``.
 4. Sign-off
 ===========
 
-The whole sign-off run of F1 (``signoff run signoff/orr_top_eco2.toml
+The whole sign-off run of F1 at commit 8333ee4 (``signoff run signoff/orr_top_eco2.toml
 --record``) ended::
 
     PASS  frozen       4 of 4 items passed

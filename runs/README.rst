@@ -135,7 +135,7 @@ E3a  2026-12-24 07:16  (d9ecac2)  top    ECO 1.2.1, mask at the clip       +35.4
                                          stage, hold missed in shift
 E3b  2026-12-24 07:30  d9ecac2    top    ECO 1.2.1, E3a with the payload   +34.7     0        +12.6        -         0    142 spares, 272 nets
                                          taken behind hold buffers
-F1   2026-12-24 15:37  (bf49e73)  top    ECO 1.2.2 on E3b, re-arm at       +34.7     0        +12.6        -         0    1 spare, 10 nets
+F1   2026-12-24 17:11  8333ee4    top    ECO 1.2.2 on E3b, re-arm at       +34.7     0        +12.6        -         0    1 spare, 10 nets
                                          phase 9, whole sign-off
 ===  ================  =========  =====  ================================  ========  =======  ===========  ========  ===  ===========================
 
