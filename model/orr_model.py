@@ -25,16 +25,20 @@ ALIGN_DELAY    = 32
 BLOCK          = 256
 INTERVAL       = 1024
 SLOTS          = 64
-EVENT_SPAN     = 8
+EVENT_SPAN     = 9
 FREEZE_FIRST   = 4
 FREEZE_LAST    = 8
 LOAD_DELAY     = 9
+FREEZE_STAGE   = 2
+ALIGNED_STAGE  = 7
+EVENT_STAGE    = 5
 CANCEL_SPAN    = 15
 N_INTERP       = 3
 EVENTS_MAX     = 0xFFFF
 INIT_WRITE     = 0xFFFFFFFF
 
 TOP_CTRL       = 0x004
+TOP_FRZ_MASK   = 0x10C
 LANE_BASE      = 0x1000
 LANE_STRIDE    = 0x100
 
@@ -77,6 +81,7 @@ class Config:
     trim_th: np.ndarray
     snap_en: np.ndarray
     rollback_en: np.ndarray
+    frz_mask: np.ndarray
     trim_writes: dict
 
 
@@ -95,6 +100,7 @@ def build_config(writes, n_cycles, aligned_start):
         trim_th=np.full((n_cycles, SUB_ADCS), 0x400, dtype=np.int64),
         snap_en=np.ones(n_cycles, dtype=bool),
         rollback_en=np.ones(n_cycles, dtype=bool),
+        frz_mask=np.zeros((n_cycles, LANES), dtype=bool),
         trim_writes={},
     )
     ordered = sorted(enumerate(writes), key=lambda item: (write_cycle(item[1][0], aligned_start), item[0]))
@@ -105,6 +111,9 @@ def build_config(writes, n_cycles, aligned_start):
         if address == TOP_CTRL:
             config.snap_en[cycle:] = bool(data & 1)
             config.rollback_en[cycle:] = bool(data & 2)
+            continue
+        if address == TOP_FRZ_MASK:
+            config.frz_mask[cycle:] = [bool(data >> lane & 1) for lane in range(LANES)]
             continue
         if address < LANE_BASE or address >= LANE_BASE + LANES * LANE_STRIDE or address & 3:
             continue
@@ -195,21 +204,44 @@ def replace(corrected, clip, aligned_start, n_interp):
 # Events, freeze and snapshots
 # ----------------------------------------------------------------------------
 
-def find_events(clip_any, aligned_start, rollback_en):
+# Clips in cycles n+1 to n+EVENT_SPAN belong to the event of cycle n. The
+# rollback lasts through phase 9, so that the next event's first beat reaches
+# each lane after the load of this restore has released its restore line.
+def find_events(clip_any, counted, rollback_en):
     events = []
     busy_until = -1
     for cycle in np.flatnonzero(clip_any):
-        if cycle < aligned_start or cycle <= busy_until or not rollback_en[cycle]:
+        if not counted[cycle] or cycle <= busy_until or not rollback_en[cycle]:
             continue
         events.append(int(cycle))
         busy_until = cycle + EVENT_SPAN
     return events
 
 
-def freeze_map(clip_any, aligned_start, events):
-    n_cycles = clip_any.shape[0]
-    frozen = clip_any.copy()
+def alignment(valid, aligned_start, realigned):
+    """Return the counted cycles, and the first frozen and the realigned cycle of a loss of alignment."""
+    n_cycles = valid.shape[0]
+    counted = np.arange(n_cycles) >= aligned_start
+    lost = np.flatnonzero(counted & ~valid.all(axis=1))
+    if lost.size == 0:
+        return counted, n_cycles, n_cycles
+    first = int(lost[0])
+    back = n_cycles if realigned is None else realigned
+    if back <= first or not valid[back:].all():
+        raise ValueError("the lanes must be valid from the realigned cycle on")
+    counted[first:back] = False
+
+    # The lost alignment reaches the top freeze register through the lane
+    # output, assembly and aligned registers, later than a freeze request.
+    return counted, first + ALIGNED_STAGE - FREEZE_STAGE, back
+
+
+def freeze_map(requests, aligned_start, events, unaligned=None):
+    n_cycles = requests.shape[0]
+    frozen = requests.copy()
     frozen[:aligned_start] = True
+    if unaligned is not None:
+        frozen[unaligned[0]:unaligned[1]] = True
     for cycle in events:
         frozen[cycle + FREEZE_FIRST:cycle + FREEZE_LAST + 1] = True
     enable = np.zeros(n_cycles, dtype=bool)
@@ -218,13 +250,11 @@ def freeze_map(clip_any, aligned_start, events):
     return frozen, enable
 
 
-def snapshot_plan(n_cycles, aligned_start, events, snap_en):
+def snapshot_plan(boundaries, events, snap_en):
     """Return {cycle: k} for snapshots written and {cycle: (k, reason)} for lost ones."""
     taken = {}
     lost = {}
-    k = 1
-    while aligned_start + INTERVAL * k < n_cycles:
-        cycle = aligned_start + INTERVAL * k
+    for k, cycle in enumerate(boundaries, start=1):
         busy = any(cycle - EVENT_SPAN <= n < cycle for n in events)
         cancel = any(cycle <= n <= cycle + CANCEL_SPAN for n in events)
         if not snap_en[cycle]:
@@ -235,7 +265,6 @@ def snapshot_plan(n_cycles, aligned_start, events, snap_en):
             lost[cycle] = (k, "cancelled")
         else:
             taken[cycle] = k
-        k += 1
     return taken, lost
 
 
@@ -322,19 +351,40 @@ class Result:
     event_count: int
 
 
-def run(raw, marker_cycle, writes=(), n_interp=N_INTERP, n_candidates=32):
-    """Run the model on raw samples (n_cycles x 16) with one marker at marker_cycle."""
+def run(raw, marker_cycle, writes=(), n_interp=N_INTERP, n_candidates=32, lane_valid=None, realigned=None):
+    """Run the model on raw samples (n_cycles x 16) with one marker at marker_cycle.
+
+    lane_valid (n_cycles x 8) marks stream cycles in which a lane is valid,
+    and realigned is the first aligned cycle after the lanes are valid again.
+    The outputs of cycles that are not counted are not meaningful.
+    """
     raw = np.asarray(raw, dtype=np.int64)
     n_cycles = raw.shape[0]
     aligned_start = marker_cycle + ALIGN_DELAY
     config = build_config(list(writes), n_cycles, aligned_start)
     corrected, clip = correct(raw, config)
+    valid = np.ones((n_cycles, LANES), dtype=bool) if lane_valid is None else np.asarray(lane_valid, dtype=bool)
+    invalid = np.repeat(~valid, 2, axis=1)
+    corrected = np.where(invalid, 0, corrected)
+    clip = clip & ~invalid
     out_sample, out_overrange, replaced = replace(corrected, clip, aligned_start, n_interp)
 
-    clip_any = clip.any(axis=1)
-    event_cycles = find_events(clip_any, aligned_start, config.rollback_en)
-    frozen, enable = freeze_map(clip_any, aligned_start, event_cycles)
-    snap_taken, snap_lost = snapshot_plan(n_cycles, aligned_start, event_cycles, config.snap_en)
+    # Masked lanes request no freeze and start no event. A mask write at
+    # stream cycle w reaches the freeze OR with the requests of cycle w, and
+    # the event clip register, a stage after the lane output, with the clips
+    # of cycle w - (EVENT_STAGE - FREEZE_STAGE).
+    lead = EVENT_STAGE - FREEZE_STAGE
+    event_mask = np.concatenate((config.frz_mask[lead:], np.repeat(config.frz_mask[-1:], lead, axis=0)))
+    clip_freeze = (clip & ~np.repeat(config.frz_mask, 2, axis=1)).any(axis=1)
+    clip_any = (clip & ~np.repeat(event_mask, 2, axis=1)).any(axis=1)
+    requests = clip_freeze | (~valid & ~config.frz_mask).any(axis=1)
+    counted, unaligned_from, back = alignment(valid, aligned_start, realigned)
+    aligned_index = np.cumsum(counted) - 1
+    boundaries = [int(cycle) for cycle in np.flatnonzero(counted)
+                  if aligned_index[cycle] > 0 and aligned_index[cycle] % INTERVAL == 0]
+    event_cycles = find_events(clip_any, counted, config.rollback_en)
+    frozen, enable = freeze_map(requests, aligned_start, event_cycles, (unaligned_from, back))
+    snap_taken, snap_lost = snapshot_plan(boundaries, event_cycles, config.snap_en)
     event_set = set(event_cycles)
     term_off, term_pow, term_skw = estimator_terms(corrected)
 
@@ -368,7 +418,7 @@ def run(raw, marker_cycle, writes=(), n_interp=N_INTERP, n_candidates=32):
 
         # event: discard young slots and pick the restore
         if cycle in event_set:
-            interval = (cycle - aligned_start) // INTERVAL
+            interval = int(aligned_index[cycle]) // INTERVAL
             discarded = [k for k, _ in slots if k >= interval - 1]
             slots = [(k, saved) for k, saved in slots if k < interval - 1]
             restored_k, restored = (slots[-1][0], slots[-1][1]) if slots else (None, State())

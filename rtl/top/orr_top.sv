@@ -83,12 +83,12 @@ module orr_top #(
   input  logic         scan_clk,
   input  logic         scan_en,
   input  logic         test_mode,
-  // The two top chains are stitched after placement, so their inputs have
-  // no load in the RTL
+  // The seven top chains are stitched after placement, so their inputs
+  // have no load in the RTL
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [17:0]  scan_in,
+  input  logic [22:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [17:0]  scan_out
+  output logic [22:0]  scan_out
 );
 
   // ==========================================================================
@@ -406,7 +406,7 @@ module orr_top #(
     .scan_out    (scan_out[15:14])
   );
 
-  assign scan_out[17:16] = 2'b00;
+  assign scan_out[22:16] = 7'd0;
 
   // ==========================================================================
   // Assembly and freeze
@@ -416,6 +416,8 @@ module orr_top #(
   logic [15:0]  asm_clip;
   logic [7:0]   asm_marker;
   logic [7:0]   asm_valid;
+  logic [15:0]  event_clip;
+  logic [7:0]   frz_mask;
 
   top_assemble u_assemble (
     .clk        (core_clock),
@@ -424,8 +426,10 @@ module orr_top #(
     .smp_clip   (smp_clip),
     .smp_marker (smp_marker),
     .smp_valid  (smp_valid),
+    .frz_mask   (frz_mask),
     .asm_data   (asm_data),
     .asm_clip   (asm_clip),
+    .event_clip (event_clip),
     .asm_marker (asm_marker),
     .asm_valid  (asm_valid),
     .nbr_data   (nbr_data)
@@ -441,6 +445,7 @@ module orr_top #(
     .clk          (core_clock),
     .rst_n        (core_rst_top_n),
     .frz_req      (frz_req),
+    .frz_mask     (frz_mask),
     .aligned_frz  (aligned_frz),
     .event_now    (event_now),
     .rollback_frz (rollback_frz),
@@ -563,7 +568,7 @@ module orr_top #(
     .aligned         (aligned),
     .aligned_next    (aligned_next),
     .asm_valid       (asm_valid),
-    .asm_clip        (asm_clip),
+    .event_clip      (event_clip),
     .lane_snap_wdata (snap_wdata),
     .lane_snap_take  (snap_take),
     .lane_snap_load  (snap_load),
@@ -608,7 +613,8 @@ module orr_top #(
     .reg_wr         (reg_wr),
     .reg_addr       (reg_addr),
     .reg_wdata      (reg_wdata),
-    .reg_rdata      (reg_rdata)
+    .reg_rdata      (reg_rdata),
+    .frz_mask       (frz_mask)
   );
 
 endmodule

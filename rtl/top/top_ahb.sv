@@ -42,7 +42,8 @@ module top_ahb #(
   output logic         reg_wr,
   output logic [5:0]   reg_addr,
   output logic [31:0]  reg_wdata,
-  input  logic [255:0] reg_rdata
+  input  logic [255:0] reg_rdata,
+  output logic [7:0]   frz_mask
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4F52_5201;
@@ -73,7 +74,7 @@ module top_ahb #(
   assign accept     = hsel & hready & htrans[1] & hreadyout;
   assign size_ok    = (hsize == 3'd2) && (haddr[1:0] == 2'd0);
   assign hit_top    = (haddr[31:4] == 28'h0000000);
-  assign hit_status = (haddr[31:4] == 28'h0000010) && (haddr[3:2] != 2'd3);
+  assign hit_status = (haddr[31:4] == 28'h0000010);
   assign hit_lane   = (haddr[31:11] == 21'd2);
   assign hit_core   = hit_status | hit_lane;
 
@@ -293,7 +294,8 @@ module top_ahb #(
     .reg_wr         (reg_wr),
     .reg_addr       (reg_addr),
     .reg_wdata      (reg_wdata),
-    .reg_rdata      (reg_rdata)
+    .reg_rdata      (reg_rdata),
+    .frz_mask       (frz_mask)
   );
 
 endmodule

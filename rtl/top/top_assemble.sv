@@ -11,10 +11,12 @@ module top_assemble (
   input  logic [15:0]  smp_clip,
   input  logic [7:0]   smp_marker,
   input  logic [7:0]   smp_valid,
+  input  logic [7:0]   frz_mask,
 
   // Assembly registers
   output logic [191:0] asm_data,
   output logic [15:0]  asm_clip,
+  output logic [15:0]  event_clip,
   output logic [7:0]   asm_marker,
   output logic [7:0]   asm_valid,
 
@@ -40,6 +42,26 @@ module top_assemble (
 
   always_ff @(posedge clk) begin
     asm_data <= smp_data;
+  end
+
+  // ==========================================================================
+  // Event clip register
+  // ==========================================================================
+
+  // The mask is taken here, one stage ahead of the event detection, so that
+  // no gate enters the event OR. Lane k carries samples 2k and 2k+1.
+  logic [15:0] clip_mask;
+
+  for (genvar k = 0; k < 8; k++) begin : g_clip_mask
+    assign clip_mask[2*k +: 2] = {2{frz_mask[k]}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_clip <= '0;
+    end else begin
+      event_clip <= smp_clip & ~clip_mask;
+    end
   end
 
   // ==========================================================================

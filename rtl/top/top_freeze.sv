@@ -6,6 +6,7 @@ module top_freeze (
   input  logic       clk,
   input  logic       rst_n,
   input  logic [7:0] frz_req,
+  input  logic [7:0] frz_mask,
   input  logic       aligned_frz,
   input  logic       event_now,
   input  logic       rollback_frz,
@@ -18,7 +19,7 @@ module top_freeze (
     if (!rst_n) begin
       frz_hold <= 1'b1;
     end else begin
-      frz_hold <= (|frz_req) | ~aligned_frz | event_now | rollback_frz;
+      frz_hold <= (|(frz_req & ~frz_mask)) | ~aligned_frz | event_now | rollback_frz;
     end
   end
 

@@ -33,7 +33,8 @@ module top_regbus #(
   output logic         reg_wr,
   output logic [5:0]   reg_addr,
   output logic [31:0]  reg_wdata,
-  input  logic [255:0] reg_rdata
+  input  logic [255:0] reg_rdata,
+  output logic [7:0]   frz_mask
 );
 
   localparam int READ_WAIT = 2 + 2 * LANE_BUS_STAGES;
@@ -154,6 +155,18 @@ module top_regbus #(
   end
 
   // --------------------------------------------------------------------------
+  // Freeze mask
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frz_mask <= 8'd0;
+    end else if (state == IDLE && req_sync && !payload_lane && payload_write && payload_reg[1:0] == 2'd3) begin
+      frz_mask <= payload_wdata[7:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Read data
   // --------------------------------------------------------------------------
 
@@ -162,7 +175,7 @@ module top_regbus #(
       2'd0:    status_word = {10'd0, status_next, 1'b0, status_count, 6'd0, status_busy, status_aligned};
       2'd1:    status_word = {16'd0, event_count};
       2'd2:    status_word = {16'd0, align_count};
-      default: status_word = 32'd0;
+      default: status_word = {24'd0, frz_mask};
     endcase
   end
 

@@ -11,7 +11,7 @@ module top_snap (
   input  logic         aligned,
   input  logic         aligned_next,
   input  logic [7:0]   asm_valid,
-  input  logic [15:0]  asm_clip,
+  input  logic [15:0]  event_clip,
   input  logic [255:0] lane_snap_wdata,
   output logic [7:0]   lane_snap_take,
   output logic [7:0]   lane_snap_load,
@@ -35,7 +35,7 @@ module top_snap (
   logic clipped;
 
   assign counted   = aligned & (&asm_valid);
-  assign clipped   = |asm_clip;
+  assign clipped   = |event_clip;
   assign event_now = clipped & counted & rollback_en & ~rollback_busy;
 
   // --------------------------------------------------------------------------
@@ -73,13 +73,15 @@ module top_snap (
   // Rollback sequence
   // --------------------------------------------------------------------------
 
-  // roll_phase is j in cycle t0+j (1 to 8), 0 when idle
+  // roll_phase is j in cycle t0+j (1 to 9), 0 when idle. The rollback ends
+  // in phase 9, so that the next event's first beat reaches each lane after
+  // the load of this restore has released its restore line.
   logic [3:0] roll_phase;
   logic       roll_last;
   logic       busy_next;
   logic       restore_zero;
 
-  assign roll_last = (roll_phase == 4'd8);
+  assign roll_last = (roll_phase == 4'd9);
   assign busy_next = event_now | (rollback_busy & ~roll_last);
 
   always_ff @(posedge clk) begin

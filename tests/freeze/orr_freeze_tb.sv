@@ -100,7 +100,7 @@ module orr_freeze_tb;
   wire [31:0]      hrdata;
   wire             hreadyout;
   wire             hresp;
-  wire [17:0]      scan_out;
+  wire [22:0]      scan_out;
 
   orr_top dut (
     .lane_clk0     (lane_clk[0]),
@@ -165,7 +165,7 @@ module orr_freeze_tb;
     .scan_clk      (1'b0),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (18'd0),
+    .scan_in       (23'd0),
     .scan_out      (scan_out)
   );
 

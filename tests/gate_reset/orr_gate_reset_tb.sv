@@ -147,7 +147,7 @@ module orr_gate_reset_tb;
   wire  [15:0]      out_overrange;
   wire              out_valid;
   wire  [7:0][15:0] lane_trim;
-  wire  [17:0]      scan_out;
+  wire  [22:0]      scan_out;
 
   orr_top dut (
     .lane_clk0     (lane_clk[0]),
@@ -212,7 +212,7 @@ module orr_gate_reset_tb;
     .scan_clk      (1'b0),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (18'd0),
+    .scan_in       (23'd0),
     .scan_out      (scan_out)
   );
 
