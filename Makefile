@@ -61,9 +61,6 @@ $(LANE_BUILD)/stamps/synth: FORCE
 	$(call write_stamp,$(LANE_RTL) $(LANE_SDC_FUNC) $(SYNTH_SCRIPT) tools/flow.mk,\
 	       '$(LANE_SS_LIBS)' '$(SYNTH_DONT_USE)')
 
-# The lane keeps no net for an ECO; the empty value also stops the top's
-# list from reaching it when the top's synthesis starts this one
-$(LANE_NETLIST): SYNTH_KEEP_NETS =
 $(LANE_NETLIST): $(LANE_BUILD)/stamps/synth
 	rm -rf $(LANE_BUILD)/synth && mkdir -p $(LANE_BUILD)/synth
 	$(call synthesize,orr_lane,$(LANE_SDC_FUNC),$(LANE_BUILD)/synth,$(LANE_SS_LIBS),$(LANE_RTL)) \
@@ -399,28 +396,37 @@ include flow/buffers.mk
 include flow/gating.mk
 include flow/ci.mk
 include flow/views.mk
-include flow/eco_function.mk
-include flow/eco.mk
 
 top: route-top
 
-# ECO 1.2.2 is made on the layout of ECO 1.2.1, in a make of its own
-.PHONY: eco2
+# ============================================================================
+# Sign-off
+# ============================================================================
 
-eco2: eco eco-rtl
-	$(MAKE) --no-print-directory ECO=1.2.2 eco eco-rtl
+# Release 1.2 with ECO 1.2.1 and ECO 1.2.2 is the released design until
+# release 1.3 closes as far. Its tree is exported from this repository's
+# history into a build folder of its own and signed off there by its own
+# make signoff, so that the released figures stay rebuilt by this target.
+RELEASED_COMMIT := f0f7f39
+RELEASED_DIR    := $(BUILD)/released
+
+.PHONY: signoff-released
+
+signoff-released:
+	@git rev-parse --verify --quiet $(RELEASED_COMMIT)^{commit} > /dev/null \
+	    || { echo "$@: FAIL commit $(RELEASED_COMMIT) is not in this repository's history"; exit 1; }
+	rm -rf $(RELEASED_DIR) && mkdir -p $(RELEASED_DIR)/build
+	git archive $(RELEASED_COMMIT) | tar -x -C $(RELEASED_DIR)
+	$(MAKE) --no-print-directory -C $(RELEASED_DIR) signoff
 
 # Sign-off of every level, lane first because the top reads its verdict,
-# then the project's own checks, then ECO 1.2.1 on the release's top and
-# ECO 1.2.2 on that, each with the same checks, and last the restore fault
-# on the three RTLs and the checks of the top's surviving mutants. Every
-# step runs, and the target fails at the end if any of them failed.
+# then the project's own checks and those of the top's surviving mutants,
+# and last the released design. Every step runs, and the target fails at
+# the end if any of them failed.
 SIGNOFF_STEPS := "signoff run signoff/orr_lane.toml" "signoff run signoff/orr_top.toml" "$(MAKE) -k checks" \
-                 "signoff run signoff/orr_top_eco.toml" "$(MAKE) -k eco-checks" \
-                 "signoff run signoff/orr_top_eco2.toml" "$(MAKE) -k ECO=1.2.2 eco-checks" \
-                 "$(MAKE) eco-rearm-fault" "$(MAKE) survivor-checks"
+                 "$(MAKE) survivor-checks" "$(MAKE) signoff-released"
 
-signoff: all views eco eco-rtl eco2
+signoff: all views
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	    echo "== $$step"; $$step || failed=1; \
 	done; \

@@ -14,10 +14,10 @@ STA       ?= sta
 CHECK_THREADS ?= 3
 
 .PHONY: checks check-fourstate check-freeze check-vt check-channels check-spares \
-        check-clocks check-flat check-scan check-restart-netlist check-mask-paths
+        check-clocks check-flat check-scan check-restart-netlist
 
 checks: check-fourstate check-freeze check-vt check-channels check-spares check-clocks check-flat \
-        check-scan check-restart-netlist check-mask-paths
+        check-scan check-restart-netlist
 
 # $(call require_files,FILES)
 define require_files
@@ -217,47 +217,6 @@ check-flat: $(CHECKS)/gray_table.rst
 	grep -h 'flat_timing: ' $(FLAT_DIR)/gray_table.log; \
 	grep -q '^flat_timing: PASS Gray pointer table' $(FLAT_DIR)/gray_table.log || failed=1; \
 	[ -f $< ] && tail -n +7 $<; \
-	[ $$failed -eq 0 ] || exit 1
-	@echo "$@: PASS"
-
-# ============================================================================
-# Paths of the freeze mask change
-# ============================================================================
-
-MASK_DIR       := $(CHECKS)/mask_paths
-MASK_RUNS      := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(MASK_DIR)/$(mode)_$(corner).txt))
-MASK_MARGIN_PS ?= 40
-MASK_EVENT_NET ?= u_snap.clipped
-MASK_FLOPS     ?=
-CLIP_FLOPS     ?=
-MASK_REGISTERS ?=
-
-# One session for each mode and corner, on the top's sign-off netlist and
-# parasitics with the lane views
-$(MASK_DIR)/%.txt: FORCE
-	@mkdir -p $(MASK_DIR) && rm -f $@
-	-MODE=$(call flat_mode,$*) CORNER=$(call flat_corner,$*) \
-	    LIB_FILES='$(call kit_libs,$(call flat_corner,$*)) $(CHECK_SRAM_LIB) $(call CHECK_LANE_LIB,$(call flat_corner,$*))' \
-	    TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF_$(call flat_corner,$*)) \
-	    SDC_FILE=constraints/orr_top_$(call flat_mode,$*).sdc EVENT_NET=$(MASK_EVENT_NET) OUT_FILE=$@ \
-	    MASK_FLOPS='$(MASK_FLOPS)' CLIP_FLOPS='$(CLIP_FLOPS)' MASK_REGISTERS='$(MASK_REGISTERS)' \
-	    $(STA) -no_init -exit scripts/mask_paths.tcl > $(MASK_DIR)/$*.log 2>&1
-
-$(CHECKS)/mask_paths.rst: $(MASK_RUNS) FORCE
-	@rm -f $@
-	-MASK_TABLE=$@ MASK_RESULTS='$(MASK_RUNS)' MASK_MARGIN_PS=$(MASK_MARGIN_PS) \
-	    $(STA) -no_init -exit scripts/mask_paths.tcl > $(MASK_DIR)/table.log 2>&1
-
-check-mask-paths: $(CHECKS)/mask_paths.rst
-	$(call require_tool,$(STA))
-	@failed=0; for run in $(MASK_RUNS); do \
-	    log=$(MASK_DIR)/$$(basename $$run .txt).log; \
-	    if grep -q 'mask_paths: FAIL' $$log || [ $$(grep -c '^path ' $$run 2>/dev/null) -ne "$$(sed -n 's/^groups //p' $$run 2>/dev/null)" ]; then \
-	        failed=1; grep -h 'mask_paths: FAIL' $$log || tail -5 $$log; echo "$@: FAIL $$(basename $$run .txt)"; fi; \
-	done; \
-	grep -h 'mask_paths: ' $(MASK_DIR)/table.log; \
-	grep -q '^mask_paths: PASS' $(MASK_DIR)/table.log || failed=1; \
-	[ -f $< ] && tail -n +5 $<; \
 	[ $$failed -eq 0 ] || exit 1
 	@echo "$@: PASS"
 

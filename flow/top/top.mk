@@ -29,8 +29,7 @@ TOP_FLOW       := flow/top/config.mk flow/top/parasitics.tcl tools/estimates.tcl
                   scripts/top_check_floorplan.py
 ORFS_TOP        = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/top/config.mk WORK_HOME=$(TOP_ORFS_WORK) \
                   PROJECT_DIR=$(PROJECT_DIR) TOP_BUILD=$(TOP_BUILD) LANE_BUILD=$(LANE_BUILD) LANE_VIEWS=$(TOP_LANE_VIEWS) \
-                  DONT_USE_CELLS='$(SYNTH_DONT_USE)' NUM_CORES=$(TOP_THREADS) ECO_KEEP_NETS='$(TOP_KEEP_NETS)' \
-                  ECO_KEEP_CONES=u_ahb.hit_status
+                  DONT_USE_CELLS='$(SYNTH_DONT_USE)' NUM_CORES=$(TOP_THREADS)
 top_keep        = $(foreach file,$(1),-o $(TOP_RESULTS)/$(file))
 
 .PHONY: synth-top floorplan-top place-top check-floorplan-top early-top cts-top grt-top route-top ir-top
@@ -39,17 +38,11 @@ top_keep        = $(foreach file,$(1),-o $(TOP_RESULTS)/$(file))
 # Top: synthesis
 # ============================================================================
 
-# ECO points of the freeze mask of ECO 1.2.1: the status
-# decode and the clip OR that starts an event keep a driver cone of their
-# own, so that spare cells can take them apart by a metal-only change
-TOP_KEEP_NETS  := u_ahb.hit_status u_snap.clipped
-
 $(TOP_BUILD)/stamps/synth: $(LANE_VIEWS) FORCE
 	$(call write_stamp,$(TOP_RTL) $(TOP_SDC_FUNC) $(TOP_LANE_VIEWS)/orr_lane_SS.lib $(SYNTH_SCRIPT) \
-	       tools/flow.mk flow/top/top.mk,'$(TOP_SS_LIBS)' '$(SYNTH_DONT_USE)' '$(TOP_KEEP_NETS)')
+	       tools/flow.mk flow/top/top.mk,'$(TOP_SS_LIBS)' '$(SYNTH_DONT_USE)')
 
 $(TOP_NETLIST): NUM_CORES = $(TOP_THREADS)
-$(TOP_NETLIST): SYNTH_KEEP_NETS = $(TOP_KEEP_NETS)
 $(TOP_NETLIST): $(TOP_BUILD)/stamps/synth
 	rm -rf $(TOP_BUILD)/synth && mkdir -p $(TOP_BUILD)/synth
 	$(call synthesize,orr_top,$(TOP_SDC_FUNC),$(TOP_BUILD)/synth,$(TOP_SS_LIBS),$(TOP_RTL)) \
