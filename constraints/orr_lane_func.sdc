@@ -144,6 +144,21 @@ set_false_path -hold \
     -from [get_cells {u_ebuf.mem*}] -to [get_cells {u_ebuf.rd_word*}]
 
 # ============================================================================
+# Scan lockup latch
+# ============================================================================
+
+# Chain 0 passes from the lane_clk flops into the core_clk flops through a
+# lockup latch on lane_clk, which the layout adds. scan_en is 0 here, so the
+# core_clk flop takes its D input, but its scan input is still timed. The
+# path is bounded as the crossings are, because a false path would drop the
+# bound, and it has no hold check.
+set lockup_latches [get_cells -quiet {scan_lockup_*}]
+if {[llength $lockup_latches]} {
+    set_max_delay 700 -ignore_clock_latency -from $lockup_latches
+    set_false_path -hold -from $lockup_latches
+}
+
+# ============================================================================
 # Scan ports
 # ============================================================================
 

@@ -107,7 +107,8 @@ set_output_delay {*}$outside -min 0    $outputs
 # Register bus handshake and CTRL bits: request, acknowledge and CTRL pass
 # two-flop synchronizers and the data they qualify is held, so the wire and
 # logic up to the capturing flop are bounded below one core period and hold
-# is not checked.
+# is not checked. The lockup latch of scan chain 16, on hclk, feeds a
+# core_clk scan input and is bounded by the same line.
 set_max_delay 700 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]

@@ -164,7 +164,7 @@ def check_floorplan(report, args, config, floorplan, units, die, components, pin
     report.check(not wrong_layer, f"pin layers as planned ({', '.join(wrong_layer[:5]) or 'none wrong'})")
 
 
-def check_chains(report, args, components, nets):
+def check_chains(report, args, units, components, nets):
     by_pin = {}
     inst_pins = defaultdict(list)
     drivers = {}
@@ -181,23 +181,29 @@ def check_chains(report, args, components, nets):
             if inst != "PIN" and pin not in OUTPUT_PINS:
                 loads[net].append((inst, pin))
 
-    # SI pins and ports that NET reaches, also through repair buffers
+    # SI pins and ports that NET reaches, also through repair buffers and a
+    # lockup latch, which is returned too
     def chain_reach(net):
         found = []
+        latch = None
         frontier = [net]
         for _ in range(8):
             following = []
             for current in frontier:
                 for inst, pin in loads[current]:
+                    master = components[inst][0]
                     if pin == "SI":
                         found.append(inst)
-                    elif components[inst][0].startswith(("BUF", "INV", "HB")):
+                    elif master.startswith(args.lockup_prefix) and pin == "D":
+                        latch = inst
+                        following.append(by_pin.get((inst, "Q")))
+                    elif master.startswith(("BUF", "INV", "HB")):
                         following.append(by_pin.get((inst, "Y")))
                 for inst, pin in nets.get(current, []):
                     if inst == "PIN" and pin.startswith("scan_out"):
                         found.append(pin)
             frontier = [item for item in following if item]
-        return found
+        return found, latch
 
     clocks = args.chain_clocks
 
@@ -231,34 +237,71 @@ def check_chains(report, args, components, nets):
             frontier = following
         return found
 
+    # Each chain from scan_in to scan_out, through repair buffers and lockup
+    # latches, with the domain of every flop
+    count = args.chain_count
     on_chain = {}
-    for index, clock in enumerate(clocks):
+    lengths = []
+    for index in range(count):
         net = by_pin.get(("PIN", f"scan_in[{index}]"))
         order = []
+        latches = {}
         ends_at_port = False
         while net is not None:
-            reached = chain_reach(net)
+            reached, latch = chain_reach(net)
             flops = [item for item in reached if not item.startswith("scan_out")]
             if len(flops) != 1 or flops[0] in on_chain or flops[0] in order:
                 ends_at_port = not flops and reached == [f"scan_out[{index}]"]
                 break
+            if latch:
+                latches[len(order)] = latch
             order.append(flops[0])
             net = by_pin.get((flops[0], "QN"))
         report.check(bool(order) and ends_at_port,
                      f"chain {index} runs from scan_in[{index}] to scan_out[{index}] through {len(order)} flops")
         if not order:
             continue
+        lengths.append(len(order))
         for flop in order:
             on_chain[flop] = index
-        domains = defaultdict(int)
+        domains = []
         for flop in order:
-            for name in domain(flop) or {"none"}:
-                domains[name] += 1
-        report.check(set(domains) == {clock},
-                     f"chain {index} holds only {clock} flops ({dict(domains)})")
+            found = domain(flop)
+            domains.append(sorted(found)[0] if len(found) == 1 else "none")
+        changes = [position for position in range(1, len(order)) if domains[position] != domains[position - 1]]
+        runs = [domains[0]] + [domains[position] for position in changes]
+        report.check("none" not in domains and len(changes) <= 1 and runs == [clock for clock in clocks if clock in runs],
+                     f"chain {index} passes {' then '.join(runs)}, in the domain order {' '.join(clocks)}, "
+                     f"changing at most once")
+        report.check(sorted(latches) == changes,
+                     f"chain {index} has a lockup latch exactly where its domain changes "
+                     f"(latches before flops {sorted(latches)}, changes at {changes})")
+        for position, latch in latches.items():
+            before = order[position - 1] if position else None
+            _, lx, ly = components[latch]
+            if before is None or lx is None:
+                report.check(False, f"chain {index} latch {latch} follows a placed flop")
+                continue
+            _, fx, fy = components[before]
+            distance = (abs(lx - fx) + abs(ly - fy)) / units
+            same_clock = by_pin.get((latch, "CLK")) == by_pin.get((before, "CLK"))
+            report.check(components[latch][0].startswith(args.lockup_prefix) and same_clock
+                         and distance <= args.lockup_distance,
+                         f"chain {index} latch {latch} ({components[latch][0]}) on the clock net of "
+                         f"{before.replace(chr(92), '')}, {distance:.2f} um from it (at most {args.lockup_distance})")
         last = order[-1].replace("\\", "")
         report.check(not fnmatch.fnmatchcase(last, args.first_stages),
                      f"chain {index} ends at {last}, not a synchronizer's first stage")
+
+    # Balance
+    if lengths:
+        mean = sum(lengths) / len(lengths)
+        spread = max(abs(length - mean) / mean for length in lengths)
+        report.check(max(lengths) <= args.max_length,
+                     f"longest chain {max(lengths)} flops, at most {args.max_length}")
+        report.check(spread <= args.balance,
+                     f"every chain within {100 * args.balance:.0f}% of the mean {mean:.1f} "
+                     f"(lengths {lengths}, worst {100 * spread:.1f}%)")
 
     scan_flops = [name for name, (master, _, _) in components.items() if master.startswith("SDF")]
     off_chain = [name for name in scan_flops if name not in on_chain]
@@ -275,6 +318,11 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--netlist-libs", required=True)
     parser.add_argument("--chain-clocks", nargs="+", default=["lane_clk", "core_clk"])
+    parser.add_argument("--chain-count", type=int, default=2)
+    parser.add_argument("--max-length", type=int, default=1300)
+    parser.add_argument("--balance", type=float, default=0.10)
+    parser.add_argument("--lockup-prefix", default="DLL")
+    parser.add_argument("--lockup-distance", type=float, default=5.0)
     parser.add_argument("--first-stages", default="*u_sync*.meta*")
     args = parser.parse_args()
 
@@ -290,7 +338,7 @@ def main():
 
     report = Report()
     check_floorplan(report, args, config, floorplan, units, die, components, pins, special_layers, areas)
-    check_chains(report, args, components, nets)
+    check_chains(report, args, units, components, nets)
     print(f"check_floorplan: {report.failures} failed")
     sys.exit(1 if report.failures else 0)
 

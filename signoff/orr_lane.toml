@@ -93,6 +93,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_0"]
+reason = "lockup latch of scan chain 0, a negative-level latch on the last lane_clk flop's clock beside that flop, which holds the bit for half a scan period so that the first core_clk flop takes it whatever the skew between the two clock trees"
+
 # ============================================================================
 # Structure
 # ============================================================================

@@ -113,6 +113,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_16"]
+reason = "lockup latch of scan chain 16, a negative-level latch on the last hclk flop's clock beside that flop, which holds the bit for half a scan period so that the first core_clk flop takes it whatever the skew between the two clock trees"
+
 # ============================================================================
 # Clock domain crossings
 # ============================================================================

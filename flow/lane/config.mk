@@ -50,9 +50,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/lane/post_global_place.tcl
 
-# Scan chains, one per clock domain, in scan_in bit order
-export SCAN_ENABLE = scan_en
-export SCAN_CHAINS = lane_clk core_clk
+# Two scan chains of equal length on the north side's chain ports. Chain 0
+# takes the lane_clk flops first and passes into core_clk through a lockup
+# latch.
+export SCAN_ENABLE      = scan_en
+export SCAN_CHAINS      = lane_clk core_clk
+export SCAN_CHAIN_COUNT = 2
+export SCAN_PORT_EDGE   = north
 
 # ============================================================================
 # Timing

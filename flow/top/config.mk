@@ -63,11 +63,15 @@ export PRE_GLOBAL_PLACE_TCL   = $(PROJECT_DIR)/flow/top/place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/top/post_place.tcl
 export TNS_END_PERCENT        = 100
 
-# Scan chains of the top's own flops, one per clock, on scan_in and scan_out
-# bits 16 and 17 (bits 0 to 15 belong to the lanes)
-export SCAN_ENABLE    = scan_en
-export SCAN_CHAINS    = core_clk hclk
-export SCAN_FIRST_BIT = 16
+# Seven scan chains of equal length through the top's own flops, on scan_in
+# and scan_out bits 16 to 22 at the west edge (bits 0 to 15 belong to the
+# lanes). Chain 16 takes the hclk flops first and passes into core_clk
+# through a lockup latch.
+export SCAN_ENABLE      = scan_en
+export SCAN_CHAINS      = hclk core_clk
+export SCAN_CHAIN_COUNT = 7
+export SCAN_PORT_EDGE   = west
+export SCAN_FIRST_BIT   = 16
 
 # ============================================================================
 # Timing corners
