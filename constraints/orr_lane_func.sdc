@@ -5,6 +5,7 @@
 # Times in ps, capacitances in fF
 set period      909
 set north_inner 150
+set north_early 25
 
 # ============================================================================
 # Mode
@@ -76,7 +77,12 @@ if {[info exists ::port_reference]} {
 set north_inputs [get_ports {core_rst_n frz_hold nbr_data[*] snap_take snap_load
                              snap_rdata[*] reg_sel reg_wr reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$core_outside -max [expr {$period - $north_inner}] $north_inputs
-set_input_delay {*}$core_outside -min 0 $north_inputs
+
+# The top launches every north input at least 48 ps after the mean lane
+# register clock at FF (flat timing of release 1.2, doc/timing.rst section
+# 4), so the hold budget counts 25 ps outside and leaves the rest for a new
+# top layout
+set_input_delay {*}$core_outside -min $north_early $north_inputs
 
 set north_outputs [get_ports {smp_data[*] smp_clip[*] smp_marker smp_valid frz_req
                               snap_wdata[*] reg_rdata[*]}]

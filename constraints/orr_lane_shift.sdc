@@ -5,6 +5,8 @@
 # Times in ps, capacitances in fF
 set period      10000
 set north_inner 150
+set north_late  5000
+set north_early 25
 
 # ============================================================================
 # Mode
@@ -65,8 +67,8 @@ set_false_path -hold -to [get_ports {trim_code[*]}]
 # scan_clk: north interface and chains
 # ============================================================================
 
-# Top registers are on scan_clk too, so the north ports keep the same share of
-# the period inside the lane as in the functional mode
+# Top registers are on scan_clk too. The north outputs keep the same share of
+# the period inside the lane as in the functional mode.
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
 
@@ -78,8 +80,14 @@ if {[info exists ::port_reference]} {
 
 set north_inputs [get_ports {core_rst_n frz_hold nbr_data[*] snap_take snap_load
                              snap_rdata[*] reg_sel reg_wr reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}$scan_outside -max [expr {$period - $north_inner}] $north_inputs
-set_input_delay {*}$scan_outside -min 0 $north_inputs
+
+# The top's shift paths into the lane end within 679 ps of the mean lane
+# register clock at SS and start at least 57 ps after it at FF (flat timing
+# of release 1.2, doc/timing.rst section 3). The inputs take half the scan
+# period outside, as the chain ports do, and 25 ps for hold, so that setup
+# no longer limits the hold repair at these pins.
+set_input_delay {*}$scan_outside -max $north_late $north_inputs
+set_input_delay {*}$scan_outside -min $north_early $north_inputs
 
 set north_outputs [get_ports {smp_data[*] smp_clip[*] smp_marker smp_valid frz_req
                               snap_wdata[*] reg_rdata[*]}]

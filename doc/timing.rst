@@ -85,3 +85,47 @@ Limits: 700 ps delay and 120 ps skew. Worst: 243.3 ps delay and 19.7 ps skew ove
 The worst bus has 243.3 ps of delay and 19.7 ps of skew at SS, so every one
 of the 16 buses passes at both corners. The lanes share one routed layout,
 which is why their rows are equal.
+
+3. North port budgets
+=====================
+
+The lane's north inputs are registered in the lane, and its sign-off counts
+their input delay from the mean clock arrival at its port registers. Release
+1.2 gave them 150 ps inside the lane in both modes and no time outside for
+hold, so their window between setup at SS and hold at FF was a few ps wide
+(run record 022). Release 1.3 derives the budgets from flat timing of the
+routed release 1.2 (lane run L24, top run T43). For every north input of
+every lane, ``make check-flat`` with ``NORTH=1`` in
+``scripts/flat_timing.tcl`` takes the latest arrival at the lane's first
+loads at SS and the earliest at the top's driver at FF, less the mean clock
+arrival at the lane registers that the north inputs feed, all from one ideal
+edge at the top's clock pin. The table gives the extremes over the eight
+lanes. Pins that case analysis holds constant in the shift mode have no
+arrival there.
+
+=====  ==========  ==========  =============  ===============
+Mode   Pins timed  Group       Latest at SS   Earliest at FF
+=====  ==========  ==========  =============  ===============
+func   656         reg_wdata   666.4 ps       52.9 ps
+func               snap_rdata  384.6 ps       48.0 ps
+func               nbr_data    661.1 ps       53.8 ps
+shift  200         nbr_data    679.0 ps       58.3 ps
+shift              core_rst_n  251.8 ps       56.9 ps
+=====  ==========  ==========  =============  ===============
+
+The budgets below follow from these figures.
+
+=====  =================  ================  ===========================================
+Mode   Input max (ps)     Input min (ps)    Reason
+=====  =================  ================  ===========================================
+func   759                25                the plan's 150 ps inside the lane is kept;
+                                            hold takes 25 of the 48 ps seen
+shift  5,000              25                half the scan period, as the chain ports;
+                                            hold takes 25 of the 57 ps seen
+=====  =================  ================  ===========================================
+
+The 23 ps and 32 ps left below the earliest launches cover a new layout of
+the top and the 4 to 6 ps by which hold inside a lane reads worse in flat
+timing than in the lane's own runs. The north outputs keep their budgets.
+The same measurement on the routed layouts of release 1.3 is given in run
+record 031.

@@ -197,14 +197,23 @@ $(FLAT_DIR)/%.txt: FORCE
 	    TOP_NETLIST=$(CHECK_TOP_NETLIST) BLOCK_NETLIST=$(CHECK_LANE_NETLIST) \
 	    TOP_SPEF=$(CHECK_TOP_SPEF_$(call flat_corner,$*)) BLOCK_SPEF=$(CHECK_LANE_SPEF_$(call flat_corner,$*)) \
 	    SDC_FILE=constraints/orr_top_$(call flat_mode,$*).sdc GRAY=$(if $(filter func,$(call flat_mode,$*)),1,0) \
-	    OUT_FILE=$@ $(STA) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1
+	    NORTH=1 OUT_FILE=$@ $(STA) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1
+
+# The lane's north input budgets (ps outside, latest and earliest), as in
+# constraints/orr_lane_func.sdc and orr_lane_shift.sdc
+FLAT_NORTH_BUDGETS := func {759 25} shift {5000 25}
+
+$(CHECKS)/north_budgets.rst: $(FLAT_RUNS) FORCE
+	@rm -f $@
+	-NORTH_TABLE=$@ NORTH_RESULTS='$(FLAT_RUNS)' NORTH_BUDGETS='$(FLAT_NORTH_BUDGETS)' \
+	    $(STA) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/north_table.log 2>&1
 
 $(CHECKS)/gray_table.rst: $(FLAT_RUNS) FORCE
 	@rm -f $@
 	-GRAY_TABLE=$@ GRAY_RESULTS='$(filter $(FLAT_DIR)/func_%,$(FLAT_RUNS))' GRAY_BUSES=16 \
 	    GRAY_DELAY_PS=700 GRAY_SKEW_PS=120 $(STA) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/gray_table.log 2>&1
 
-check-flat: $(CHECKS)/gray_table.rst
+check-flat: $(CHECKS)/gray_table.rst $(CHECKS)/north_budgets.rst
 	$(call require_tool,$(STA))
 	@failed=0; for run in $(FLAT_RUNS); do \
 	    log=$(FLAT_DIR)/$$(basename $$run .txt).log; \
@@ -217,6 +226,9 @@ check-flat: $(CHECKS)/gray_table.rst
 	grep -h 'flat_timing: ' $(FLAT_DIR)/gray_table.log; \
 	grep -q '^flat_timing: PASS Gray pointer table' $(FLAT_DIR)/gray_table.log || failed=1; \
 	[ -f $< ] && tail -n +7 $<; \
+	grep -h 'flat_timing: ' $(FLAT_DIR)/north_table.log; \
+	grep -q '^flat_timing: PASS north input budgets' $(FLAT_DIR)/north_table.log || failed=1; \
+	[ -f $(CHECKS)/north_budgets.rst ] && tail -n +7 $(CHECKS)/north_budgets.rst; \
 	[ $$failed -eq 0 ] || exit 1
 	@echo "$@: PASS"
 

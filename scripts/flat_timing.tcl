@@ -112,6 +112,92 @@ if {[env_or GRAY_TABLE ""] ne ""} {
 }
 
 # ============================================================================
+# North input budgets against flat timing
+# ============================================================================
+
+# NORTH_BUDGETS gives, for each mode, the lane's north input budget as its
+# latest and earliest delay outside (ps). Every timed north input must
+# arrive within it: the latest at SS and the earliest at FF.
+if {[env_or NORTH_TABLE ""] ne ""} {
+  check_files $::env(NORTH_RESULTS)
+  set budgets $::env(NORTH_BUDGETS)
+  set extremes {}
+  foreach file $::env(NORTH_RESULTS) {
+    set channel [open $file r]
+    set count 0
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^north (\S+) (\S+) mode (\S+) corner (\S+) outside_late_ps (\S+) outside_early_ps (\S+)$} \
+             $line -> block pin mode corner late early]} {
+        if {![is_time $late] || ![is_time $early] || ![dict exists $budgets $mode]} {
+          fail "$file: unparsed line: $line"
+          continue
+        }
+        incr count
+        lassign [dict get $budgets $mode] latest earliest
+        regsub {\[.*} $pin {} group
+        set key [list $mode $group]
+        if {![dict exists $extremes $key]} {
+          dict set extremes $key [list -1e9 "" 1e9 "" 0]
+        }
+        lassign [dict get $extremes $key] worst_late late_pin worst_early early_pin pins
+        if {$corner eq "SS" && $late > $worst_late} {
+          set worst_late $late
+          set late_pin "$block/$pin"
+        }
+        if {$corner eq "FF" && $early < $worst_early} {
+          set worst_early $early
+          set early_pin "$block/$pin"
+        }
+        dict set extremes $key [list $worst_late $late_pin $worst_early $early_pin [expr {$pins + ($corner eq "SS")}]]
+        if {$corner eq "SS" && $late > $latest} {
+          fail [format "%s %s %s at SS: %.1f ps outside, over the budget of %s ps" $mode $block $pin $late $latest]
+        }
+        if {$corner eq "FF" && $early < $earliest} {
+          fail [format "%s %s %s at FF: %.1f ps outside, under the budget of %s ps" $mode $block $pin $early $earliest]
+        }
+      } elseif {[string match "north *" $line]} {
+        fail "$file: unparsed line: $line"
+      }
+    }
+    close $channel
+    if {$count == 0} {
+      fail "$file has no timed north input"
+    }
+  }
+
+  set lines {}
+  lappend lines ".. [string repeat = 75]"
+  lappend lines ".. north_budgets.rst    Lane north inputs in flat timing"
+  lappend lines ".. [string repeat = 75]"
+  lappend lines ""
+  lappend lines "Each row gives, over the eight lanes, the latest delay outside the lane at"
+  lappend lines "SS and the earliest at FF, against the mean lane register clock."
+  lappend lines ""
+  set rule "=====  ==========  =====  ==========  ==========  ==========  ==========  ======"
+  lappend lines $rule
+  lappend lines "Mode   Group       Pins   Latest ps   Budget ps   Earliest    Budget ps   Result"
+  lappend lines $rule
+  foreach key [lsort [dict keys $extremes]] {
+    lassign $key mode group
+    lassign [dict get $extremes $key] worst_late late_pin worst_early early_pin pins
+    lassign [dict get $budgets $mode] latest earliest
+    set result [expr {$worst_late <= $latest && $worst_early >= $earliest ? "pass" : "FAIL"}]
+    lappend lines [format "%-5s  %-10s  %5d  %10.1f  %10s  %10.1f  %10s  %s" $mode $group $pins \
+                     $worst_late $latest $worst_early $earliest $result]
+  }
+  lappend lines $rule
+  file mkdir [file dirname $::env(NORTH_TABLE)]
+  set channel [open $::env(NORTH_TABLE) w]
+  puts $channel [join $lines "\n"]
+  close $channel
+  puts [join $lines "\n"]
+  if {[llength $failures] == 0} {
+    puts "flat_timing: PASS north input budgets, [dict size $extremes] groups"
+  }
+  finish
+}
+
+# ============================================================================
 # Design
 # ============================================================================
 
@@ -326,6 +412,121 @@ if {[env_or GRAY ""] eq "1"} {
                [tcl::mathfunc::max {*}$delays] \
                [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
       }
+    }
+  }
+}
+
+# ============================================================================
+# North input arrivals of the blocks
+# ============================================================================
+
+# For each north input of each block, the latest and earliest data arrival
+# at the block's pin and the mean clock arrival at the block registers that
+# the pins feed, all from the same ideal edge at the top's clock pin. Their
+# difference is the delay outside the block that the block's port budget
+# counts from its mean register arrival.
+set north_inputs {core_rst_n frz_hold nbr_data* snap_take snap_load snap_rdata* reg_sel reg_wr reg_addr* reg_wdata*}
+
+# Clock pins of the registers that PIN feeds, straight or through up to
+# three buffers or inverters
+proc fed_register_clocks {pin} {
+  set found {}
+  set nets [get_nets -quiet [get_full_name $pin]]
+  for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+    set following {}
+    foreach net $nets {
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set clock_pin [pin_of $cell is_clock_pin]
+        if {$clock_pin ne ""} {
+          lappend found $clock_pin
+        } elseif {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+          foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            lappend following {*}[get_nets -of_objects $output]
+          }
+        }
+      }
+    }
+    set nets $following
+  }
+  return [lsort -unique $found]
+}
+
+# Latest and earliest arrival over the transitions that have one
+proc latest_any {pin} {
+  set times [lmap edge {rise fall} { get_property $pin arrival_max_$edge }]
+  set times [lmap time $times { expr {[is_time $time] ? $time : [continue]} }]
+  expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : ""}
+}
+
+proc earliest_any {pin} {
+  set times [lmap edge {rise fall} { get_property $pin arrival_min_$edge }]
+  set times [lmap time $times { expr {[is_time $time] ? $time : [continue]} }]
+  expr {[llength $times] ? [tcl::mathfunc::min {*}$times] : ""}
+}
+
+if {[env_or NORTH ""] eq "1"} {
+  foreach block $blocks {
+    set pins [get_pins [lmap name $north_inputs { string cat $block / $name }]]
+    if {[llength $pins] == 0} {
+      fail "$block: no north input pins"
+      continue
+    }
+    set clock_late {}
+    set clock_early {}
+    set rows {}
+    foreach pin $pins {
+      set registers 0
+      foreach clock_pin [fed_register_clocks $pin] {
+        set late  [get_property $clock_pin arrival_max_rise]
+        set early [get_property $clock_pin arrival_min_rise]
+        if {[is_time $late] && [is_time $early]} {
+          lappend clock_late $late
+          lappend clock_early $early
+          incr registers
+        }
+      }
+      # A pin between levels has no arrival of its own. The latest arrival
+      # is taken at the block's first loads, after a few um of the block's
+      # wire, and the earliest at the top's driver, before the top's wire,
+      # so that both err towards the tighter budget.
+      set late_times {}
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $pin]] -filter "direction == input"] {
+        set time [latest_any $load]
+        if {$time ne ""} {
+          lappend late_times $time
+        }
+      }
+      set early_times {}
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        set time [earliest_any $driver]
+        if {$time ne ""} {
+          lappend early_times $time
+        }
+      }
+      set data_late  [expr {[llength $late_times] ? [tcl::mathfunc::max {*}$late_times] : ""}]
+      set data_early [expr {[llength $early_times] ? [tcl::mathfunc::min {*}$early_times] : ""}]
+      # An unread pin, or one that case analysis holds constant, has no
+      # arrival and is listed as untimed
+      if {$registers == 0 || $data_late eq "" || $data_early eq ""} {
+        say [format "north_untimed %s %s mode %s corner %s" $block \
+               [string map [list "$block/" ""] [get_full_name $pin]] $mode $corner]
+        continue
+      }
+      lappend rows [list [string map [list "$block/" ""] [get_full_name $pin]] $data_late $data_early]
+    }
+    if {[llength $rows] == 0} {
+      fail "$block $mode $corner: no north input with an arrival"
+      continue
+    }
+    set mean_late  [expr {[::tcl::mathop::+ {*}$clock_late] / [llength $clock_late]}]
+    set mean_early [expr {[::tcl::mathop::+ {*}$clock_early] / [llength $clock_early]}]
+    say [format "north_clock %s mode %s corner %s mean_late_ps %.1f mean_early_ps %.1f registers %d" \
+           $block $mode $corner $mean_late $mean_early [llength $clock_late]]
+    foreach row $rows {
+      lassign $row name data_late data_early
+      say [format "north %s %s mode %s corner %s outside_late_ps %.1f outside_early_ps %.1f" \
+             $block $name $mode $corner [expr {$data_late - $mean_late}] [expr {$data_early - $mean_early}]]
     }
   }
 }

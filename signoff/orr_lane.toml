@@ -40,11 +40,13 @@ sdc  = ["constraints/orr_lane_shift.sdc"]
 # For each key the first entry that matches a port binds, so the north ports
 # and the chain ports come ahead of the catch-all of their mode.
 
-# North ports: 150 ps inside the partition, against the mean clock arrival
+# North ports: 150 ps inside the partition, against the mean clock arrival.
+# The inputs' hold side counts 25 ps outside, below the 48 ps that flat
+# timing gives the top's earliest launch (doc/timing.rst section 3).
 [[timing.port]]
 name      = ["smp_*", "frz_*", "nbr_*", "snap_*", "reg_*", "core_rst_n"]
 modes     = ["func"]
-input_ns  = [0.0, 0.759]
+input_ns  = [0.025, 0.759]
 output_ns = [0.0, 0.759]
 against   = "mean"
 
@@ -58,11 +60,13 @@ against   = "pin"
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
-# Scan shift: the same 150 ps inside the lane against the 10 ns scan period
+# Scan shift: the inputs take half the scan period outside, against the
+# top's latest launch of 679 ps in flat timing, and 25 ps for hold; the
+# outputs keep 150 ps inside (doc/timing.rst section 3)
 [[timing.port]]
 name      = ["smp_*", "frz_*", "nbr_*", "snap_*", "reg_*", "core_rst_n"]
 modes     = ["shift"]
-input_ns  = [0.0, 9.85]
+input_ns  = [0.025, 5.0]
 output_ns = [0.0, 9.85]
 against   = "mean"
 
