@@ -213,11 +213,14 @@ Record                                   Runs        Subject
 ``025_eco_third_mapping.rst``            E3a, E3b    ECO 1.2.1 at the clip stage, estimate before routing
 ``026_survivor_checks.rst``              checks      proof and SRAM probe of top mutants 90 and 22
 ``027_eco_1_2_2.rst``                    F1          ECO 1.2.2, the rollback re-armed at phase 9
+``029_rtl_roll_in.rst``                  proof       RTL of release 1.3 equal to ECO 1.2.2's patched RTL
 =======================================  ==========  ====================================================
 
-The RTL is frozen at commit e51b4ce, which adds the top's clock gates of
-release 1.1 (record 020), after commit 8b688ff with the lane's (record
-017). The freezes before them were at commit 2208f7d,
+The RTL of release 1.3 is frozen at commit b1a91e5, which takes the two
+ECOs of release 1.2 into the RTL and widens the top's scan ports, and
+record 029 proves it equal to ECO 1.2.2's patched RTL. The freeze of
+release 1.1 was at commit e51b4ce, which adds the top's clock gates (record
+020), after commit 8b688ff with the lane's (record 017). The freezes before them were at commit 2208f7d,
 which sets ``N_INTERP`` to 3 (record 010), and at commit 39deba2 (record
 007).
 
