@@ -35,7 +35,7 @@ hrdata                 out   32     hclk       AHB-Lite (west)
 hreadyout, hresp       out   1,1    hclk       AHB-Lite (west)
 scan_clk               in    1      -          scan shift clock (west)
 scan_en, test_mode     in    1,1    -          scan controls (west)
-scan_in, scan_out      in/o  18     scan_clk   bits 2K+1:2K lane K, bits 17:16 top chains (west)
+scan_in, scan_out      in/o  23     scan_clk   bits 2K+1:2K lane K, bits 22:16 top chains (west)
 =====================  ====  =====  =========  =====================================================
 
 The top has one parameter, listed below. It sets how many clipped samples
@@ -97,11 +97,9 @@ Address                                Domain      Contents
 =====================================  ==========  ===================================
 0x0000 to 0x000C                       hclk        top registers
 0x0100 to 0x0108                       core_clk    top status
-0x010C                                 core_clk    freeze mask, ECO 1.2.1 only
+0x010C                                 core_clk    freeze mask
 0x1000 + 0x100*K + 4*R (R = 0 to 63)   core_clk    lane K register R
 =====================================  ==========  ===================================
-
-Release 1.2 answers 0x010C with ERROR, like every other unmapped address.
 
 4. Top registers
 ================
@@ -115,26 +113,24 @@ Offset   Name       Type  Reset       Bits
 0x004    CTRL       RW    0x00000003  0 snap_en, 1 rollback_en
 0x008    SCRATCH    RW    0x00000000  31:0 free
 0x100    STATUS     RO    0           0 aligned, 1 rollback in progress
-                                      (9 core cycles per event, 8 before
-                                      ECO 1.2.2), 14:8 valid slots, 21:16
-                                      next slot
+                                      (9 core cycles per event), 14:8 valid
+                                      slots, 21:16 next slot
 0x104    EVENTS     RO    0           15:0 events (saturating), at most one
-                                      in every 10 stream cycles (9 before
-                                      ECO 1.2.2)
+                                      in every 10 stream cycles
 0x108    ALIGNS     RO    0           15:0 completed alignments (saturating)
 0x10C    FRZ_MASK   RW    0           7:0 bit K takes lane K out of the freeze and the
-                                      events (ECO 1.2.1 only)
+                                      events
 =======  =========  ====  ==========  ==================================================
 
 ``CTRL`` bits reach the core domain through two-flop synchronizers and are
 quasi-static. ``FRZ_MASK`` is a core-domain register, cleared by
 ``core_rst_n`` and kept through ``hresetn`` and the lane resets. Bits 31:8
 read 0. Its function and the software rule that goes with it are in the
-specification, section 14.
+specification, sections 6.2 to 6.4, and the cycles in which a write takes
+effect in its section 9.2.
 
-ECO 1.2.2 adds no register. It ends every rollback one cycle later, which
-``STATUS`` bit 1 and the count in ``EVENTS`` show under a sustained clip
-(specification, section 15).
+The rules of events and rollback behind ``STATUS`` bit 1 and ``EVENTS``,
+a sustained clip included, are in the specification, sections 7.3 and 7.5.
 
 5. Lane registers
 =================
@@ -169,7 +165,7 @@ R     Name      Type  Reset       Bits
 =====================
 
 The cases below are where two requests can meet on one resource, with the
-outcome. The last three exist from ECO 1.2.1 on.
+outcome.
 
 =================================================  ========================================
 Case                                               Outcome
@@ -178,7 +174,7 @@ Case                                               Outcome
 Snapshot write and rollback read on an SRAM        an event cancels a snapshot not yet
                                                    written, so they never meet
 Clip during a rollback (stream cycles ``n+1`` to   part of the same event, no new rollback
-``n+9`` of an event, ``n+8`` before ECO 1.2.2)
+``n+9`` of an event)
 Snapshot boundary during a rollback                not taken
 Register write to TRIM and automatic trim step     the register write wins
 Two reads of a 64-bit estimate                     LO then HI return one state
@@ -189,7 +185,7 @@ Core reset during a core-domain AHB access         ERROR response
 ``FRZ_MASK`` write and lane K clip near it         the freeze takes the new value of bit K
                                                    one cycle before the event start, so a
                                                    clip may be judged by either value at
-                                                   each (specification section 14.4), and
+                                                   each (specification section 9.2), and
                                                    the order is free for software
 Core reset during an ``FRZ_MASK`` write            ERROR or OKAY response, and the mask
                                                    reads 0 after the reset either way

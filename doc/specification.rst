@@ -17,7 +17,9 @@ SYSREF marker, corrects offset and gain per sub-ADC, and estimates offset,
 gain and timing skew per sub-ADC in the background. The top assembles 16
 samples per core cycle, replaces short clip runs by 6-tap interpolation,
 freezes every estimator on a clip and rolls the estimator state back to a
-snapshot held in four SRAMs. Control is through a 32-bit AHB-Lite slave.
+snapshot held in four SRAMs. A lane whose sub-ADC is out of service can be
+masked out of the freeze and the rollback. Control is through a 32-bit
+AHB-Lite slave.
 
 The design has two levels. ``orr_lane`` is hardened once and placed eight
 times (``u_lane0`` to ``u_lane7``). ``orr_top`` holds the top logic, the four
@@ -89,7 +91,7 @@ guaranteed.
 Reset          Minimum length      Clears
 =============  ==================  ===========================================================
 core_rst_n     16 core_clk cycles  top core logic, every lane's core side, read side of each
-                                   elastic buffer, estimator state, snapshot slots
+                                   elastic buffer, estimator state, snapshot slots, freeze mask
 laneK_rst_n    8 lane_clkK cycles  capture and write side of lane K's elastic buffer
 hresetn        4 hclk cycles       AHB slave, top register file, hclk half of the handshake
 =============  ==================  ===========================================================
@@ -314,24 +316,143 @@ output has no backpressure.
 6. Freeze
 =========
 
-``frz(m)`` is 1 when any sample of stream cycle ``m`` is clipped, when any
-lane is invalid in cycle ``m``, when ``m`` is before the first aligned
-cycle ``A``, or when ``m`` lies in a rollback window (section 7.3).
+6.1 Freeze path
+---------------
+
+``frz(m)`` is 1 when a sample of an unmasked lane (section 6.2) is clipped
+in stream cycle ``m``, when an unmasked lane is invalid in cycle ``m``, when
+``m`` is before the first aligned cycle ``A``, or when ``m`` lies in a
+rollback window (section 7.3).
 
 The freeze path has a fixed latency of 4 core cycles:
 
 =====  ===============================================================
 Cycle  Register
 =====  ===============================================================
-0      clip flags at the deskew output register (lane ``k``)
+0      clip flags at the deskew output register (lane ``K``)
 1      lane output register ``frz_req`` (clip or invalid)
-2      top freeze register (OR of 8 requests, not aligned, rollback)
+2      top freeze register (OR of the unmasked requests, not aligned,
+       rollback)
 3      lane input register ``frz_hold`` (all lanes)
 4      estimator accumulate enable
 =====  ===============================================================
 
 No stage may be added to this path, because every estimator's sample delay
 is matched to it.
+
+6.2 Freeze mask
+---------------
+
+A sub-ADC that is out of service can clip on every sample. Each clip
+freezes every estimator and can start an event (section 7.3), so one bad
+lane would stop the background calibration of all sixteen sub-ADCs. The
+top register ``FRZ_MASK`` takes lanes out of the freeze and the events.
+Bit ``K`` set has these effects:
+
+- Lane ``K``'s ``frz_req`` is left out of the OR of the top freeze
+  register, whether it comes from a clip or from an invalid lane.
+- Lane ``K``'s clipped samples start no event and are not counted in
+  ``EVENTS``.
+- Lane ``K``'s clipped samples are still flagged, and replaced or passed
+  with their overrange flag by the rules of section 5.2.
+
+The terms for a stream that is not aligned and for a rollback window do not
+depend on the mask. ``FRZ_MASK`` is in the core_clk domain. It is cleared by
+``core_rst_n`` and kept through ``hresetn`` and the lane resets.
+
+The mask is applied at two registers. The top freeze register ORs the
+masked ``frz_req`` bits, so no stage is added and an unmasked lane keeps
+the freeze latency of 4 cycles. The event clip register, which is loaded
+from ``smp_clip`` in parallel with the assembly register, holds the clip
+flags of unmasked lanes, and the event detection reads it in place of the
+assembly register's flags. The assembly register still feeds the clip map
+and replacement with every flag. Section 9.2 gives the cycles in which a
+written value takes effect at each register.
+
+6.3 Estimates under the mask
+----------------------------
+
+The samples of a masked lane still reach its own estimators and, as
+neighbours (section 8), the skew estimators of one sub-ADC in each adjacent
+lane. Sample ``2K`` is the later neighbour of sub-ADC ``2K-1``, and sample
+``2K+1`` the earlier neighbour of sub-ADC ``2K+2``. Sub-ADC indices are
+taken modulo 16 and lane indices modulo 8, so for ``K`` = 0 the first is
+sub-ADC 15 in lane 7, and for ``K`` = 7 the second is sub-ADC 0 in lane 0.
+The estimates in the table below are not valid while bit ``K`` is set.
+
+========  ======  ==================================================
+Sub-ADC   Lane    Estimates that are not valid
+========  ======  ==================================================
+2K, 2K+1  K       ``off_est``, ``pow_est``, ``skw_est`` and the trims
+2K-1      K-1     ``skw_est`` and the trim that follows it
+2K+2      K+1     ``skw_est`` and the trim that follows it
+========  ======  ==================================================
+
+Every other estimate stays valid and converges as it does without the
+mask, the offset and power estimates of sub-ADCs ``2K-1`` and ``2K+2``
+included.
+
+Software must clear ``CTRL.auto_trim`` in lanes ``K-1``, ``K`` and ``K+1``
+before it sets bit ``K``. Otherwise a lane stuck at full scale drives the
+skew estimates of sub-ADCs ``2K-1`` and ``2K+2`` past ``TRIM_TH``, their
+trims step by one code in every block, and the snapshots store them.
+
+Once bit ``K`` is cleared the estimates of the table converge again from
+the values they hold, by 1/8 of the remaining error in each block update,
+and the snapshots of that time hold them too. A slot leaves the list only
+when it is discarded or when 64 newer slots are valid, so a snapshot of the
+masked period can stay restorable for up to 64 intervals. An event in
+interval ``i`` restores the newest slot of an interval up to ``i-2``, and
+discards only slots ``i-1`` and ``i``. The first snapshot after a cycle
+``V`` is taken within one interval of it, and from two intervals after
+that snapshot on, every event restores it or a newer one. Software
+therefore sets ``auto_trim`` in lanes ``K-1``, ``K`` and ``K+1`` again only
+when both of these hold:
+
+1. The skew estimates of sub-ADCs ``2K-1`` to ``2K+2``, read in the lanes'
+   ``ESTn`` registers, have come back within ``TRIM_TH``. Let ``V`` be
+   the cycle of that read.
+2. Three snapshot intervals (3,072 core cycles) have passed since ``V``,
+   with ``CTRL.snap_en`` set and ``EVENTS`` unchanged.
+
+An event within those three intervals can discard the first snapshot after
+``V`` and restore an older one, so a change of ``EVENTS`` starts the wait
+again from step 1. Set earlier, the trims of sub-ADCs ``2K-1`` to ``2K+2``
+can follow a restored estimate of the masked period. For example, with bit
+3 cleared at aligned cycle 1,250 and ``auto_trim`` set again at once, an
+event in interval 3 restores the snapshot of cycle 1,024, taken under the
+mask.
+
+6.4 A masked lane that goes invalid
+-----------------------------------
+
+A lane sends clip and invalid on its one ``frz_req`` bit, so the mask also
+hides a lane that goes invalid, for instance on ``laneK_rst_n`` alone
+(section 10). The block then freezes through the top's not-aligned term
+only. The table below follows that path from the deskew output register of
+lane ``K``.
+
+=====  ===============================================================
+Cycle  Register
+=====  ===============================================================
+0      deskew output register, valid falls (lane ``K``)
+1      lane output register ``frz_req``, masked at the top
+4      lane output register ``smp_valid`` (section 4.3)
+5      assembly register
+6      aligned flag of the freeze
+7      top freeze register
+8      lane input register ``frz_hold`` (all lanes)
+9      estimator accumulate enable
+=====  ===============================================================
+
+The freeze of a masked lane that goes invalid therefore comes 5 cycles
+after that of an unmasked lane, which sets the top freeze register in cycle
+2. If ``F`` is the first stream cycle in which lane ``K`` is invalid,
+``frz(m)`` is set from ``m = F+5`` on, and the estimators accumulate stream
+cycles ``F`` to ``F+3`` with the samples of lane ``K`` at 0. These samples
+reach only the estimates of the table in section 6.3, which the mask has
+already made invalid. Alignment is then lost and regained as in section 10,
+and no event is counted.
 
 7. Snapshots and rollback
 =========================
@@ -364,10 +485,11 @@ in stream cycles ``S_k`` to ``S_k + 15``, before its write.
 7.3 Events and rollback
 -----------------------
 
-An *event* starts at a stream cycle ``n`` that holds a clipped sample while
-aligned, with every lane valid, when no rollback is in progress and
-``CTRL.rollback_en`` is 1. Clips in cycles ``n+1`` to ``n+8`` belong to the
-same event. For an event in interval ``i``:
+An *event* starts at a stream cycle ``n`` that holds a clipped sample of an
+unmasked lane while aligned, with every lane valid, when no rollback is in
+progress and ``CTRL.rollback_en`` is 1. Clips in cycles ``n+1`` to ``n+9``
+belong to the same event, so the next event can start at ``n+10`` at the
+earliest (section 7.5). For an event in interval ``i``:
 
 1. Every valid slot taken at ``S_k`` with ``k >= i-1`` is discarded, because
    it was taken less than two intervals before the event. A snapshot in
@@ -379,9 +501,18 @@ same event. For an event in interval ``i``:
    lane's state, with the accumulators and ``blk`` cleared, before stream
    cycle ``n+9`` is accumulated.
 
+A clip in stream cycle ``n+9`` starts no event and freezes the estimators
+through its own freeze request (section 6.1).
+
 Because the discarded slots leave the list, later snapshots overwrite them
 first, and repeated events keep restoring the newest good snapshot. No
 snapshot is taken between an event and its load.
+
+The rollback is in progress for 9 core cycles of each event, and
+``STATUS`` bit 1 follows it. A boundary ``S_k`` with an event in stream
+cycles ``S_k-9`` to ``S_k-1`` therefore falls inside the rollback and is not
+taken. An event in stream cycles ``S_k`` to ``S_k+15`` cancels the snapshot
+as in section 7.2.
 
 The restore sends the four beats of each lane on ``snap_rdata`` in four
 consecutive cycles, followed by one ``snap_load`` pulse.
@@ -400,6 +531,36 @@ four ``snap_rdata`` beats registered in the four cycles before it (beat 0
 first). Beat ``b`` of a snapshot is on the lane's ``snap_wdata`` output 8
 cycles after ``snap_take`` was registered, plus ``b``.
 
+7.5 Sustained clip and event spacing
+------------------------------------
+
+A clip that lasts ``L`` stream cycles on every lane, with
+``CTRL.rollback_en`` at 1, starts events at ``n``, ``n+10``, ``n+20`` and
+so on. ``EVENTS`` then counts one event in every 10 cycles, ``ceil(L/10)``
+in all. Each event discards slots and restores one by the rules of section
+7.3. Every boundary from the first clipped cycle to the last lies inside a
+rollback or on the start of an event, so no snapshot is taken during the
+clip. For the same reason an unmasked lane that clips on every sample
+starts an event every 10 cycles.
+
+The spacing of 10 cycles comes from the lane's restore line. Each lane
+keeps the four beats of a restore in that line until the load takes effect.
+The line holds from the cycle in which the lane registers ``snap_load``
+through the five cycles after it, which for an event at ``n`` are the
+cycles that register the neighbours of stream cycles ``n+9`` to ``n+14``.
+The beats of the next event at ``n'`` are registered with the neighbours of
+``n'+5`` to ``n'+8`` (section 7.4). With ``n' >= n+10``, beat 0 arrives in
+the first cycle after the hold and reaches the line on the edge that loads
+the previous restore.
+
+An event at ``n+9`` would deliver beat 0 in the last cycle of the hold,
+where it is lost. Beats 1 to 3 would shift in after it, with beat 3 of the
+previous restore in the place of beat 0, and every lane would load bits
+31:0 of sub-ADC ``2k`` (its offset estimate and the low 16 bits of its
+power estimate) from bits 63:32 that the previous restore gave sub-ADC
+``2k+1``. A strong blocker that saturates the ADC for tens of cycles would
+do this on every event after the first.
+
 8. Neighbour return
 ===================
 
@@ -413,17 +574,70 @@ every lane receives the neighbours of stream cycle ``m`` in the same cycle.
 9. Register access
 ==================
 
+9.1 Access
+----------
+
 The AHB-Lite slave runs on ``hclk``. Registers in the hclk domain answer
-with no wait state. A register in the core domain (top status and every
-lane register) is reached through a four-phase request and acknowledge
-handshake with two-flop synchronizers in both directions, and the slave
-holds ``hreadyout`` low until the access ends. Only word accesses
+with no wait state. A register in the core domain (top status, ``FRZ_MASK``
+and every lane register) is reached through a four-phase request and
+acknowledge handshake with two-flop synchronizers in both directions, and
+the slave holds ``hreadyout`` low until the access ends. Only word accesses
 (``hsize`` = 2) to a mapped address are accepted. Anything else gets a
 two-cycle ERROR response. The map is in doc/interface.rst.
 
 A 64-bit estimator state is read as ``ESTn_LO`` and then ``ESTn_HI``.
 Reading ``ESTn_LO`` copies bits 63:32 of the same state into a holding
 register that ``ESTn_HI`` returns, so the two halves belong to one state.
+
+9.2 Writing the freeze mask
+---------------------------
+
+A write loads ``FRZ_MASK`` in the core cycle in which the core side takes
+the request (section 9.1). Let ``W`` be the next cycle, the first in which
+the register holds the new value. The freeze OR uses the new value from
+cycle ``W`` on, so the top freeze register shows it from ``W+1``. The
+event clip register samples the mask together with ``smp_clip``, so the
+event detection uses the new value from cycle ``W+1`` on, one cycle later
+than the freeze OR, and an event that it starts is counted in ``EVENTS``
+from the cycle after. In cycle ``W`` the freeze OR already takes the new
+value and the event detection still the old one.
+
+One clip passes the two points 4 cycles apart (sections 4.3 and 6.1). The
+table below gives the value of bit ``K`` that judges a clip of lane ``K``
+by the cycle ``c`` in which its flags are in the deskew output register.
+
+==================  ==========  ===========================
+Cycle ``c``         Freeze OR   Event start and ``EVENTS``
+==================  ==========  ===========================
+``W-5`` or before   old         old
+``W-4`` to ``W-2``  old         new
+``W-1`` or later    new         new
+==================  ==========  ===========================
+
+A clip whose flags reach the event detection in cycle ``W`` (``c`` =
+``W-5``) is judged by the old value at both points. A clip in the three
+cycles ``W-4`` to ``W-2`` is judged differently at the two points. When
+bit ``K`` is set, such a clip freezes the estimators as in section 6.1, but
+starts no event and is not counted. When bit ``K`` is cleared, it starts an
+event at its stream cycle ``n`` and is counted, but sends no freeze request
+of its own. Its samples are then accumulated, and the event's restore,
+which replaces the state before stream cycle ``n+9``, removes them again.
+With ``CTRL.rollback_en`` at 0 no event starts, and the clip is
+accumulated as under the old value.
+
+Software cannot place a write on a core cycle, so a clip of lane ``K``
+within a few cycles of a write to bit ``K`` may fall into any row of the
+table.
+
+A write during an event, while a rollback is in progress, does not stop
+that event. Its freeze of stream cycles ``n+4`` to ``n+8``, the restore and
+the load complete, and the event stays counted in ``EVENTS``. The new mask
+applies to the clips that follow, so a lane whose bit was set starts no
+event after the rollback ends. An unmasked lane that clips on every sample
+starts an event every 10 cycles (section 7.5), and a write of its bit stops
+them after the rollback in progress. Its clips of the table's middle rows
+still freeze the estimators. Clearing bit ``K`` puts lane ``K`` back into
+the freeze and the events by the table.
 
 10. Reset of one domain alone
 =============================
@@ -434,21 +648,25 @@ register that ``ESTn_HI`` returns, so the two halves belong to one state.
     estimator freezes, alignment is lost and ``out_valid`` falls. No event
     is counted. After the reset the buffer refills, ``top_align`` aligns all
     lanes again and ``out_valid`` rises 32 cycles after the next marker.
+    With bit ``K`` of ``FRZ_MASK`` set, the freeze comes 5 cycles later
+    (section 6.4).
 
 ``core_rst_n`` alone
-    The whole core domain returns to its reset state, every lane's read
-    side idles and the write sides stop through the synchronized reset
-    state. An AHB access that waits for the core domain ends with an ERROR
-    response, and core-domain accesses are answered with ERROR until the
-    core domain is out of reset and the handshake is idle.
+    The whole core domain returns to its reset state, ``FRZ_MASK``
+    included, every lane's read side idles and the write sides stop through
+    the synchronized reset state. An AHB access that waits for the core
+    domain ends with an ERROR response, and core-domain accesses are
+    answered with ERROR until the core domain is out of reset and the
+    handshake is idle.
 
 ``hresetn`` alone
-    The AHB slave and the hclk registers return to their reset state. An
-    ``hresetn`` asserted in the address phase or in the first two cycles
-    of the data phase of a core-domain access may drop the access, because
-    its request may not yet have reached the core domain. Asserted later,
-    it lets the access complete in the core domain. The slave accepts no
-    new core-domain access until the handshake is idle.
+    The AHB slave and the hclk registers return to their reset state.
+    ``FRZ_MASK`` keeps its value. An ``hresetn`` asserted in the address
+    phase or in the first two cycles of the data phase of a core-domain
+    access may drop the access, because its request may not yet have
+    reached the core domain. Asserted later, it lets the access complete in
+    the core domain. The slave accepts no new core-domain access until the
+    handshake is idle.
 
 11. Scan
 ========
@@ -456,26 +674,44 @@ register that ``ESTn_HI`` returns, so the two halves belong to one state.
 Flip-flops are replaced by scan flip-flops after the floorplan and the
 chains are stitched by location. Each lane has two chains (``scan_in[1:0]``):
 chain 0 for the lane_clk domain and chain 1 for the core_clk domain. The
-top has two chains of its own (core_clk and hclk). A chain never ends on a
-synchronizer's first stage. In the RTL the scan outputs are tied to 0.
+top's ``scan_in`` and ``scan_out`` are 23 bits wide. Bits ``2K+1:2K`` carry
+the chains of lane ``K``, and bits 22:16 the top's own chains. A chain
+never ends on a synchronizer's first stage. In the RTL the scan outputs are
+tied to 0.
 
 12. RTL freeze
 ==============
 
-The RTL is frozen at the commit that sets ``N_INTERP`` to 3 (section 5.2),
-and the run table in ``runs/README.rst`` records its hash. That change
-followed finding P1 of the review of the routed design, on its size
-(design review, section 4). The freeze before it was at commit 39deba2,
-with the elastic buffer start rule of section 4.1 as its last change.
-Coverage of the bench reaches 98.9% of lines and 97.5% of branches in the
-lane and 99.2% and 98.3% at the top, and it is checked on every landing. A
-later RTL change needs a reason from a report, a review finding or a
-failing test.
+The RTL of release 1.3 is frozen at commit b1a91e5. That commit takes the
+freeze mask (sections 6.2 to 6.4 and 9.2) and the rollback that ends in
+phase 9 (sections 7.3 and 7.5) into the RTL, and widens the top's
+``scan_in`` and ``scan_out`` from 18 to 23 bits. The freeze has two
+reasons:
 
-Release 1.1 moves the freeze to commit 8b688ff, which adds the lane's clock
+1. Run record 024 found that a sustained clip starts events 9 cycles
+   apart, and that each such event drops the first beat of every lane's
+   restore, so every even sub-ADC is restored wrong. Events are now at
+   least 10 cycles apart (section 7.5).
+2. The scan chains of release 1.3 are reworked into balanced chains, so the
+   top's chains grow from 2 to 7 ports, ``scan_in[22:16]`` and
+   ``scan_out[22:16]`` on the west edge (section 11).
+
+Apart from the scan ports, the RTL of commit b1a91e5 is proved equal, with
+the lanes and the top proved apart, to the RTL from which the layout of
+release 1.2 and its two metal-only changes was built (run record 029). A
+later RTL change needs a reason from a report, a review finding or a
+failing test. The bench's coverage is checked on every landing.
+
+Release 1.0 was frozen at commit 2208f7d, which sets ``N_INTERP`` to 3
+(section 5.2) after finding P1 of the review of the routed design, on its
+size (design review, section 4). The freeze before it was at commit
+39deba2, with the elastic buffer start rule of section 4.1 as its last
+change. At the freeze of release 1.0 the bench's coverage reached 98.9% of
+lines and 97.5% of branches in the lane and 99.2% and 98.3% at the top.
+Release 1.1 moved the freeze to commit 8b688ff, which adds the lane's clock
 gates of section 13 for the power target of release 1.1, and then to commit
-e51b4ce, which adds the top's. The locked bench passes unchanged, and the
-freeze latency stays 4 cycles.
+e51b4ce, which adds the top's. The freeze latency stays 4 cycles in every
+release.
 
 13. Clock gating
 ================
@@ -609,198 +845,24 @@ figures of that typical model, but the macro is not among the planned
 candidates and is a black box in the RTL proof.
 
 
-14. Freeze mask (ECO 1.2.1)
-===========================
+14. Tests of the freeze mask and the event spacing
+==================================================
 
-Release 1.2 has no freeze mask, and an access to offset 0x10C gets an ERROR
-response there. ECO 1.2.1 adds the register ``FRZ_MASK`` at that offset of
-the top status region by a metal-only change on the spare cells of the
-routed top. The lane and every other function of release 1.2 are unchanged.
+14.1 Freeze mask
+----------------
 
-14.1 Function
--------------
-
-A sub-ADC that is out of service can clip on every sample. Each clip
-freezes every estimator (section 6) and can start an event (section 7.3),
-so one bad lane would stop the background calibration of all sixteen
-sub-ADCs. ``FRZ_MASK`` takes lanes out of the freeze and the events. Bit
-``K`` set has these effects:
-
-- Lane ``K``'s ``frz_req`` is left out of the OR of the top freeze
-  register, whether it comes from a clip or from an invalid lane.
-- Lane ``K``'s clipped samples start no event and are not counted in
-  ``EVENTS``.
-- Lane ``K``'s clipped samples are still flagged, and replaced or passed
-  with their overrange flag by the rules of section 5.2.
-
-With the mask set, ``frz(m)`` of section 6 and the start of an event in
-section 7.3 count only the clipped samples and the invalid lanes of
-unmasked lanes. The terms for a stream that is not aligned and for a
-rollback window are unchanged. ``FRZ_MASK`` is in the core_clk domain. It
-is cleared by ``core_rst_n`` and kept through ``hresetn`` and the lane
-resets.
-
-The mask is applied at two registers. The top freeze register ORs the
-masked ``frz_req`` bits, so no stage is added and an unmasked lane keeps
-the freeze latency of 4 cycles. The event clip register, which is loaded
-from ``smp_clip`` in parallel with the assembly register, holds the clip
-flags of unmasked lanes, and the event detection reads it in place of the
-assembly register's flags. The assembly register still feeds the clip map
-and replacement with every flag.
-
-14.2 Estimates under the mask
------------------------------
-
-The samples of a masked lane still reach its own estimators and, as
-neighbours (section 8), the skew estimators of one sub-ADC in each adjacent
-lane. Sample ``2K`` is the later neighbour of sub-ADC ``2K-1``, and sample
-``2K+1`` the earlier neighbour of sub-ADC ``2K+2``. Sub-ADC indices are
-taken modulo 16 and lane indices modulo 8, so for ``K`` = 0 the first is
-sub-ADC 15 in lane 7, and for ``K`` = 7 the second is sub-ADC 0 in lane 0.
-The estimates in the table below are not valid while bit ``K`` is set.
-
-========  ======  ==================================================
-Sub-ADC   Lane    Estimates that are not valid
-========  ======  ==================================================
-2K, 2K+1  K       ``off_est``, ``pow_est``, ``skw_est`` and the trims
-2K-1      K-1     ``skw_est`` and the trim that follows it
-2K+2      K+1     ``skw_est`` and the trim that follows it
-========  ======  ==================================================
-
-Every other estimate stays valid and converges as it does without the
-mask, the offset and power estimates of sub-ADCs ``2K-1`` and ``2K+2``
-included.
-
-Software must clear ``CTRL.auto_trim`` in lanes ``K-1``, ``K`` and ``K+1``
-before it sets bit ``K``. Otherwise a lane stuck at full scale drives the
-skew estimates of sub-ADCs ``2K-1`` and ``2K+2`` past ``TRIM_TH``, their
-trims step by one code in every block, and the snapshots store them.
-
-Once bit ``K`` is cleared the estimates of the table converge again from
-the values they hold, by 1/8 of the remaining error in each block update,
-and the snapshots of that time hold them too. A slot leaves the list only
-when it is discarded or when 64 newer slots are valid, so a snapshot of the
-masked period can stay restorable for up to 64 intervals. An event in
-interval ``i`` restores the newest slot of an interval up to ``i-2``, and
-discards only slots ``i-1`` and ``i``. The first snapshot after a cycle
-``V`` is taken within one interval of it, and from two intervals after
-that snapshot on, every event restores it or a newer one. Software
-therefore sets ``auto_trim`` in lanes ``K-1``, ``K`` and ``K+1`` again only
-when both of these hold:
-
-1. The skew estimates of sub-ADCs ``2K-1`` to ``2K+2``, read in the lanes'
-   ``ESTn`` registers, have come back within ``TRIM_TH``. Let ``V`` be
-   the cycle of that read.
-2. Three snapshot intervals (3,072 core cycles) have passed since ``V``,
-   with ``CTRL.snap_en`` set and ``EVENTS`` unchanged.
-
-An event within those three intervals can discard the first snapshot after
-``V`` and restore an older one, so a change of ``EVENTS`` starts the wait
-again from step 1. Set earlier, the trims of sub-ADCs ``2K-1`` to ``2K+2``
-can follow a restored estimate of the masked period. For example, with bit
-3 cleared at aligned cycle 1,250 and ``auto_trim`` set again at once, an
-event in interval 3 restores the snapshot of cycle 1,024, taken under the
-mask.
-
-14.3 A masked lane that goes invalid
-------------------------------------
-
-A lane sends clip and invalid on its one ``frz_req`` bit, so the mask also
-hides a lane that goes invalid, for instance on ``laneK_rst_n`` alone
-(section 10). The block then freezes through the top's not-aligned term
-only. The table below follows that path from the deskew output register of
-lane ``K``.
-
-=====  ===============================================================
-Cycle  Register
-=====  ===============================================================
-0      deskew output register, valid falls (lane ``K``)
-1      lane output register ``frz_req``, masked at the top
-4      lane output register ``smp_valid`` (section 4.3)
-5      assembly register
-6      aligned flag of the freeze
-7      top freeze register
-8      lane input register ``frz_hold`` (all lanes)
-9      estimator accumulate enable
-=====  ===============================================================
-
-The freeze of a masked lane that goes invalid therefore comes 5 cycles
-after that of an unmasked lane, which sets the top freeze register in cycle
-2. If ``F`` is the first stream cycle in which lane ``K`` is invalid,
-``frz(m)`` is set from ``m = F+5`` on, and the estimators accumulate stream
-cycles ``F`` to ``F+3`` with the samples of lane ``K`` at 0. These samples
-reach only the estimates of the table in section 14.2, which the mask has
-already made invalid. Alignment is then lost and regained as in section 10,
-and no event is counted.
-
-14.4 Writing the mask
----------------------
-
-A write loads ``FRZ_MASK`` in the core cycle in which the core side takes
-the request (section 9). Let ``W`` be the next cycle, the first in which
-the register holds the new value. The freeze OR uses the new value from
-cycle ``W`` on, so the top freeze register shows it from ``W+1``. The
-event clip register samples the mask together with ``smp_clip``, so the
-event detection uses the new value from cycle ``W+1`` on, one cycle later
-than the freeze OR, and an event that it starts is counted in ``EVENTS``
-from the cycle after. In cycle ``W`` the freeze OR already takes the new
-value and the event detection still the old one.
-
-One clip passes the two points 4 cycles apart (sections 4.3 and 6). The
-table below gives the value of bit ``K`` that judges a clip of lane ``K``
-by the cycle ``c`` in which its flags are in the deskew output register.
-
-==================  ==========  ===========================
-Cycle ``c``         Freeze OR   Event start and ``EVENTS``
-==================  ==========  ===========================
-``W-5`` or before   old         old
-``W-4`` to ``W-2``  old         new
-``W-1`` or later    new         new
-==================  ==========  ===========================
-
-A clip whose flags reach the event detection in cycle ``W`` (``c`` =
-``W-5``) is judged by the old value at both points. A clip in the three
-cycles ``W-4`` to ``W-2`` is judged differently at the two points. When
-bit ``K`` is set, such a clip freezes the estimators as in section 6, but
-starts no event and is not counted. When bit ``K`` is cleared, it starts an
-event at its stream cycle ``n`` and is counted, but sends no freeze request
-of its own. Its samples are then accumulated, and the event's restore,
-which replaces the state before stream cycle ``n+9``, removes them again.
-With ``CTRL.rollback_en`` at 0 no event starts, and the clip is
-accumulated as under the old value.
-
-Software cannot place a write on a core cycle, so a clip of lane ``K``
-within a few cycles of a write to bit ``K`` may fall into any row of the
-table.
-
-A write during an event, while a rollback is in progress, does not stop
-that event. Its freeze of stream cycles ``n+4`` to ``n+8``, the restore and
-the load complete, and the event stays counted in ``EVENTS``. The new mask
-applies to the clips that follow, so a lane whose bit was set starts no
-event after the rollback ends. A lane that clips on every sample while
-unmasked starts an event every 9 cycles, one right after the other, and a
-write of its bit stops them after the rollback in progress. Its clips of
-the table's middle rows still freeze the estimators. Clearing bit ``K``
-puts lane ``K`` back into the freeze and the events by the table.
-
-14.5 Verification
------------------
-
-The RTL, the reference model and its tests, and the testbench of the ECO
-are patches in eco/, which make applies to a copy of the frozen sources.
-The locked testbench runs on the patched RTL with one change in its copy:
-the ``regs`` run expects the ERROR response at 0x110 instead of 0x10C.
-
-The testbench ``tb/orr_mask_tb.sv`` drives every even sub-ADC and every
-odd one with its own constant code, so that every skew term is zero and the
-offset and power estimates follow a sequence that the testbench computes.
-An estimate counts as valid when its offset and power lie exactly on that
-sequence and its skew and trim are 0. With a lane stuck, every valid
-estimate must have made at least two block updates in a window of 600
-cycles. The testbench does not wait for the settled values, which take 64
-to 72 block updates, so that all eight lanes fit in one short run. After
-the reset of masked lane 3 it reads the skew estimates of sub-ADCs 5 and 8,
-which tell how many invalid stream cycles were accumulated.
+The ``regs`` run of the top testbench expects the ERROR response at 0x110,
+the first unmapped offset after ``FRZ_MASK``. The testbench
+``tb/orr_mask_tb.sv`` drives every even sub-ADC and every odd one with its
+own constant code, so that every skew term is zero and the offset and power
+estimates follow a sequence that the testbench computes. An estimate counts
+as valid when its offset and power lie exactly on that sequence and its
+skew and trim are 0. With a lane stuck, every valid estimate must have made
+at least two block updates in a window of 600 cycles. The testbench does
+not wait for the settled values, which take 64 to 72 block updates, so that
+all eight lanes fit in one short run. After the reset of masked lane 3 it
+reads the skew estimates of sub-ADCs 5 and 8, which tell how many invalid
+stream cycles were accumulated.
 
 For a write against one clip, the testbench places the clip on core
 cycles before the edge on which the AHB slave raises its request, one
@@ -808,10 +870,10 @@ trial per cycle, with ``snap_en`` at 0 so that an event of another lane
 restores the reset state before each trial. The offset estimate after one
 block update tells a frozen clip from an accumulated one, and ``EVENTS``
 tells an event. The testbench cannot see cycle ``W`` itself, so it checks
-the order of the rows of the table in section 14.4, exactly three cycles
+the order of the rows of the table in section 9.2, exactly three cycles
 for the middle row, and that the freeze OR and the event start change at
 the same cycles for a set and a cleared bit. The table below lists where
-each property of this section is checked.
+each property of the mask is checked.
 
 .. list-table::
    :header-rows: 1
@@ -824,7 +886,7 @@ each property of this section is checked.
      - none
      - ``mask_regs``
    * - each lane stuck and masked: no event, valid estimates, no trim
-       moves, samples replaced (sections 14.1 and 14.2)
+       moves, samples replaced (sections 6.2 and 6.3)
      - ``test_masked_stuck_lane_leaves_other_estimates_valid``,
        ``test_masked_clips_are_still_flagged_and_replaced``
      - ``mask_lanes``
@@ -836,103 +898,43 @@ each property of this section is checked.
      - ``test_masked_lane_clips_start_no_event``
      - ``mask_events``
    * - masked lane invalid: freeze 5 cycles later, 4 invalid cycles reach
-       only the estimates of section 14.2 (section 14.3)
+       only the estimates of section 6.3 (section 6.4)
      - ``test_masked_invalid_lane_freezes_late``,
        ``test_invalid_samples_reach_only_masked_estimates``
      - ``mask_events``
-   * - write during an event (section 14.4)
+   * - write during an event (section 9.2)
      - ``test_mask_write_during_rollbacks``
      - ``mask_events``
    * - write against one clip, set and cleared, each row of the table in
-       section 14.4
+       section 9.2
      - ``test_mask_write_against_one_clip``
      - ``mask_window``
    * - bits 0 and 7: skew of sub-ADCs 15 and 0 past ``TRIM_TH`` through
-       the wrap, no trim moves (section 14.2)
+       the wrap, no trim moves (section 6.3)
      - ``test_masked_stuck_lane_leaves_other_estimates_valid``
      - ``mask_trim``
    * - ``auto_trim`` set again before the wait restores an invalid
        snapshot and moves trims, after the wait no trim moves (section
-       14.2)
+       6.3)
      - ``test_auto_trim_before_the_wait_restores_an_invalid_snapshot``,
        ``test_auto_trim_after_the_wait_keeps_the_trims``
      - ``mask_trim``
 
+14.2 Event spacing
+------------------
 
-15. Re-armed rollback (ECO 1.2.2)
-=================================
-
-ECO 1.2.2 is a second metal-only change of the top, made on the layout of
-ECO 1.2.1. It ends every rollback one cycle later, so that two events are
-at least 10 stream cycles apart. The lane, the registers and the ports are
-unchanged, and so are the restore and load timing of section 7.4 and the
-snapshot rules of section 7.2. Release 1.2 and ECO 1.2.1 keep the fault of
-section 15.2.
-
-15.1 Events and rollback
-------------------------
-
-An event starts at stream cycle ``n`` under the conditions of section 7.3.
-Clips in stream cycles ``n+1`` to ``n+9`` belong to the same event, so the
-next event can start at ``n+10`` at the earliest. Release 1.2 and ECO
-1.2.1 end the event at ``n+8`` and can start the next one at ``n+9``. The
-freeze of stream cycles ``n+4`` to ``n+8``, the restore and the load
-before stream cycle ``n+9`` stay as in section 7.3. A clip in stream cycle
-``n+9`` starts no event and freezes the estimators through its own freeze
-request (section 6).
-
-The rollback is in progress for 9 core cycles of each event, one more than
-before, and ``STATUS`` bit 1 follows it. A boundary ``S_k`` with an event
-in stream cycles ``S_k-9`` to ``S_k-1`` therefore falls inside the rollback
-and is not taken. An event in stream cycles ``S_k`` to ``S_k+15`` cancels
-the snapshot as in section 7.2.
-
-A clip that lasts ``L`` stream cycles on every lane, with
-``CTRL.rollback_en`` at 1, starts events at ``n``, ``n+10``, ``n+20`` and
-so on. ``EVENTS`` then counts one event in every 10 cycles, ``ceil(L/10)``
-in all, where release 1.2 counts ``ceil(L/9)``. Each event discards slots
-and restores one by the rules of section 7.3. Every boundary from the
-first clipped cycle to the last lies inside a rollback or on the start of
-an event, so no snapshot is taken during the clip. For the same reason a
-lane that clips on every sample while unmasked (section 14.4) starts an
-event every 10 cycles.
-
-15.2 Reason for the minimum spacing
------------------------------------
-
-Each lane keeps the four beats of a restore in its restore line until the
-load takes effect. The line holds from the cycle in which the lane
-registers ``snap_load`` through the five cycles after it, which for an
-event at ``n`` are the cycles that register the neighbours of stream
-cycles ``n+9`` to ``n+14``. The beats of the next event at ``n'`` are
-registered with the neighbours of ``n'+5`` to ``n'+8`` (section 7.4).
-
-With ``n' = n+9``, beat 0 arrives in the last cycle of the hold and is
-lost. Beats 1 to 3 shift in after it, and beat 3 of the previous restore
-stands in the place of beat 0. Every lane then loads bits 31:0 of the
-state of sub-ADC ``2k`` (its offset estimate and the low 16 bits of its
-power estimate) with bits 63:32 that the previous restore gave sub-ADC
-``2k+1``. A strong blocker that saturates the ADC for tens of cycles does
-this on every event after the first, so the offset and power estimates of
-every even sub-ADC are restored wrong. With ``n' >= n+10``, beat 0 arrives
-in the first cycle after the hold and reaches the line on the edge that
-loads the previous restore.
-
-15.3 Verification
------------------
-
-The reference model and its tests, and the top testbench of the ECO, are
-patches in eco/ that make applies after those of ECO 1.2.1. The testbench
-drives every sub-ADC with its own constant code and writes its own trim,
-so the four beats of each lane's snapshot differ and slot ``k`` holds the
-estimates after ``4k-1`` block updates, which the testbench computes.
-After each event it switches rollback off, holds full scale on every lane
-to freeze the estimators before their next block update, and compares the
-four estimate registers of every lane with the restored slot, ``EVENTS``
-with the count of section 15.1 and ``STATUS`` with the slot list. Both
-runs fail on the RTL of release 1.2 and ECO 1.2.1.
-
-The table below lists where each property of this section is checked.
+The top testbench drives every sub-ADC with its own constant code and
+writes its own trim, so the four beats of each lane's snapshot differ and
+slot ``k`` holds the estimates after ``4k-1`` block updates, which the
+testbench computes. After each event it switches rollback off, holds full
+scale on every lane to freeze the estimators before their next block
+update, and compares the four estimate registers of every lane with the
+restored slot, ``EVENTS`` with the count of section 7.5 and ``STATUS`` with
+the slot list. The ``rollback`` run runs the ``event_spacing`` and
+``sustained_clip`` tests in turn after its own case, and each test can also
+be run alone. Both fail on an RTL whose rollback ends in phase 8 (run
+record 027). The table below lists where each property of the event
+spacing is checked.
 
 .. list-table::
    :header-rows: 1
@@ -946,7 +948,7 @@ The table below lists where each property of this section is checked.
      - ``test_events_are_at_least_ten_cycles_apart``
      - ``event_spacing`` (9 to 18 cycles)
    * - every beat restored after events 10 to 18 cycles apart, and after a
-       clip pair 9 cycles apart (section 15.2)
+       clip pair 9 cycles apart (section 7.5)
      - ``test_event_spacing_run``
      - ``event_spacing``
    * - a clip of 40 or more cycles counts one event in every 10 and every
