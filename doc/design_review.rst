@@ -299,12 +299,12 @@ and the cost of the cures through it.
    * - R18
      - A masked lane still feeds its neighbours: with lane 3 stuck at full scale and ``FRZ_MASK`` = 0x08, nothing freezes the skew accumulators of sub-ADCs 5 and 7, and with ``auto_trim`` set their trims walk to the rails and reach the snapshots.
      - high
-     - Software clears ``auto_trim`` in lanes K-1, K and K+1 before setting bit K; the specification names the estimates that the mask makes invalid (section 14.2).
+     - Software clears ``auto_trim`` in lanes K-1, K and K+1 before setting bit K; the specification names the estimates that the mask makes invalid (section 6.3).
      - ECO bench run ``mask_lanes`` (every lane stuck and masked alone: no event, ``EVENTS`` unchanged, other estimates valid, no trim moves), model tests ``test_masked_stuck_lane_leaves_other_estimates_valid`` and ``test_masked_clips_are_still_flagged_and_replaced``
    * - R19
      - Clip and invalid share one ``frz_req`` bit, so the mask also hides a lane that goes invalid, which then freezes the block only through the not-aligned term, some cycles late.
      - high
-     - The specification states the delay (5 cycles, stream cycles F to F+3 reach only the estimates already invalid under the mask, section 14.3).
+     - The specification states the delay (5 cycles, stream cycles F to F+3 reach only the estimates already invalid under the mask, section 6.4).
      - ECO bench run ``mask_events`` (reset of masked lane 3 in traffic), model tests ``test_masked_invalid_lane_freezes_late`` and ``test_invalid_samples_reach_only_masked_estimates``
    * - R20
      - Turning the crosstalk cures back on can break the 1.1 targets: in 1.0 they bought about 15,000 buffers, and keeping nets off the lanes pushes them into a strip that already overflows.
@@ -342,12 +342,12 @@ pre-route estimate through it.
    * - R23
      - Snapshots taken under the mask come back after it is cleared: bit 3 set with lane 3 clipping, cleared with ``auto_trim`` set again at once in lanes 2 to 4, and a later event of lane 0 restores a slot written under the mask, so the trims of sub-ADCs 5 to 8 follow the masked period's estimates.
      - high
-     - Specification section 14.2: after clearing bit K, software sets ``auto_trim`` again in lanes K-1 to K+1 only once the skew estimates of sub-ADCs 2K-1 to 2K+2 are back within ``TRIM_TH`` and three snapshot intervals have passed with ``EVENTS`` unchanged.
+     - Specification section 6.3: after clearing bit K, software sets ``auto_trim`` again in lanes K-1 to K+1 only once the skew estimates of sub-ADCs 2K-1 to 2K+2 are back within ``TRIM_TH`` and three snapshot intervals have passed with ``EVENTS`` unchanged.
      - ECO mask bench run ``mask_trim`` (bit 3 set with lane 3 stuck, cleared, the stated wait, an event from lane 5, no trim moves), model tests ``test_auto_trim_before_the_wait_restores_an_invalid_snapshot`` and ``test_auto_trim_after_the_wait_keeps_the_trims``
    * - R24
      - Neighbours wrap around: masking lane 7 without the modulo leaves sub-ADC 0 trimming on the dead sample 15, and masking lane 0 leaves sub-ADC 15.
      - high
-     - Indices modulo 16 and 8 in the specification (section 14.2).
+     - Indices modulo 16 and 8 in the specification (section 6.3).
      - ECO mask bench run ``mask_trim`` (``FRZ_MASK`` = 0x89 with lanes 0 and 7 stuck in turn: the trims of sub-ADCs 15 and 0 do not move, ``EVENTS`` unchanged)
    * - R25
      - A pre-route check that routes any mapping with positive estimated slack is weaker than the release's repair margins and ignores slew, on which E2 missed at 16 pins.
