@@ -70,11 +70,11 @@ reports.
 =========  ============  ==============  ================  =======  ========  ======
 Unit       Job           Compare points  Registers paired  Outputs  Box pins  Exit
 =========  ============  ==============  ================  =======  ========  ======
-orr_lane   base_netlist  160             free              109      0         0
-orr_lane   new_netlist   160             free              109      0         0
+orr_lane   base_netlist  160             not paired        109      0         0
+orr_lane   new_netlist   160             not paired        109      0         0
 orr_lane   releases      4,820           2,345             109      0         0
-orr_top    base_netlist  2,594           free              371      2,124     0
-orr_top    new_netlist   2,594           free              371      2,124     0
+orr_top    base_netlist  2,594           not paired        371      2,124     0
+orr_top    new_netlist   2,594           not paired        371      2,124     0
 orr_top    releases      18,204          7,836             371      2,124     0
 =========  ============  ==============  ================  =======  ========  ======
 
@@ -122,13 +122,12 @@ f0f7f39 with 01 to 04, 06 and 07    equal        differs      FAIL, 50 s
 4. Not checked
 ==============
 
-The jobs run with the checker's control rule off, as every RTL proof of
-this project does, so glitches on clocks and resets and the clock domain
-crossings are not judged. Sign-off's crossing check covers them. The SRAMs
-are compared at their pins only. Each netlist is proved against its own
-RTL with registers free, so the RTL may power up in whatever state serves,
-and only the job between the two netlists pairs every register and starts
-from the first cycle. ``scan_out`` and ``scan_in[22:18]`` of release 1.3 are
+As in every RTL proof of this project, the jobs do not judge glitches on
+clocks and resets or the clock domain crossings. Sign-off's crossing check
+covers them. The SRAMs are compared at their pins only. Each netlist is
+proved against its own RTL without a pairing of registers, taking for the
+RTL the power-up state that matches the netlist, and only the job between
+the two netlists pairs every register and starts from the first cycle. ``scan_out`` and ``scan_in[22:18]`` of release 1.3 are
 not compared, and nothing checks the chains, which exist only in the
 layout. The model, the benches and the tests of the two trees are not part
 of the proof, and no layout of release 1.3 is compared here. The target is
