@@ -396,6 +396,7 @@ include flow/buffers.mk
 include flow/gating.mk
 include flow/ci.mk
 include flow/views.mk
+include flow/prove.mk
 
 top: route-top
 
@@ -421,10 +422,11 @@ signoff-released:
 
 # Sign-off of every level, lane first because the top reads its verdict,
 # then the project's own checks and those of the top's surviving mutants,
-# and last the released design. Every step runs, and the target fails at
+# the proof that the RTL equals ECO 1.2.2's patched RTL, and last the
+# released design. Every step runs, and the target fails at
 # the end if any of them failed.
 SIGNOFF_STEPS := "signoff run signoff/orr_lane.toml" "signoff run signoff/orr_top.toml" "$(MAKE) -k checks" \
-                 "$(MAKE) survivor-checks" "$(MAKE) signoff-released"
+                 "$(MAKE) survivor-checks" "$(MAKE) prove-eco-rtl" "$(MAKE) signoff-released"
 
 signoff: all views
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
