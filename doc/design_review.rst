@@ -417,3 +417,37 @@ snapshot boundary inside the longer rollback is skipped, and under a
 sustained clip every take is cancelled and ``EVENTS`` counts one event in
 10 cycles; and that a mask write during an event and a core reset keep the
 rows of the specification's mask section.
+
+10. Review of the release 1.3 plan
+==================================
+
+The plan to take both ECOs into the RTL, balance the scan chains and widen
+the lane's shift window was reviewed against the requirements and the whole
+plan, for ordinary operation, mode changes and budgets. Two slips of the
+text were corrected as well: the top's ``core_clk`` chain of release 1.2 is
+62 times the shortest chain, and the lane's shift window is a few ps wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R33
+     - Once the ECO patches leave HEAD, a clean checkout's ``make signoff`` builds only release 1.3, while the README's headline figures stay those of ECO 1.2.2 until 1.3 closes, so no command at HEAD rebuilds them.
+     - high
+     - Until 1.3 closes at least as far as ECO 1.2.2, ``make signoff`` also exports the tree of f0f7f39 from the history into ``build/released`` and runs its ``make signoff`` there (``signoff-released``). The commit that moves the headline figures to 1.3 drops that step.
+     - ``make signoff`` from a clean checkout at the landing that claims the figures, matching the README (README section 9)
+   * - R34
+     - The plan still said that the lock holds the bench, so a merged bench would fail the lock check, and no mutant at the mask decode, the clip-stage flops or the phase-9 decode could be killed by a bench that never writes ``FRZ_MASK`` or spaces events 10 cycles apart.
+     - medium
+     - The lock holds the limits alone. The bench takes the mask tests and the event tests into its own runs, and its mutants reach those three sites.
+     - CI's lock and bench checks, and the mutant report with the mutants at those sites (run record 028)
+   * - R35
+     - A chain through a lockup latch joins two asynchronous clocks in the functional mode, where sign-off still times the scan input with ``scan_en`` at 0. A full false path would drop the bound that the constrained check needs.
+     - medium
+     - The latch's path is bounded by ``set_max_delay -ignore_clock_latency`` with no hold check, as the crossings are (``constraints/orr_lane_func.sdc``, and the ``hclk`` to ``core_clk`` bound of ``constraints/orr_top_func.sdc``).
+     - Sign-off's constrained and crossings checks in the functional mode on the routed lane and top, and the latch's shift-mode timing at SS and FF (run record 030)

@@ -671,13 +671,18 @@ the freeze and the events by the table.
 11. Scan
 ========
 
-Flip-flops are replaced by scan flip-flops after the floorplan and the
-chains are stitched by location. Each lane has two chains (``scan_in[1:0]``):
-chain 0 for the lane_clk domain and chain 1 for the core_clk domain. The
-top's ``scan_in`` and ``scan_out`` are 23 bits wide. Bits ``2K+1:2K`` carry
-the chains of lane ``K``, and bits 22:16 the top's own chains. A chain
-never ends on a synchronizer's first stage. In the RTL the scan outputs are
-tied to 0.
+Flip-flops are replaced by scan flip-flops after the floorplan, and the
+chains are stitched by location after global placement. The scan flops of a
+level are shared out in chains of equal length, domain by domain, so that a
+chain passes from one clock domain to the next at most once. At that point a
+negative-level lockup latch, clocked by the last flop's clock and placed
+beside it, holds the bit for half a shift period. Each lane has two chains
+(``scan_in[1:0]``). Chain 0 holds the lane_clk flops and continues into
+core_clk flops, and chain 1 holds core_clk flops only. The top's ``scan_in``
+and ``scan_out`` are 23 bits wide. Bits ``2K+1:2K`` carry the chains of lane
+``K``, and bits 22:16 the top's seven chains, of which bit 16 holds the hclk
+flops and continues into core_clk flops. No chain ends on a synchronizer's
+first stage. In the RTL the scan outputs are tied to 0.
 
 12. RTL freeze
 ==============
