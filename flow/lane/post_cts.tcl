@@ -62,6 +62,61 @@ source $::env(PROJECT_DIR)/flow/lane/repair_setup.tcl
 estimate_parasitics -placement
 
 # ============================================================================
+# Capture branch delay
+# ============================================================================
+
+# Sign-off holds a port register's clock within 45 ps of its clock's mean
+# register arrival. The tree's insertion follows the placement (the mean was
+# 11 ps later in the first layouts of release 1.3 than in release 1.2),
+# while the branch's is fixed, so buffers go in at the branch's root until
+# its flops are within CAPTURE_GAP_PS of the mean at the slow corner.
+set capture_gap_ps [expr {[info exists ::env(CAPTURE_GAP_PS)] ? $::env(CAPTURE_GAP_PS) : 35}]
+
+proc capture_clock_gap {capture} {
+    set capture_names [lmap flop $capture {string map {\\ {}} [$flop getName]}]
+    set all {}
+    set branch {}
+    foreach cell [all_registers -clock [get_clocks lane_clk] -cells] {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin is_register_clock]} {
+                set arrival [get_property $pin arrival_max_rise]
+            }
+        }
+        lappend all $arrival
+        if {[string map {\\ {}} [get_full_name $cell]] in $capture_names} {
+            lappend branch $arrival
+        }
+    }
+    if {[llength $branch] != [llength $capture]} {
+        utl::error FLW 939 "post_cts.tcl: [llength $branch] of [llength $capture] capture flops found on lane_clk"
+    }
+    set mean [expr {[::tcl::mathop::+ {*}$all] / [llength $all]}]
+    return [expr {$mean - [tcl::mathfunc::max {*}$branch]}]
+}
+
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+for {set added 0} {$added < 4} {incr added} {
+    set gap [capture_clock_gap $capture]
+    utl::info FLW 938 [format "post_cts.tcl: capture flops %.1f ps before the mean lane_clk arrival" $gap]
+    if {$gap <= $capture_gap_ps} break
+    set delay [odb::dbInst_create $block $delay_master capture_clock_delay_$added]
+    set delay_net [odb::dbNet_create $block capture_clock_delayed_$added]
+    $delay_net setSigType CLOCK
+    set buffer_input [$buffer findITerm A]
+    set feed [$buffer_input getNet]
+    $buffer_input disconnect
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delay_net
+    $buffer_input connect $delay_net
+    set location [$buffer getLocation]
+    $delay setLocation [expr {[lindex $location 0] - [$delay_master getWidth]}] [lindex $location 1]
+    $delay setPlacementStatus PLACED
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ============================================================================
 # Setup and hold repair
 # ============================================================================
 
