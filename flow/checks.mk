@@ -14,9 +14,9 @@ STA       ?= sta
 CHECK_THREADS ?= 3
 
 .PHONY: checks check-fourstate check-freeze check-vt check-channels check-spares \
-        check-clocks check-flat check-scan check-restart-netlist
+        check-clocks check-flat check-north-window check-scan check-restart-netlist
 
-checks: check-fourstate check-freeze check-vt check-channels check-spares check-clocks check-flat \
+checks: check-fourstate check-freeze check-vt check-channels check-spares check-clocks check-flat check-north-window \
         check-scan check-restart-netlist
 
 # $(call require_files,FILES)
@@ -229,6 +229,41 @@ check-flat: $(CHECKS)/gray_table.rst $(CHECKS)/north_budgets.rst
 	grep -h 'flat_timing: ' $(FLAT_DIR)/north_table.log; \
 	grep -q '^flat_timing: PASS north input budgets' $(FLAT_DIR)/north_table.log || failed=1; \
 	[ -f $(CHECKS)/north_budgets.rst ] && tail -n +7 $(CHECKS)/north_budgets.rst; \
+	[ $$failed -eq 0 ] || exit 1
+	@echo "$@: PASS"
+
+# ============================================================================
+# North input window of the lane
+# ============================================================================
+
+# Setup at SS plus hold at FF at every timed north input of the lane, in
+# each mode, from the lane's sign-off netlist and parasitics with its own
+# constraints and port budgets
+WINDOW_DIR  := $(CHECKS)/north_window
+WINDOW_RUNS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(WINDOW_DIR)/$(mode)_$(corner).txt))
+
+$(WINDOW_DIR)/%.txt: FORCE
+	@mkdir -p $(WINDOW_DIR) && rm -f $@
+	-MODE=$(call flat_mode,$*) CORNER=$(call flat_corner,$*) LIB_FILES='$(call kit_libs,$(call flat_corner,$*))' \
+	    NETLIST=$(CHECK_LANE_NETLIST) SPEF=$(CHECK_LANE_SPEF_$(call flat_corner,$*)) \
+	    SDC_FILE=constraints/orr_lane_$(call flat_mode,$*).sdc OUT_FILE=$@ \
+	    $(STA) -no_init -exit scripts/north_window.tcl > $(WINDOW_DIR)/$*.log 2>&1
+
+$(CHECKS)/north_window.rst: $(WINDOW_RUNS) FORCE
+	@rm -f $@
+	-WINDOW_TABLE=$@ WINDOW_RESULTS='$(WINDOW_RUNS)' WINDOW_SUM_PS=10 WINDOW_HOLD_PS=6 \
+	    $(STA) -no_init -exit scripts/north_window.tcl > $(WINDOW_DIR)/table.log 2>&1
+
+check-north-window: $(CHECKS)/north_window.rst
+	$(call require_tool,$(STA))
+	@failed=0; for run in $(WINDOW_RUNS); do \
+	    log=$(WINDOW_DIR)/$$(basename $$run .txt).log; \
+	    if grep -q 'north_window: FAIL' $$log || ! grep -q '^port ' $$run 2>/dev/null; then \
+	        failed=1; grep -h 'north_window: FAIL' $$log || tail -5 $$log; echo "$@: FAIL $$(basename $$run .txt)"; fi; \
+	done; \
+	grep -h 'north_window: ' $(WINDOW_DIR)/table.log; \
+	grep -q '^north_window: PASS' $(WINDOW_DIR)/table.log || failed=1; \
+	[ -f $< ] && tail -n +7 $<; \
 	[ $$failed -eq 0 ] || exit 1
 	@echo "$@: PASS"
 
