@@ -132,8 +132,8 @@ scheme = "qualified"
 from   = ["u_ahb.payload_lane", "u_ahb.payload_write", "u_ahb.payload_wdata", "u_ahb.payload_reg", "u_ahb.payload_index"]
 to     = ["u_ahb.u_regbus.access_write", "u_ahb.u_regbus.access_wdata", "u_ahb.u_regbus.access_reg",
           "u_ahb.u_regbus.access_index", "u_ahb.u_regbus.rdata", "u_ahb.u_regbus.state",
-          "u_ahb.u_regbus.ack", "u_ahb.u_regbus.busy"]
-reason = "the AHB payload stays in its hclk registers from the request until the acknowledge, and the core side reads it only once the synchronized request is seen"
+          "u_ahb.u_regbus.ack", "u_ahb.u_regbus.busy", "u_ahb.u_regbus.frz_mask"]
+reason = "the AHB payload stays in its hclk registers from the request until the acknowledge, and the core side reads it only once the synchronized request is seen; the freeze mask loads it in that same cycle"
 
 [[crossing]]
 scheme = "qualified"
