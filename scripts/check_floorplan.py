@@ -239,10 +239,10 @@ def check_chains(report, args, units, components, nets):
 
     # Each chain from scan_in to scan_out, through repair buffers and lockup
     # latches, with the domain of every flop
-    count = args.chain_count
+    first = args.chain_first_bit
     on_chain = {}
     lengths = []
-    for index in range(count):
+    for index in range(first, first + args.chain_count):
         net = by_pin.get(("PIN", f"scan_in[{index}]"))
         order = []
         latches = {}
@@ -319,6 +319,7 @@ def main():
     parser.add_argument("--netlist-libs", required=True)
     parser.add_argument("--chain-clocks", nargs="+", default=["lane_clk", "core_clk"])
     parser.add_argument("--chain-count", type=int, default=2)
+    parser.add_argument("--chain-first-bit", type=int, default=0)
     parser.add_argument("--max-length", type=int, default=1300)
     parser.add_argument("--balance", type=float, default=0.10)
     parser.add_argument("--lockup-prefix", default="DLL")

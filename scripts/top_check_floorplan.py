@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# top_check_floorplan.py    Placed top against its floorplan targets
+# top_check_floorplan.py    Placed top against its floorplan and scan targets
 # ============================================================================
 
 import argparse
@@ -8,6 +8,8 @@ import json
 import re
 import sys
 from pathlib import Path
+
+import check_floorplan
 
 LANE_MASTER = "orr_lane"
 SRAM_MASTER = "fakeram7_64x256"
@@ -192,6 +194,14 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan_top.json of scripts/floorplan_top.py")
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", default=[], help="cell and SRAM LEFs, for the areas")
+    parser.add_argument("--chain-clocks", nargs="+", required=True, help="clock domains in chain order")
+    parser.add_argument("--chain-count", type=int, required=True)
+    parser.add_argument("--chain-first-bit", type=int, required=True)
+    parser.add_argument("--max-length", type=int, default=1300)
+    parser.add_argument("--balance", type=float, default=0.10)
+    parser.add_argument("--lockup-prefix", default="DLL")
+    parser.add_argument("--lockup-distance", type=float, default=5.0)
+    parser.add_argument("--first-stages", default="*u_sync*.meta*")
     args = parser.parse_args()
 
     die, components, pins, nets = read_def(args.def_file)
@@ -203,6 +213,10 @@ def main():
     xs, lane_width, lane_height, lane_top = check_macros(report, die, components, nets, plan)
     check_pins(report, die, pins, xs, lane_width)
     check_cells(report, die, components, sizes, xs, lane_width, lane_height, lane_top, plan, config)
+
+    # Scan chains, as in the lane, on the names and units of the DEF
+    units, _, def_components, _, def_nets, _ = check_floorplan.read_def(args.def_file)
+    check_floorplan.check_chains(report, args, units, def_components, def_nets)
     print(f"top_check_floorplan: {report.failures} failed")
     sys.exit(1 if report.failures else 0)
 

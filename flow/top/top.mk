@@ -111,7 +111,8 @@ place-top: $(TOP_PLACED)
 # and goes on; this target fails on any miss.
 top_check_floorplan = $(PYTHON) scripts/top_check_floorplan.py --def $(1) \
                       --floorplan $(TOP_BUILD)/floorplan/floorplan_top.json --config flow/top/config.mk \
-                      --lef $(TOP_SRAM_LEF) $(foreach vt,$(VT_TAGS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+                      --lef $(TOP_SRAM_LEF) $(foreach vt,$(VT_TAGS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                      --chain-count 7 --chain-first-bit 16 --chain-clocks hclk core_clk
 
 check-floorplan-top: $(TOP_PLACED)
 	$(call top_check_floorplan,$<)
