@@ -224,18 +224,26 @@ check-flat: $(CHECKS)/gray_table.rst
 # Scan shift
 # ============================================================================
 
-SCAN_DIR  := $(CHECKS)/scan
-SCAN_TB   := tests/scan/scan_shift.sv
-SCAN_LIBS  = $(call kit_libs,SS)
+SCAN_DIR        := $(CHECKS)/scan
+SCAN_TB         := tests/scan/scan_shift.sv
+SCAN_LIBS        = $(call kit_libs,SS)
+SCAN_MAX_LENGTH := 1300
+SCAN_BALANCE    := 0.10
+SCAN_LOCKUP_UM  := 5.0
 
-# The routed netlists that sign-off writes; placed ones on request
+# The routed netlists that sign-off writes, with their layouts; placed ones
+# on request
 CHECK_NETLIST_STAGE ?= final
 ifeq ($(CHECK_NETLIST_STAGE),final)
 SCAN_LANE_NETLIST := $(CHECK_LANE_NETLIST)
 SCAN_TOP_NETLIST  := $(CHECK_TOP_NETLIST)
+SCAN_LANE_DEF     := $(CHECK_LANE_TREE)
+SCAN_TOP_DEF      := $(CHECK_TOP_TREE)
 else
 SCAN_LANE_NETLIST := $(SCAN_DIR)/orr_lane_placed.v
 SCAN_TOP_NETLIST  := $(SCAN_DIR)/orr_top_placed.v
+SCAN_LANE_DEF     := $(CHECK_LANE_DEF)
+SCAN_TOP_DEF      := $(CHECK_TOP_DEF)
 endif
 
 # $(call netlist_from_def,DEF,LEFS,NETLIST)
@@ -249,8 +257,13 @@ $(SCAN_DIR)/orr_lane_placed.v: $(CHECK_LANE_DEF)
 $(SCAN_DIR)/orr_top_placed.v: $(CHECK_TOP_DEF) $(CHECK_LANE_LEF)
 	$(call netlist_from_def,$<,$(KIT_LEFS) $(CHECK_LANE_LEF) $(CHECK_SRAM_LEF),$@)
 
-# Cell models from the Liberty functions of every cell that the netlists use
-$(SCAN_DIR)/cells.v: tests/scan/cell_models.py $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST)
+# Cell models from the Liberty functions of every cell that the netlists
+# use, the lockup latch included
+$(SCAN_DIR)/lane_cells.v: tests/scan/cell_models.py $(SCAN_LANE_NETLIST)
+	$(call require_files,$(SCAN_LIBS))
+	$(PYTHON) tests/scan/cell_models.py $(addprefix --lib ,$(SCAN_LIBS)) --netlist $(SCAN_LANE_NETLIST) --out $@
+
+$(SCAN_DIR)/top_cells.v: tests/scan/cell_models.py $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST)
 	$(call require_files,$(SCAN_LIBS))
 	$(PYTHON) tests/scan/cell_models.py $(addprefix --lib ,$(SCAN_LIBS)) \
 	    --netlist $(SCAN_LANE_NETLIST) --netlist $(SCAN_TOP_NETLIST) --out $@
@@ -265,21 +278,37 @@ define scan_run
 	    || { tail -20 $(SCAN_DIR)/$(1)_sim.log; echo "$@: FAIL simulation exit"; exit 1; }
 endef
 
-check-scan: $(SCAN_DIR)/cells.v
+# $(call scan_summary,NAME,NETLIST,MODULE,DEF,CHAINS,OWN,CLOCKS,EXTRA)
+scan_summary = { $(PYTHON) tests/scan/scan_summary.py --log $(SCAN_DIR)/$(1)_sim.log --netlist $(2) --module $(3) \
+    --def $(4) --chains $(5) --own $(6) --clocks $(7) --max-length $(SCAN_MAX_LENGTH) --balance $(SCAN_BALANCE) \
+    --lockup-distance $(SCAN_LOCKUP_UM) $(8) > $(SCAN_DIR)/$(1)_summary.txt 2>&1; \
+    status=$$?; cat $(SCAN_DIR)/$(1)_summary.txt; [ $$status -eq 0 ]; }
+
+.PHONY: check-scan-lane
+
+# The lane's two chains in the lane alone. Chain 0 passes from lane_clk
+# into core_clk through its lockup latch.
+check-scan-lane: $(SCAN_DIR)/lane_cells.v
 	$(call require_tool,$(VERILATOR))
 	$(call require_tool,$(PYTHON))
-	$(call require_files,$(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) $(CHECK_SRAM_MODEL) $(SCAN_TB) \
-	    tests/scan/orr_lane_scan_tb.sv tests/scan/orr_top_scan_tb.sv tests/scan/scan_summary.py)
+	$(call require_files,$(SCAN_LANE_NETLIST) $(SCAN_LANE_DEF) $(SCAN_TB) tests/scan/orr_lane_scan_tb.sv \
+	    tests/scan/scan_summary.py)
 	$(call scan_run,lane,$< $(SCAN_LANE_NETLIST) $(SCAN_TB) tests/scan/orr_lane_scan_tb.sv)
-	$(call scan_run,top,$< $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) $(CHECK_SRAM_MODEL) $(SCAN_TB) \
-	    tests/scan/orr_top_scan_tb.sv)
-	@grep -h '^SCAN' $(SCAN_DIR)/lane_sim.log $(SCAN_DIR)/top_sim.log
-	@failed=0; \
-	$(PYTHON) tests/scan/scan_summary.py --log $(SCAN_DIR)/lane_sim.log --netlist $(SCAN_LANE_NETLIST) \
-	    --chains 2 --own 0,1 || failed=1; \
-	$(PYTHON) tests/scan/scan_summary.py --log $(SCAN_DIR)/top_sim.log --netlist $(SCAN_TOP_NETLIST) \
-	    --chains 18 --own 16,17 --block-log $(SCAN_DIR)/lane_sim.log --block-chains 2 || failed=1; \
-	[ $$failed -eq 0 ] || { echo "$@: FAIL"; exit 1; }
+	@grep -h '^SCAN' $(SCAN_DIR)/lane_sim.log
+	@$(call scan_summary,lane,$(SCAN_LANE_NETLIST),orr_lane,$(SCAN_LANE_DEF),2,0-1,lane_clk core_clk) \
+	    || { echo "$@: FAIL"; exit 1; }
+	@echo "$@: PASS"
+
+# All 23 chains of the top: bits 0 to 15 through the eight lane netlists,
+# two each, and the top's own seven on bits 16 to 22, the first of which
+# passes from hclk into core_clk
+check-scan: check-scan-lane $(SCAN_DIR)/top_cells.v
+	$(call require_files,$(SCAN_TOP_NETLIST) $(SCAN_TOP_DEF) $(CHECK_SRAM_MODEL) tests/scan/orr_top_scan_tb.sv)
+	$(call scan_run,top,$(SCAN_DIR)/top_cells.v $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) $(CHECK_SRAM_MODEL) \
+	    $(SCAN_TB) tests/scan/orr_top_scan_tb.sv)
+	@grep -h '^SCAN' $(SCAN_DIR)/top_sim.log
+	@$(call scan_summary,top,$(SCAN_TOP_NETLIST),orr_top,$(SCAN_TOP_DEF),23,16-22,hclk core_clk,\
+	    --block orr_lane --block-log $(SCAN_DIR)/lane_sim.log --block-chains 2) || { echo "$@: FAIL"; exit 1; }
 	@echo "$@: PASS"
 
 # ============================================================================

@@ -7,12 +7,12 @@
 module orr_top_scan_tb;
 
   // Shift mode: functional clocks stopped, resets inactive
-  wire [17:0] scan_in;
-  wire [17:0] scan_out;
+  wire [22:0] scan_in;
+  wire [22:0] scan_out;
   wire        scan_clk;
 
   scan_shift #(
-    .CHAINS (18)
+    .CHAINS (23)
   ) u_shift (
     .scan_clk (scan_clk),
     .scan_in  (scan_in),
