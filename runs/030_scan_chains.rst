@@ -62,14 +62,17 @@ stitch, and 0.09 um of the 5 um limit is left.
 Latch               Flop before it                      Level  Placed    Routed
 ==================  ==================================  =====  ========  =========
 ``scan_lockup_0``   ``spare_c01_dff_05``                lane   0.59 um   0.59 um
-``scan_lockup_16``  ``u_ahb.payload_lane$_DFFE_PP_``    top    4.91 um   not built
+``scan_lockup_16``  ``u_ahb.payload_lane$_DFFE_PP_``    top    4.91 um   4.91 um
 ==================  ==================================  =====  ========  =========
 
-In the routed lane the clock tree builder hung the latch and its flop on two
-leaf buffers (``clknet_leaf_7__02436_`` and ``clknet_leaf_6__02436_``) of the
-same branch net ``clknet_1_1__f__02436_``. ``scan_summary.py`` therefore
-accepts a latch whose clock comes from the flop's net or from a net that
-both reach through buffers alone, and says which it found.
+After routing, the clock tree builder had hung each latch and its flop on
+two leaf buffers of one branch net. In the lane these are
+``clknet_leaf_7__02436_`` and ``clknet_leaf_6__02436_`` under
+``clknet_1_1__f__02436_``, at the top ``clknet_leaf_1_ahb_clock`` and
+``clknet_leaf_2_ahb_clock`` under ``clknet_1_0__f_ahb_clock``.
+``scan_summary.py`` therefore accepts a latch whose clock comes from the
+flop's net or from a net that both reach through buffers alone, and says
+which it found.
 
 3. Checks
 =========
@@ -106,8 +109,14 @@ two simulations took 0.3 s and 4.3 s and the builds nearly all the rest.
     scan_summary: PASS 23 chains
     check-scan: PASS
 
-``check-scan-lane`` also passed in 71 s on the routed lane netlist and DEF
-of the flow (``build/lane/final``), with the same chains.
+``make check-scan`` also passed in 342 s on the routed netlists and DEFs
+that the flow writes (``build/lane/final`` and ``build/top/final``), with
+the same chains and these latch lines::
+
+    latch scan_lockup_0 (DLLx1_ASAP7_75t_R) after spare_c01_dff_05: on the buffer tree of net clknet_1_1__f__02436_, 0.59 um away
+    latch scan_lockup_16 (DLLx1_ASAP7_75t_R) after u_ahb.payload_lane$_DFFE_PP_: on the buffer tree of net clknet_1_0__f_ahb_clock, 4.91 um away
+    scan_summary: PASS 23 chains
+    check-scan: PASS
 
 The top's placement check ``scripts/top_check_floorplan.py`` now runs the
 lane's chain checks (``check_chains`` of ``scripts/check_floorplan.py``,
@@ -159,10 +168,10 @@ Check                    Broken input                                      Line 
 ==============
 
 The sign-off netlists of release 1.3 had not been written when these runs
-were made, so ``make check-scan`` was not run at its default stage on the
-routed netlists of either level, and the top's latch was not checked after
-routing. The simulation has no delays, so a latch of either level polarity
-shifts alike. The polarity rests on the cell name (``DLL``), and the
+were made, so ``make check-scan`` was not run at its default stage. The
+routed run above read the flow's own netlists in ``build/*/final``, not the
+sign-off export. The simulation has no delays, so a latch of either level
+polarity shifts alike. The polarity rests on the cell name (``DLL``), and the
 latch's hold of half a period on the timing of the shift mode. The
 placement stage of the top prints the result of its floorplan check and
 goes on after a miss, so CI shows a chain miss at the top but does not
