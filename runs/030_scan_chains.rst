@@ -118,6 +118,10 @@ the same chains and these latch lines::
     scan_summary: PASS 23 chains
     check-scan: PASS
 
+``make check-scan-lane`` passed at its default stage in 52 s on the lane's
+sign-off netlist and DEF (``build/signoff/orr_lane/layout``), with the same
+chains and latch line.
+
 The top's placement check ``scripts/top_check_floorplan.py`` now runs the
 lane's chain checks (``check_chains`` of ``scripts/check_floorplan.py``,
 which takes a first scan bit) with seven chains from bit 16 in the domain
@@ -167,9 +171,9 @@ Check                    Broken input                                      Line 
 5. Not checked
 ==============
 
-The sign-off netlists of release 1.3 had not been written when these runs
-were made, so ``make check-scan`` was not run at its default stage. The
-routed run above read the flow's own netlists in ``build/*/final``, not the
+The top's sign-off netlist of release 1.3 had not been written when these
+runs were made, so ``make check-scan`` was not run at its default stage.
+Its routed run read the flow's own netlists in ``build/*/final``, not the
 sign-off export. The simulation has no delays, so a latch of either level
 polarity shifts alike. The polarity rests on the cell name (``DLL``), and the
 latch's hold of half a period on the timing of the shift mode. The
