@@ -14,8 +14,8 @@ length, domain by domain, so that a chain changes clock domain at most once.
 Where it does, a negative-level lockup latch (``DLLx1_ASAP7_75t_R``, named
 ``scan_lockup_<bit>``) is placed beside the last flop of the first domain
 and clocked from that flop's clock net. The chains below were read from the
-placed lane (``build/lane/place/orr_lane.def``) and the placed top
-(``build/top/place/orr_top.def``) of that commit, by the placement checks and
+placed lane (``build/lane/place/orr_lane.def``, 22:28) and the placed top
+(``build/top/place/orr_top.def``, 22:37) of that commit, by the placement checks and
 by ``make check-scan`` with ``CHECK_NETLIST_STAGE=placed``.
 
 The lane has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``.
@@ -118,9 +118,19 @@ the same chains and these latch lines::
     scan_summary: PASS 23 chains
     check-scan: PASS
 
-``make check-scan-lane`` passed at its default stage in 52 s on the lane's
-sign-off netlist and DEF (``build/signoff/orr_lane/layout``), with the same
-chains and latch line.
+Both levels were then laid out again from a later tree (lane placed at
+22:56, top at 23:26) and signed off. ``make check-scan`` at its default
+stage, on the sign-off netlists and DEFs in ``build/signoff/*/layout``,
+passed in 324 s. The chain lengths and domains are those of the tables
+above, but the top's chains were stitched through other flops, and its
+latch now follows ``u_ahb.scratch[20]`` on a gated ``hclk`` branch::
+
+    latch scan_lockup_0 (DLLx1_ASAP7_75t_R) after spare_c01_dff_05: on the buffer tree of net clknet_1_1__f__02436_, 0.59 um away
+    chain 16  1130 flops (hclk 137, scan_lockup_16, core_clk 993), shifted 1130, inverted 0 (expected 0), ends at u_ahb.u_regbus.rdata[26]$_DFFE_PP_
+    latch scan_lockup_16 (DLLx1_ASAP7_75t_R) after u_ahb.scratch[20]$_DFFE_PP_: on the buffer tree of net clknet_0_gated_clock_4, 1.46 um away
+    final.v: chains 16-22 hold 7905 flops, the netlist has 7905 scan flops
+    scan_summary: PASS 23 chains
+    check-scan: PASS
 
 The top's placement check ``scripts/top_check_floorplan.py`` now runs the
 lane's chain checks (``check_chains`` of ``scripts/check_floorplan.py``,
@@ -133,6 +143,9 @@ order ``hclk`` then ``core_clk``. It ran in 3.4 s on the placed top, with
     PASS  every chain within 10% of the mean 1129.3 (lengths [1130, 1130, 1129, 1129, 1129, 1129, 1129], worst 0.1%)
     PASS  every scan flop is on a chain (0 of 7905 off)
     top_check_floorplan: 0 failed
+
+On the later placement of 23:26 the check also passed, with the
+latch 1.35 um from its flop on the same clock net.
 
 4. Broken inputs
 ================
@@ -171,12 +184,9 @@ Check                    Broken input                                      Line 
 5. Not checked
 ==============
 
-The top's sign-off netlist of release 1.3 had not been written when these
-runs were made, so ``make check-scan`` was not run at its default stage.
-Its routed run read the flow's own netlists in ``build/*/final``, not the
-sign-off export. The simulation has no delays, so a latch of either level
-polarity shifts alike. The polarity rests on the cell name (``DLL``), and the
-latch's hold of half a period on the timing of the shift mode. The
-placement stage of the top prints the result of its floorplan check and
+The broken inputs were taken from the first placement only. The
+simulation has no delays, so a latch of either level polarity shifts alike.
+The polarity rests on the cell name (``DLL``), and the latch's hold of half
+a period on the timing of the shift mode. The placement stage of the top prints the result of its floorplan check and
 goes on after a miss, so CI shows a chain miss at the top but does not
 stop on it. ``make check-floorplan-top`` fails on it.
