@@ -282,20 +282,25 @@ Block                       82.08       62.08 without the allowance
 8. Scan
 =======
 
-Scan has one chain for each clock domain of each level, so no chain crosses
-a clock domain and none needs a lockup latch. The chains use the bits of
-``scan_in`` and ``scan_out`` below. The lengths are those that
-``make check-scan`` shifted on lane run L22 and top run T30, and every scan
-flop of both levels is on a chain.
+Each level's scan flops are shared out in chains of equal length. A chain
+holds one clock domain's flops and, where it passes into the next domain,
+a negative-level lockup latch (``DLLx1_ASAP7_75t_R``) clocked by the last
+flop's clock and placed beside it, so that a skew of either sign up to half
+the shift period between the two trees cannot lose or double a bit. The
+chains use the bits of ``scan_in`` and ``scan_out`` below. The lengths are
+those of lane run L27 and top run T46, which ``make check-scan`` traces and
+shifts on the routed netlists, and every scan flop of both levels is on a
+chain.
 
-========================  ===========  ===========  ===========  ==================
-Bit of scan_in/scan_out   Level        Domain       Flops        Leaves inverted
-========================  ===========  ===========  ===========  ==================
-2K                        lane K       lane_clkK    245          yes
-2K+1                      lane K       core_clk     2,081        yes
-16                        top          core_clk     7,653        yes
-17                        top          hclk         124          no
-========================  ===========  ===========  ===========  ==================
+========================  ===========  ==========================  ===========  ==================
+Bit of scan_in/scan_out   Level        Domains                     Flops        Lockup latch
+========================  ===========  ==========================  ===========  ==================
+2K                        lane K       lane_clkK, then core_clk    1,175        ``scan_lockup_0``
+2K+1                      lane K       core_clk                    1,175        none
+16                        top          hclk, then core_clk         1,130        ``scan_lockup_16``
+17                        top          core_clk                    1,130        none
+18 to 22                  top          core_clk                    1,129        none
+========================  ===========  ==========================  ===========  ==================
 
 In the shift mode ``test_mode`` and ``scan_en`` are 1, the functional clocks
 are stopped, the functional inputs are held steady and the resets are
@@ -303,12 +308,19 @@ released. ``scan_in`` and ``scan_out`` have half the 10 ns shift period
 outside the block, counted from the mean ``scan_clk`` arrival at the chain
 flops (section 4). The scan flops have only an inverted output, and every
 stage feeds it to the next scan input, so a bit that passes a chain of N
-flops leaves inverted N times. The chains are stitched by location after
-global placement, so their order and length change with the placement and
-are read from the routed netlist. The longest chain (bit 16) takes 7,653
-shift cycles, or 76.5 us at the 10 ns shift period, to load or unload.
-``make check-scan`` shifts all 18 chains. No chain ends on the first stage of
-a synchronizer.
+flops leaves inverted N times. The latch adds no shift cycle. The chains are
+stitched by location after global placement, so their order and length
+change with the placement and are read from the routed netlist. The longest
+chain takes 1,175 shift cycles, or 11.75 us at the 10 ns shift period, to
+load or unload, and the 23 chains shift in parallel. In release 1.2 the top's
+``core_clk`` chain took 7,653 cycles (76.5 us). No chain ends on the first
+stage of a synchronizer.
+
+In the functional mode the latch's path into the next domain joins two
+asynchronous clocks while ``scan_en`` holds the flop on its functional
+input. It is bounded to 700 ps with no hold check, as the crossings are
+(``constraints/orr_lane_func.sdc``, and the ``hclk`` to ``core_clk`` bound of
+``constraints/orr_top_func.sdc``).
 
 9. Registers
 ============

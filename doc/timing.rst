@@ -11,26 +11,25 @@ ORR timing across levels
 
 The block is timed flat across its hierarchy, with the routed netlist and
 parasitics of the top and of every lane read into one session, in each
-mode at SS and FF. The figures come from lane run L15 and top run T22, and
-``make check-flat`` writes them to ``build/checks/flat/``. The worst slack of
-each mode and corner is listed below.
+mode at SS and FF. The figures come from lane run L27 and top run T46
+(release 1.3), and ``make check-flat`` writes them to
+``build/checks/flat/``. The worst slack of each mode and corner is listed
+below.
 
 =====  ======  ==========  =========  ==================================================
 Mode   Corner  Setup (ps)  Hold (ps)  Worst hold endpoint
 =====  ======  ==========  =========  ==================================================
-func   SS           +12.6      +25.4  ``g_interp[1].u_interp.prod_low[5][9]$_DFF_P_/SI``
-func   FF          +174.3      +10.5  ``u_snap.rdata_t1[3][11]$_DFF_P_/SI``
-shift  SS         +3800.1      +25.4  ``g_interp[1].u_interp.prod_low[5][9]$_DFF_P_/SI``
-shift  FF         +4337.5      +10.5  ``u_snap.rdata_t1[3][11]$_DFF_P_/SI``
+func   SS            +9.3      +20.9  ``u_lane0/u_regs.reg_rdata[14]$_SDFFE_PP0P_/SI``
+func   FF          +141.4       +6.5  ``u_lane0/u_correct.smp_data[11]$_SDFF_PP0_/SI``
+shift  SS         +4163.6      +21.4  ``u_lane0/u_correct.smp_data[11]$_SDFF_PP0_/SI``
+shift  FF         +4534.1       +6.5  ``u_lane0/u_correct.smp_data[11]$_SDFF_PP0_/SI``
 =====  ======  ==========  =========  ==================================================
 
 The worst setup path in the functional mode at SS ends at
-``u_ahb.u_regbus.rdata[5]$_DFFE_PP_/D``. Every mode and corner has positive
-slack. The shift mode's hold at lane 0's scan input, which missed by
-16.9 ps before, is now timed in the top's own runs through the lane views'
-``scan_clk`` arcs and repaired there. Hold inside a lane reads +2.1 ps in
-the lane's own sign-off at the north inputs in the shift mode at FF, and
-+10.5 ps is the worst hold of the flat session.
+``u_lane1/u_correct.scaled0[12]$_DFF_P_/D``, inside a lane, where the lane's
+own sign-off reads the same +9.3 ps. Every mode and corner has positive
+slack. The worst hold at FF, +6.5 ps, lies inside a lane on a scan path and
+equals the lane's own figure.
 
 2. Gray pointer buses
 =====================
@@ -41,48 +40,48 @@ domains, the write pointer into ``core_clk`` and the read pointer into
 700 ps of its launch, with the clock latency left out, and the four bits of
 a bus must arrive within 120 ps of each other. The table gives the latest
 delay of each bus and the spread of its bits' arrivals at SS and FF, from
-lane run L15 and top run T22.
+lane run L27 and top run T46.
 
 =======  ======  ======  ========  ========  =======
 Lane     Bus     Corner  Delay ps  Skew ps   Result
 =======  ======  ======  ========  ========  =======
-u_lane0  wr      SS         243.3      19.7  pass
-u_lane0  wr      FF         119.7       4.9  pass
-u_lane0  rd      SS         119.2       1.5  pass
-u_lane0  rd      FF          54.9       0.5  pass
-u_lane1  wr      SS         243.3      19.7  pass
-u_lane1  wr      FF         119.7       4.9  pass
-u_lane1  rd      SS         119.2       1.5  pass
-u_lane1  rd      FF          54.9       0.5  pass
-u_lane2  wr      SS         243.3      19.7  pass
-u_lane2  wr      FF         119.7       4.9  pass
-u_lane2  rd      SS         119.2       1.5  pass
-u_lane2  rd      FF          54.9       0.5  pass
-u_lane3  wr      SS         243.3      19.7  pass
-u_lane3  wr      FF         119.7       4.9  pass
-u_lane3  rd      SS         119.2       1.5  pass
-u_lane3  rd      FF          54.9       0.5  pass
-u_lane4  wr      SS         243.3      19.7  pass
-u_lane4  wr      FF         119.7       4.9  pass
-u_lane4  rd      SS         119.2       1.5  pass
-u_lane4  rd      FF          54.9       0.5  pass
-u_lane5  wr      SS         243.3      19.7  pass
-u_lane5  wr      FF         119.7       4.9  pass
-u_lane5  rd      SS         119.2       1.5  pass
-u_lane5  rd      FF          54.9       0.5  pass
-u_lane6  wr      SS         243.3      19.7  pass
-u_lane6  wr      FF         119.7       4.9  pass
-u_lane6  rd      SS         119.2       1.5  pass
-u_lane6  rd      FF          54.9       0.5  pass
-u_lane7  wr      SS         243.3      19.7  pass
-u_lane7  wr      FF         119.7       4.9  pass
-u_lane7  rd      SS         119.2       1.5  pass
-u_lane7  rd      FF          54.9       0.5  pass
+u_lane0  wr      SS         133.9       5.2  pass
+u_lane0  wr      FF          65.1       4.4  pass
+u_lane0  rd      SS         135.7      22.0  pass
+u_lane0  rd      FF          64.1      11.3  pass
+u_lane1  wr      SS         133.9       5.2  pass
+u_lane1  wr      FF          65.1       4.4  pass
+u_lane1  rd      SS         135.7      22.0  pass
+u_lane1  rd      FF          64.1      11.3  pass
+u_lane2  wr      SS         133.9       5.2  pass
+u_lane2  wr      FF          65.1       4.4  pass
+u_lane2  rd      SS         135.7      22.0  pass
+u_lane2  rd      FF          64.1      11.3  pass
+u_lane3  wr      SS         133.9       5.2  pass
+u_lane3  wr      FF          65.1       4.4  pass
+u_lane3  rd      SS         135.7      22.0  pass
+u_lane3  rd      FF          64.1      11.3  pass
+u_lane4  wr      SS         133.9       5.2  pass
+u_lane4  wr      FF          65.1       4.4  pass
+u_lane4  rd      SS         135.7      22.0  pass
+u_lane4  rd      FF          64.1      11.3  pass
+u_lane5  wr      SS         133.9       5.2  pass
+u_lane5  wr      FF          65.1       4.4  pass
+u_lane5  rd      SS         135.7      22.0  pass
+u_lane5  rd      FF          64.1      11.3  pass
+u_lane6  wr      SS         133.9       5.2  pass
+u_lane6  wr      FF          65.1       4.4  pass
+u_lane6  rd      SS         135.7      22.0  pass
+u_lane6  rd      FF          64.1      11.3  pass
+u_lane7  wr      SS         133.9       5.2  pass
+u_lane7  wr      FF          65.1       4.4  pass
+u_lane7  rd      SS         135.7      22.0  pass
+u_lane7  rd      FF          64.1      11.3  pass
 =======  ======  ======  ========  ========  =======
 
-Limits: 700 ps delay and 120 ps skew. Worst: 243.3 ps delay and 19.7 ps skew over 16 buses at 2 corners.
+Limits: 700 ps delay and 120 ps skew. Worst: 135.7 ps delay and 22.0 ps skew over 16 buses at 2 corners.
 
-The worst bus has 243.3 ps of delay and 19.7 ps of skew at SS, so every one
+The worst bus has 135.7 ps of delay and 22.0 ps of skew at SS, so every one
 of the 16 buses passes at both corners. The lanes share one routed layout,
 which is why their rows are equal.
 
@@ -127,5 +126,7 @@ shift  5,000              25                half the scan period, as the chain p
 The 23 ps and 32 ps left below the earliest launches cover a new layout of
 the top and the 4 to 6 ps by which hold inside a lane reads worse in flat
 timing than in the lane's own runs. The north outputs keep their budgets.
-The same measurement on the routed layouts of release 1.3 is given in run
-record 031.
+On the routed layouts of release 1.3 (L27, T46) ``make check-flat`` finds
+every north input within its budget. The latest arrivals at SS are 645.9 ps
+(func, ``reg_addr``) and 639.9 ps (shift, ``nbr_data``), and the earliest
+at FF 49.7 ps (func, ``reg_wdata``) and 62.4 ps (shift, ``core_rst_n``).

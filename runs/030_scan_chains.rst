@@ -74,6 +74,36 @@ two leaf buffers of one branch net. In the lane these are
 flop's net or from a net that both reach through buffers alone, and says
 which it found.
 
+Sign-off times each latch in both modes, and its ``sta.tsv`` gives the rows
+below for L27 and T46 (ns). In the functional mode the path out of the
+latch is bounded to 700 ps with ``-ignore_clock_latency`` and has no hold
+row, which is what the constraints ask: the lane's by its own
+``set_max_delay`` and ``set_false_path -hold`` on ``scan_lockup_*``, the
+top's by its ``hclk`` to ``core_clk`` bound. Sign-off's ``constrained``
+check passes on both levels, and ``crossings`` names neither latch (it
+leaves scan paths to the project).
+
+======  =====  ======  ==================  =================  ==================  =================
+Level   Mode   Corner  Into latch, setup   Into latch, hold   Out of latch,       Out of latch,
+                                                              setup               hold
+======  =====  ======  ==================  =================  ==================  =================
+lane    func   SS      +0.335              +0.0718            +0.4998 (bound)     none (false path)
+lane    func   FF      +0.377              +0.0276            +0.6062 (bound)     none (false path)
+lane    shift  SS      +4.878              +0.0718            +4.741              +5.106
+lane    shift  FF      +4.922              +0.0276            +4.865              +5.036
+top     func   SS      +1.081              +0.0700            +0.5986 (bound)     none (false path)
+top     func   FF      +1.131              +0.0259            +0.6535 (bound)     none (false path)
+top     shift  SS      +4.889              +0.0700            +4.895              +4.946
+top     shift  FF      +4.932              +0.0259            +4.948              +4.945
+======  =====  ======  ==================  =================  ==================  =================
+
+In the shift mode the path out of the latch has half the period on each
+side, since the latch opens at the falling edge. The top's latch follows
+``u_ahb.scratch[20]``, whose clock passes the clock gate
+``u_ahb.u_scratch_gate``; OpenSTA alone leaves that path untimed in the
+shift mode, where the gate's test enable is held at 1, and the figures of
+the top's shift rows come from sign-off, which times it.
+
 3. Checks
 =========
 
@@ -188,5 +218,5 @@ The broken inputs were taken from the first placement only. The
 simulation has no delays, so a latch of either level polarity shifts alike.
 The polarity rests on the cell name (``DLL``), and the latch's hold of half
 a period on the timing of the shift mode. The placement stage of the top prints the result of its floorplan check and
-goes on after a miss, so CI shows a chain miss at the top but does not
-stop on it. ``make check-floorplan-top`` fails on it.
+goes on after a miss; CI also runs ``make check-floorplan-top``, which fails
+on it.

@@ -3,19 +3,19 @@ orr_lane,bench_replacements_per_cycle,3
 orr_lane,bench_samples_per_cycle,16
 orr_lane,bench_sustained_from_ns,967.6
 orr_lane,bench_sustained_to_ns,4300.9
-orr_lane,cell_area_um2,1795.6
+orr_lane,cell_area_um2,1776.68
 orr_lane,core_area_um2,2847.88
 orr_lane,die_area_um2,3084.19
-orr_lane,excepted_endpoints,148
-orr_lane,exceptions,27
-orr_lane,hold_slack_ns,0.004074
+orr_lane,excepted_endpoints,150
+orr_lane,exceptions,29
+orr_lane,hold_slack_ns,0.006539
 orr_lane,max_delays_ns,0.7
 orr_lane,period_ns,0.909
-orr_lane,power_mw,4.80777
-orr_lane,setup_slack_ns,0.000737
+orr_lane,power_mw,4.84247
+orr_lane,setup_slack_ns,0.009344
 orr_lane,synth_cells,9997
-orr_lane,timed_endpoints,9608
-orr_lane,wire_length_um,44922.8
+orr_lane,timed_endpoints,9610
+orr_lane,wire_length_um,44927.4
 orr_top,bench_replacements_per_cycle,3
 orr_top,bench_samples_per_cycle,16
 orr_top,bench_sustained_from_ns,967.6
