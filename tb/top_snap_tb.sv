@@ -12,6 +12,9 @@ module top_snap_tb;
   localparam int MAX_CYCLES = 90000;
   localparam int LANES      = 8;
 
+  // Core cycles of rollback_busy per event, so events are at least one more apart
+  localparam int ROLLBACK_CYCLES = 9;
+
   logic         clk;
   logic         rst_n;
   logic         snap_en;
@@ -19,7 +22,7 @@ module top_snap_tb;
   logic         aligned;
   logic         aligned_next;
   logic [7:0]   asm_valid;
-  logic [15:0]  asm_clip;
+  logic [15:0]  event_clip;
   logic [255:0] lane_snap_wdata;
   logic [7:0]   lane_snap_take;
   logic [7:0]   lane_snap_load;
@@ -37,12 +40,13 @@ module top_snap_tb;
   top_snap u_dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (1'b0),
     .snap_en         (snap_en),
     .rollback_en     (rollback_en),
     .aligned         (aligned),
     .aligned_next    (aligned_next),
     .asm_valid       (asm_valid),
-    .asm_clip        (asm_clip),
+    .event_clip      (event_clip),
     .lane_snap_wdata (lane_snap_wdata),
     .lane_snap_take  (lane_snap_take),
     .lane_snap_load  (lane_snap_load),
@@ -54,6 +58,22 @@ module top_snap_tb;
     .slot_next       (slot_next),
     .event_count     (event_count)
   );
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  int errors;
+  int run_errors;
+
+  // At most five lines for each scenario, so that every failing one shows
+  function automatic void fail(string text);
+    if (run_errors < 5) begin
+      $display("ERROR %s", text);
+    end
+    errors++;
+    run_errors++;
+  endfunction
 
   // ==========================================================================
   // Stimulus schedule, one entry per assembly cycle
@@ -88,7 +108,7 @@ module top_snap_tb;
         return t;
       end
     end
-    $fatal(1, "aligned index %0d not in schedule", index);
+    fail($sformatf("aligned index %0d not in schedule", index));
     return -1;
   endfunction
 
@@ -170,7 +190,6 @@ module top_snap_tb;
   bit       pending;
   int       pending_stream;
   int       pending_interval;
-  int       errors;
   int       extra_takes;
   int       zero_restores;
 
@@ -191,7 +210,7 @@ module top_snap_tb;
   endfunction
 
   function automatic bit model_busy(int t);
-    return (t >= last_event + 1) && (t <= last_event + 8);
+    return (t >= last_event + 1) && (t <= last_event + ROLLBACK_CYCLES);
   endfunction
 
   function automatic bit model_event(int t);
@@ -226,8 +245,7 @@ module top_snap_tb;
         model_count--;
       end
       if (discarded > 2) begin
-        $error("model discarded %0d slots at cycle %0d", discarded, t);
-        errors++;
+        fail($sformatf("model discarded %0d slots at cycle %0d", discarded, t));
       end
       restore.load_edge   = t + 10;
       restore.event_cycle = t;
@@ -269,9 +287,14 @@ module top_snap_tb;
 
   task automatic expect_equal(string what, int actual, int expected, int t);
     if (actual != expected) begin
-      if (errors < 20) begin
-        $error("cycle %0d: %s is %0d, expected %0d", t, what, actual, expected);
-      end
+      fail($sformatf("cycle %0d: %s is %0d, expected %0d", t, what, actual, expected));
+    end
+  endtask
+
+  // Events of a whole scenario, printed whatever the scenario's count of errors
+  task automatic check_events(string what, int expected);
+    if (int'(event_count) != expected) begin
+      $display("ERROR event_count after %s is %0d, expected %0d", what, event_count, expected);
       errors++;
     end
   endtask
@@ -280,8 +303,7 @@ module top_snap_tb;
     restore_t    restore;
     logic [31:0] expected;
     if (restores.size() == 0) begin
-      $error("cycle %0d: snap_load without an event", t);
-      errors++;
+      fail($sformatf("cycle %0d: snap_load without an event", t));
       return;
     end
     restore = restores.pop_front();
@@ -294,11 +316,8 @@ module top_snap_tb;
       for (int beat = 0; beat < 4; beat++) begin
         expected = (restore.stream < 0) ? 32'd0 : beat_value(lane, beat, restore.stream);
         if (beat_history[lane][beat] !== expected) begin
-          if (errors < 20) begin
-            $error("cycle %0d: lane %0d beat %0d restored %h, expected %h (event at %0d)",
-                   t, lane, beat, beat_history[lane][beat], expected, restore.event_cycle);
-          end
-          errors++;
+          fail($sformatf("cycle %0d: lane %0d beat %0d restored %h, expected %h (event at %0d)",
+                         t, lane, beat, beat_history[lane][beat], expected, restore.event_cycle));
         end
       end
     end
@@ -307,6 +326,9 @@ module top_snap_tb;
   task automatic run(string name);
     bit expected_take;
     bit expected_load;
+    bit busy_last;
+    int busy_from;
+    int busy_pulses;
 
     model_reset();
     rst_n           = 1'b0;
@@ -315,9 +337,13 @@ module top_snap_tb;
     aligned         = 1'b0;
     aligned_next    = 1'b0;
     asm_valid       = 8'h00;
-    asm_clip        = 16'h0000;
+    event_clip      = 16'h0000;
     lane_snap_wdata = '0;
     take_edge       = -100;
+    busy_last       = 1'b0;
+    busy_from       = 0;
+    busy_pulses     = 0;
+    run_errors      = 0;
     repeat (4) @(posedge clk);
 
     for (int t = 0; t < cycles; t++) begin
@@ -338,7 +364,7 @@ module top_snap_tb;
       aligned      = al_sched[t];
       aligned_next = al_sched[t + 1];
       asm_valid    = va_sched[t] ? 8'hFF : 8'hFF & ~(8'd1 << ($urandom() % 8));
-      asm_clip     = cl_sched[t] ? 16'd1 << ($urandom() % 16) : 16'd0;
+      event_clip   = cl_sched[t] ? 16'd1 << ($urandom() % 16) : 16'd0;
       snap_en      = se_sched[t];
       rollback_en  = re_sched[t];
       #0.4;
@@ -351,28 +377,37 @@ module top_snap_tb;
       expect_equal("slot_next", int'(slot_next), model_pointer, t);
       expect_equal("event_count", int'(event_count), model_events, t);
 
+      // Length of every rollback, measured on the port
+      if (rollback_busy && !busy_last) begin
+        busy_from = t;
+      end
+      if (!rollback_busy && busy_last) begin
+        busy_pulses++;
+        if (t - busy_from != ROLLBACK_CYCLES) begin
+          fail($sformatf("cycle %0d: rollback_busy high for %0d cycles from cycle %0d, expected %0d",
+                         t, t - busy_from, busy_from, ROLLBACK_CYCLES));
+        end
+      end
+      busy_last = rollback_busy;
+
       expected_take = (t >= 2) && take_at[t - 2];
       if (lane_snap_take != 8'h00 && lane_snap_take != 8'hFF) begin
-        $error("cycle %0d: snap_take differs between lanes", t);
-        errors++;
+        fail($sformatf("cycle %0d: snap_take differs between lanes", t));
       end
       if (lane_snap_take[0] && !expected_take) begin
         if (counted_at(t - 2)) begin
-          $error("cycle %0d: snap_take for counted stream %0d without boundary", t, t - 2);
-          errors++;
+          fail($sformatf("cycle %0d: snap_take for counted stream %0d without boundary", t, t - 2));
         end else begin
           extra_takes++;
         end
       end
       if (!lane_snap_take[0] && expected_take) begin
-        $error("cycle %0d: snap_take missing for stream %0d", t, t - 2);
-        errors++;
+        fail($sformatf("cycle %0d: snap_take missing for stream %0d", t, t - 2));
       end
 
       expected_load = (t >= 9) && (last_event == t - 9);
       if (lane_snap_load != {8{expected_load}}) begin
-        $error("cycle %0d: snap_load is %b, expected %b", t, lane_snap_load, expected_load);
-        errors++;
+        fail($sformatf("cycle %0d: snap_load is %b, expected %b", t, lane_snap_load, expected_load));
       end
 
       model_step(t);
@@ -395,11 +430,13 @@ module top_snap_tb;
     end
 
     if (restores.size() != 0) begin
-      $error("%s: %0d restores not loaded", name, restores.size());
-      errors++;
+      fail($sformatf("%s: %0d restores not loaded", name, restores.size()));
     end
-    $display("%-28s cycles %6d  events %3d  slots %2d  zero restores %2d  extra takes %0d  errors %0d",
-             name, cycles, model_events, model_count, zero_restores, extra_takes, errors);
+    if (busy_pulses != int'(event_count)) begin
+      fail($sformatf("%s: %0d rollback_busy pulses for %0d events", name, busy_pulses, event_count));
+    end
+    $display("%-28s cycles %6d  events %3d  model %3d  busy pulses %3d  slots %2d  zero restores %2d  extra takes %0d  errors %0d",
+             name, cycles, event_count, model_events, busy_pulses, model_count, zero_restores, extra_takes, run_errors);
   endtask
 
   // ==========================================================================
@@ -433,6 +470,22 @@ module top_snap_tb;
       first = (offset < 0) ? 2 : 3;
       expect_equal("first restore", restored_streams[0], cycle_of(first * 1024), offset);
     end
+
+    // An event 9 cycles after the previous one is not started, one 10 cycles
+    // after it is. The counts are written out, not taken from the model.
+    for (int spacing = ROLLBACK_CYCLES - 1; spacing <= ROLLBACK_CYCLES + 2; spacing++) begin
+      plan(40, 3 * 1024);
+      clip_at(2500, 1);
+      clip_at(2500 + spacing, 1);
+      run($sformatf("events %0d cycles apart", spacing));
+      check_events($sformatf("clips %0d cycles apart", spacing), (spacing > ROLLBACK_CYCLES) ? 2 : 1);
+    end
+
+    // A clip held for 40 cycles starts an event in every tenth
+    plan(40, 3 * 1024);
+    clip_at(2500, 40);
+    run("clip held 40 cycles");
+    check_events("a clip held 40 cycles", 4);
 
     // Events before two slots exist restore zeros
     plan(45, 4300);
