@@ -45,6 +45,7 @@ module orr_tb;
   localparam int  STIM_DC       = 2;
   localparam int  STIM_CASE     = 3;
   localparam int  STIM_LEVEL    = 4;
+  localparam int  STIM_MASK     = 5;
 
   localparam int  WATCH_STREAM  = 1;
   localparam int  WATCH_CASE    = 2;
@@ -57,6 +58,7 @@ module orr_tb;
   localparam logic [31:0] REG_STATUS  = 32'h0000_0100;
   localparam logic [31:0] REG_EVENTS  = 32'h0000_0104;
   localparam logic [31:0] REG_ALIGNS  = 32'h0000_0108;
+  localparam logic [31:0] REG_FRZ_MASK = 32'h0000_010C;
   localparam logic [31:0] ID_VALUE    = 32'h4F52_5201;
 
   localparam int LANE_CTRL     = 0;
@@ -237,6 +239,17 @@ module orr_tb;
   int           clip_to      = -1;
   int           clip_single [2] = '{-1, -1};
 
+  // Freeze mask runs: even sub-ADCs at MASK_EVEN and odd ones at MASK_ODD,
+  // so that every skew term is zero and offset and power follow a known
+  // sequence. A stuck lane sends full scale on both sub-ADCs, and a clip
+  // request full scale on one sample of the next word.
+  localparam logic signed [11:0] MASK_EVEN = 12'sd1000;
+  localparam logic signed [11:0] MASK_ODD  = -12'sd600;
+  localparam logic signed [11:0] FULL_HIGH = 12'sd2047;
+
+  logic [7:0]   lane_stuck   = '0;
+  logic [15:0]  clip_request = '0;
+
   logic [31:0]  meta  [16];
   logic [195:0] stim  [MAX_CYCLES];
   logic [95:0]  cfg   [MAX_WRITES];
@@ -282,6 +295,11 @@ module orr_tb;
           return {cycle % MARKER_PERIOD == 0, 12'h7FF, 12'h7FF};
         end
         return {cycle % MARKER_PERIOD == 0, level_code(2 * lane + 1), level_code(2 * lane)};
+      end
+      STIM_MASK: begin
+        return {cycle % MARKER_PERIOD == 0,
+                (lane_stuck[lane] || clip_request[2 * lane + 1]) ? FULL_HIGH : MASK_ODD,
+                (lane_stuck[lane] || clip_request[2 * lane]) ? FULL_HIGH : MASK_EVEN};
       end
       STIM_CASE: begin
         index = cycle - stim_base;
@@ -375,6 +393,7 @@ module orr_tb;
         edge_time[k][cycle % 1024] = $realtime;
         #(LANE_SETUP);
         lane_word[k] = make_word(k, cycle + 1 - lane_delay[k]);
+        clip_request[2 * k +: 2] = 2'b00;
         if (end_armed && cycle == stim_base + n_cycles - 1) begin
           lane_rst_n[k] = 1'b0;
         end
@@ -1427,7 +1446,7 @@ module orr_tb;
         fail($sformatf("core reset at offset %0d: first access after it got response %0d, data 0x%08h",
                        offset, first_resp, data));
       end
-      recover_core_access(offset);
+      recover_core_access($sformatf("core reset at offset %0d", offset));
       reg_check(lane_reg(lane, LANE_TRIM_TH), 32'h400,
                 $sformatf("lane %0d TRIM_TH after core reset at offset %0d", lane, offset));
     end
@@ -1481,7 +1500,7 @@ module orr_tb;
   endtask
 
   // Poll until core-domain accesses are answered again
-  task automatic recover_core_access(input int offset);
+  task automatic recover_core_access(input string when);
     logic [31:0] data;
     int          resp;
     int          tries;
@@ -1493,7 +1512,7 @@ module orr_tb;
       tries++;
     end
     if (resp != RESP_OKAY) begin
-      fail($sformatf("core reset at offset %0d: core-domain accesses do not recover (response %0d)", offset, resp));
+      fail($sformatf("%s: core-domain accesses do not recover (response %0d)", when, resp));
     end
   endtask
 
@@ -2050,21 +2069,25 @@ module orr_tb;
     repeat (16) @(posedge core_clk);
   endtask
 
-  // Every domain back in reset and the output monitor cleared, so that the
-  // rollback run can start the event tests from reset after its case. The
+  // Every domain back in reset and the monitors cleared, so that a run can
+  // start the event or freeze mask tests from reset after its own test. The
   // lane clocks keep their phases, because a phase changed under a running
   // clock would schedule its next edge in the past.
   task automatic restart_from_reset();
-    check_on    = 1'b0;
-    stim_mode   = STIM_ZERO;
-    watch_mode  = 0;
-    end_armed   = 1'b0;
-    dc_clip     = -1;
-    clip_from   = -1;
-    clip_to     = -1;
-    clip_single = '{-1, -1};
-    core_rst_n  = 1'b0;
-    hresetn     = 1'b0;
+    check_on      = 1'b0;
+    stim_mode     = STIM_ZERO;
+    watch_mode    = 0;
+    end_armed     = 1'b0;
+    dc_clip       = -1;
+    clip_from     = -1;
+    clip_to       = -1;
+    clip_single   = '{-1, -1};
+    lane_stuck    = '0;
+    clip_request  = '0;
+    mask_out_mode = MASK_OUT_OFF;
+    trim_watch    = 1'b0;
+    core_rst_n    = 1'b0;
+    hresetn       = 1'b0;
     for (int k = 0; k < 8; k++) lane_rst_n[k] = 1'b0;
     repeat (32) @(posedge core_clk);
     last_valid = 1'b0;
@@ -2140,6 +2163,839 @@ module orr_tb;
     events++;
     check_restored("after a clip 9 cycles before boundary 7", events, 1);
     reg_write(REG_CTRL, 32'h3);
+  endtask
+
+  // ==========================================================================
+  // Runs: freeze mask
+  // ==========================================================================
+
+  // A stuck lane's two samples form a run of two among the constant inputs.
+  // The interpolated values are those of the model's coefficient table.
+  localparam logic signed [11:0] REPLACED_EVEN = -12'sd610;
+  localparam logic signed [11:0] REPLACED_ODD  = 12'sd1019;
+
+  // Stream cycles of a masked lane's invalid samples that reach the
+  // estimates before the freeze (a freeze 5 cycles later than unmasked)
+  localparam int  MASKED_GAP        = 4;
+
+  localparam int  BLOCK             = 256;
+  localparam int  LANE_WINDOW       = 600;
+  localparam int  MASK_ALIGN_LIMIT  = 2000;
+
+  localparam int  MASK_OUT_OFF      = 0;
+  localparam int  MASK_OUT_DC       = 1;
+  localparam int  MASK_OUT_REPLACED = 2;
+  localparam int  MASK_OUT_FLAGGED  = 3;
+
+  task automatic core_wait(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // Full scale on one sample of the next lane word
+  task automatic clip_sample(input int sub_adc);
+    clip_request[sub_adc] = 1'b1;
+    wait (!clip_request[sub_adc]);
+  endtask
+
+  // Clocks running and the constant inputs on every lane. Every domain is
+  // in reset, from time 0 or from restart_from_reset.
+  task automatic start_mask_run();
+    if (!clocks_go) random_phases();
+    clocks_go        = 1'b1;
+    stim_mode        = STIM_MASK;
+    watch_mode       = 0;
+    check_on         = 1'b1;
+    mask_out_checked = 0;
+    mask_out_errors  = 0;
+    trim_errors      = 0;
+  endtask
+
+  // Resets at their minimum lengths, the lanes together once lane 0 has run
+  // eight edges
+  task automatic release_resets(input logic lanes);
+    fork
+      begin
+        repeat (4) @(posedge hclk);
+        #(AHB_DRIVE);
+        hresetn = 1'b1;
+      end
+      begin
+        repeat (16) @(posedge core_clk);
+        #(0.2);
+        core_rst_n = 1'b1;
+      end
+      begin
+        if (lanes) begin
+          repeat (8) wait_lane_edge(0);
+          for (int k = 0; k < 8; k++) begin
+            lane_rst_n[k] = 1'b1;
+          end
+        end
+      end
+    join
+  endtask
+
+  // Output and trim monitors
+  int   mask_out_mode    = MASK_OUT_OFF;
+  int   mask_out_lane    = 0;
+  int   mask_out_checked = 0;
+  int   mask_out_errors  = 0;
+  logic trim_watch       = 1'b0;
+  int   trim_errors      = 0;
+
+  always @(posedge core_clk) begin
+    #(0.4 * core_period);
+    if (mask_out_mode != MASK_OUT_OFF) begin
+      check_mask_output();
+    end
+    if (trim_watch) begin
+      for (int k = 0; k < 8; k++) begin
+        if (lane_trim[k] !== 16'h0) begin
+          trim_errors++;
+          if (trim_errors <= 4) fail($sformatf("lane%0d_trim moved to 0x%04h", k, lane_trim[k]));
+        end
+      end
+    end
+  end
+
+  // Each sample is the constant input of its sub-ADC, except on the lane
+  // (or pair of lanes) under test
+  task automatic check_mask_output();
+    logic signed [11:0] want;
+    logic               flag;
+    int                 lane;
+    if (out_valid !== 1'b1) begin
+      mask_out_errors++;
+      if (mask_out_errors <= 4) fail("out_valid low while the outputs are checked");
+      return;
+    end
+    for (int s = 0; s < 16; s++) begin
+      lane = s / 2;
+      want = (s % 2 == 0) ? MASK_EVEN : MASK_ODD;
+      flag = 1'b0;
+      if (mask_out_mode == MASK_OUT_REPLACED && lane == mask_out_lane) begin
+        want = (s % 2 == 0) ? REPLACED_EVEN : REPLACED_ODD;
+      end else if (mask_out_mode == MASK_OUT_FLAGGED && (lane == mask_out_lane || lane == mask_out_lane + 1)) begin
+        want = FULL_HIGH;
+        flag = 1'b1;
+      end
+      if (out_sample[12 * s +: 12] !== want || out_overrange[s] !== flag) begin
+        mask_out_errors++;
+        if (mask_out_errors <= 4) begin
+          fail($sformatf("sample %0d is %0d with overrange %0b, expected %0d with %0b",
+                         s, $signed(out_sample[12 * s +: 12]), out_overrange[s], want, flag));
+        end
+      end
+    end
+    mask_out_checked++;
+  endtask
+
+  task automatic watch_mask_outputs(input int mode, input int lane);
+    mask_out_mode = mode;
+    mask_out_lane = lane;
+  endtask
+
+  // ==========================================================================
+  // Freeze mask: estimates
+  // ==========================================================================
+
+  logic [63:0] mask_states [16];
+
+  task automatic read_state(input int sub_adc);
+    logic [31:0] low_word;
+    logic [31:0] high_word;
+    reg_read(lane_reg(sub_adc / 2, LANE_EST0_LO + 2 * (sub_adc % 2)), low_word);
+    reg_read(lane_reg(sub_adc / 2, LANE_EST0_HI + 2 * (sub_adc % 2)), high_word);
+    mask_states[sub_adc] = {high_word, low_word};
+  endtask
+
+  task automatic read_states();
+    for (int s = 0; s < 16; s++) begin
+      read_state(s);
+    end
+  endtask
+
+  function automatic logic signed [11:0] mask_code(input int sub_adc);
+    return (sub_adc % 2 == 0) ? MASK_EVEN : MASK_ODD;
+  endfunction
+
+  function automatic int skew_of(input int sub_adc);
+    return int'($signed(mask_states[sub_adc][55:36]));
+  endfunction
+
+  // Number of block updates after which a constant input leaves the offset
+  // and power estimates at the values read, or -1 if no number does
+  function automatic int dc_updates(input int sub_adc);
+    longint code;
+    longint offset_target;
+    longint power_target;
+    longint offset_value;
+    longint power_value;
+    code          = longint'(mask_code(sub_adc));
+    offset_target = (code * BLOCK) >>> 4;
+    power_target  = (code * code * BLOCK) >> 12;
+    offset_value  = 0;
+    power_value   = 0;
+    for (int n = 0; n < 64; n++) begin
+      if (mask_states[sub_adc][15:0] == offset_value[15:0] && mask_states[sub_adc][35:16] == power_value[19:0]) begin
+        return n;
+      end
+      offset_value = offset_value + ((offset_target - offset_value) >>> 3);
+      power_value  = power_value + ((power_target - power_value) >>> 3);
+    end
+    return -1;
+  endfunction
+
+  // A sub-ADC whose estimates must be valid: offset and power on the
+  // sequence of its constant input with at least the given updates, skew
+  // and trim 0
+  task automatic check_valid(input int sub_adc, input int min_updates, input logic skew_too, input string when);
+    int updates;
+    updates = dc_updates(sub_adc);
+    if (updates < min_updates) begin
+      fail($sformatf("%s: sub-ADC %0d offset %0d and power %0d are %s", when, sub_adc,
+                     $signed(mask_states[sub_adc][15:0]), mask_states[sub_adc][35:16],
+                     updates < 0 ? "not on the sequence of its constant input"
+                                 : $sformatf("%0d updates from reset, expected at least %0d", updates, min_updates)));
+    end
+    if (skew_too && skew_of(sub_adc) != 0) begin
+      fail($sformatf("%s: sub-ADC %0d skew estimate %0d, expected 0", when, sub_adc, skew_of(sub_adc)));
+    end
+    if (mask_states[sub_adc][63:56] != 8'h00) begin
+      fail($sformatf("%s: sub-ADC %0d trim %0d, expected 0", when, sub_adc, $signed(mask_states[sub_adc][63:56])));
+    end
+  endtask
+
+  // Skew estimate after gap cycles in which the earlier (or later)
+  // neighbour read 0, and then steps more block updates of zero terms
+  function automatic int gap_skew(input int gap, input logic earlier_zero, input int steps);
+    longint sum;
+    longint value;
+    if (earlier_zero) begin
+      sum = longint'(gap) * longint'(MASK_EVEN) * longint'(MASK_ODD);
+    end else begin
+      sum = -longint'(gap) * longint'(MASK_ODD) * longint'(MASK_EVEN);
+    end
+    value = (sum >>> 13) >>> 3;
+    for (int n = 0; n < steps; n++) begin
+      value = value + ((0 - value) >>> 3);
+    end
+    return int'(value);
+  endfunction
+
+  // Gap length that explains the skew estimates of the later and the
+  // earlier neighbour, read after the same one or two updates, or -1 when
+  // none or more than one does
+  function automatic int gap_from_skew(input int later_skew, input int earlier_skew);
+    int found;
+    found = -1;
+    for (int gap = 1; gap <= 8; gap++) begin
+      for (int steps = 0; steps < 2; steps++) begin
+        if (gap_skew(gap, 1'b1, steps) == later_skew && gap_skew(gap, 1'b0, steps) == earlier_skew) begin
+          if (found >= 0 && found != gap) return -1;
+          found = gap;
+        end
+      end
+    end
+    return found;
+  endfunction
+
+  // ==========================================================================
+  // Run: mask_regs
+  // ==========================================================================
+
+  task automatic run_mask_regs();
+    logic [31:0] data;
+    int          resp;
+    int          first_resp;
+    int          span;
+
+    start_mask_run();
+    release_resets(1'b0);
+    repeat (8) @(posedge hclk);
+
+    // Reset value, every bit, bits 31:8 read 0
+    reg_check(REG_FRZ_MASK, 32'h0, "FRZ_MASK reset value");
+    reg_write(REG_FRZ_MASK, 32'hFFFF_FFFF);
+    reg_check(REG_FRZ_MASK, 32'h0000_00FF, "FRZ_MASK written all ones");
+    reg_write(REG_FRZ_MASK, 32'h5A5A_5AA5);
+    reg_check(REG_FRZ_MASK, 32'h0000_00A5, "FRZ_MASK written 0x5A5A5AA5");
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      reg_write(REG_FRZ_MASK, 32'hFFFF_FF00 | (32'h1 << bit_index));
+      reg_check(REG_FRZ_MASK, 32'h1 << bit_index, $sformatf("FRZ_MASK bit %0d alone", bit_index));
+    end
+
+    // The status neighbours keep their own values, and the decode ends at 0x10C
+    reg_check(REG_STATUS, 32'h0, "STATUS beside FRZ_MASK");
+    reg_check(REG_EVENTS, 32'h0, "EVENTS beside FRZ_MASK");
+    reg_check(REG_ALIGNS, 32'h0, "ALIGNS beside FRZ_MASK");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_ALIGNS, 32'hFFFF_FFFF);
+    reg_check(REG_FRZ_MASK, 32'h80, "FRZ_MASK after writes to STATUS and ALIGNS");
+    expect_error(32'h0000_0110, 1'b0, 3'd2);
+    expect_error(32'h0000_0110, 1'b1, 3'd2);
+    expect_error(32'h0000_011C, 1'b0, 3'd2);
+    expect_error(32'h0000_01FC, 1'b1, 3'd2);
+    reg_check(REG_FRZ_MASK, 32'h80, "FRZ_MASK after refused writes");
+
+    // hresetn alone keeps the mask
+    reg_write(REG_FRZ_MASK, 32'h3C);
+    hclk_reset_pulse(4);
+    recover_core_access("hresetn");
+    reg_check(REG_FRZ_MASK, 32'h3C, "FRZ_MASK after hresetn");
+
+    // core_rst_n clears it, with an access in the first cycle after the reset
+    reg_write(REG_FRZ_MASK, 32'hC3);
+    core_reset_pulse(16);
+    ahb_xfer(REG_FRZ_MASK, 1'b0, 32'h0, 3'd2, data, first_resp);
+    if (!(first_resp == RESP_ERROR || (first_resp == RESP_OKAY && data == 32'h0))) begin
+      fail($sformatf("FRZ_MASK read in the first cycle after core reset: response %0d, data 0x%08h", first_resp, data));
+    end
+    $display("core reset: FRZ_MASK read in the first cycle after it got %s", first_resp == RESP_OKAY ? "OKAY" : "ERROR");
+    recover_core_access("core reset");
+    reg_check(REG_FRZ_MASK, 32'h0, "FRZ_MASK after core reset");
+
+    // core_rst_n in each core cycle of a mask write: the mask reads 0 after it
+    span = int'($ceil(6.0 * HCLK_PERIOD / core_period)) + 6;
+    for (int offset = -1; offset <= span; offset++) begin
+      reg_write(REG_FRZ_MASK, 32'h11);
+      fork
+        begin
+          ahb_xfer(REG_FRZ_MASK, 1'b1, 32'hEE, 3'd2, data, resp);
+          if (resp != RESP_OKAY && resp != RESP_ERROR) begin
+            fail($sformatf("core reset at offset %0d: mask write ended with response %0d", offset, resp));
+          end
+        end
+        begin
+          if (offset < 0) begin
+            wait (ahb_phase == 0);
+          end else begin
+            wait (ahb_phase == 1);
+            repeat (offset) @(posedge core_clk);
+          end
+          core_reset_pulse(16);
+        end
+      join
+      recover_core_access($sformatf("core reset at offset %0d", offset));
+      reg_check(REG_FRZ_MASK, 32'h0, $sformatf("FRZ_MASK after core reset at offset %0d of a write", offset));
+    end
+    reg_check(REG_EVENTS, 32'h0, "EVENTS at the end");
+  endtask
+
+  // ==========================================================================
+  // Run: mask_lanes
+  // ==========================================================================
+
+  // For each lane K: every estimate is restored to reset by an event, then
+  // auto_trim is cleared in lanes K-1 to K+1, bit K is set and lane K sticks
+  // at full scale for LANE_WINDOW cycles.
+  task automatic run_mask_lanes();
+    logic [31:0] events_before;
+    int          below;
+    int          above;
+    int          other;
+
+    start_mask_run();
+    release_resets(1'b1);
+    reg_write(REG_CTRL, 32'h2);
+    for (int k = 0; k < 8; k++) begin
+      reg_write(lane_reg(k, LANE_CTRL), 32'h1);
+    end
+    wait_rise(0, MASK_ALIGN_LIMIT, "alignment");
+    trim_watch = 1'b1;
+    watch_mask_outputs(MASK_OUT_DC, 0);
+
+    for (int lane = 0; lane < 8; lane++) begin
+      below = (lane + 7) % 8;
+      above = (lane + 1) % 8;
+      other = (lane + 4) % 8;
+
+      // Reset state everywhere: an event with no snapshot slot
+      core_wait(64);
+      watch_mask_outputs(MASK_OUT_OFF, 0);
+      clip_sample(2 * other);
+      core_wait(32);
+      reg_read(REG_EVENTS, events_before);
+
+      // Software rule, then the mask, then the lane sticks
+      for (int k = 0; k < 8; k++) begin
+        reg_write(lane_reg(k, LANE_CTRL), (k == below || k == lane || k == above) ? 32'h0 : 32'h1);
+      end
+      reg_write(REG_FRZ_MASK, 32'h1 << lane);
+      wait_lane_edge(lane);
+      lane_stuck[lane] = 1'b1;
+      core_wait(64);
+      watch_mask_outputs(MASK_OUT_REPLACED, lane);
+      core_wait(LANE_WINDOW - 64);
+      read_states();
+      reg_check(REG_EVENTS, events_before, $sformatf("EVENTS with lane %0d stuck and masked", lane));
+      watch_mask_outputs(MASK_OUT_OFF, 0);
+      lane_stuck[lane] = 1'b0;
+
+      // Valid estimates progress, those that the mask leaves invalid moved
+      for (int s = 0; s < 16; s++) begin
+        if (s / 2 == lane) begin
+          if (dc_updates(s) >= 0) begin
+            fail($sformatf("lane %0d stuck: its sub-ADC %0d estimates did not move", lane, s));
+          end
+        end else if (s == (2 * lane + 15) % 16 || s == (2 * lane + 2) % 16) begin
+          check_valid(s, 2, 1'b0, $sformatf("lane %0d stuck", lane));
+          if (skew_of(s) == 0) begin
+            fail($sformatf("lane %0d stuck: neighbour sub-ADC %0d skew estimate stayed 0", lane, s));
+          end
+        end else begin
+          check_valid(s, 2, 1'b1, $sformatf("lane %0d stuck", lane));
+        end
+      end
+      $display("lane %0d stuck and masked: EVENTS %0d, neighbour skew %0d and %0d, others valid",
+               lane, events_before, skew_of((2 * lane + 15) % 16), skew_of((2 * lane + 2) % 16));
+      core_wait(32);
+      watch_mask_outputs(MASK_OUT_DC, 0);
+    end
+
+    // Two adjacent masked lanes stuck: a run of four passes flagged
+    core_wait(64);
+    watch_mask_outputs(MASK_OUT_OFF, 0);
+    clip_sample(2);
+    core_wait(32);
+    for (int k = 0; k < 8; k++) begin
+      reg_write(lane_reg(k, LANE_CTRL), (k >= 1 && k <= 4) ? 32'h1 : 32'h0);
+    end
+    reg_write(REG_FRZ_MASK, 32'hC0);
+    reg_read(REG_EVENTS, events_before);
+    wait_lane_edge(6);
+    lane_stuck[6] = 1'b1;
+    lane_stuck[7] = 1'b1;
+    core_wait(64);
+    watch_mask_outputs(MASK_OUT_FLAGGED, 6);
+    core_wait(256);
+    watch_mask_outputs(MASK_OUT_OFF, 0);
+    reg_check(REG_EVENTS, events_before, "EVENTS with lanes 6 and 7 stuck and masked");
+    lane_stuck[6] = 1'b0;
+    lane_stuck[7] = 1'b0;
+    trim_watch = 1'b0;
+    if (falls != 0) begin
+      fail($sformatf("out_valid fell %0d times", falls));
+    end
+    $display("outputs checked in %0d core cycles", mask_out_checked);
+    if (mask_out_checked < 8 * (LANE_WINDOW - 100)) begin
+      fail("too few output cycles checked");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: mask_events
+  // ==========================================================================
+
+  task automatic run_mask_events();
+    logic [31:0] data;
+    logic [31:0] events_first;
+    logic [31:0] events_second;
+    int          gap;
+    int          clip_cycle;
+    int          falls_before;
+    int          rises_before;
+
+    start_mask_run();
+    release_resets(1'b1);
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_FRZ_MASK, 32'h08);
+    wait_rise(0, MASK_ALIGN_LIMIT, "alignment");
+    trim_watch = 1'b1;
+
+    // Clips on sub-ADCs 0 and 15 with lane 3 masked. A freeze one cycle late
+    // lets the clipped sample 0 into the skew of sub-ADC 15, one cycle early
+    // the clipped sample 15 into that of sub-ADC 0.
+    core_wait(64);
+    clip_sample(0);
+    core_wait(40);
+    clip_sample(15);
+    core_wait(BLOCK + 64);
+    read_states();
+    for (int s = 0; s < 16; s++) begin
+      check_valid(s, 1, 1'b1, "clips on lanes 0 and 7 with lane 3 masked");
+    end
+    reg_check(REG_EVENTS, 32'h0, "EVENTS with rollback disabled");
+
+    // Events: a clip on masked lane 3 starts none, one on lane 5 does
+    reg_write(REG_CTRL, 32'h2);
+    clip_sample(6);
+    core_wait(40);
+    reg_check(REG_EVENTS, 32'h0, "EVENTS after a clip on masked lane 3");
+    clip_sample(10);
+    clip_cycle = core_cycles;
+    core_wait(40);
+    reg_check(REG_EVENTS, 32'h1, "EVENTS after a clip on lane 5");
+    reg_check(REG_ALIGNS, 32'h1, "ALIGNS before the lane 3 reset");
+
+    // Masked lane 3 reset alone in mid traffic. The event's restore started
+    // a block, and the reset comes half a block later, so that the invalid
+    // cycles before the freeze fall in one block, whose update follows the
+    // realignment by about half a block.
+    wait (core_cycles >= clip_cycle + 3 * BLOCK + BLOCK / 2);
+    falls_before = falls;
+    rises_before = rises;
+    lane_reset_pulse(3, 8);
+    wait_rise(rises_before, MASK_ALIGN_LIMIT, "realignment after the lane 3 reset");
+    if (falls != falls_before + 1) begin
+      fail($sformatf("lane 3 reset: out_valid fell %0d times", falls - falls_before));
+    end
+    core_wait(BLOCK / 2 + 96);
+    read_state(5);
+    read_state(8);
+    gap = gap_from_skew(skew_of(8), skew_of(5));
+    $display("masked lane 3 reset: skew of sub-ADCs 8 and 5 %0d and %0d, %0d invalid cycles before the freeze",
+             skew_of(8), skew_of(5), gap);
+    if (gap != MASKED_GAP) begin
+      fail($sformatf("masked lane 3 reset: skew of sub-ADCs 8 and 5 %0d and %0d give %0d invalid cycles, expected %0d",
+                     skew_of(8), skew_of(5), gap, MASKED_GAP));
+    end
+    read_states();
+    for (int s = 0; s < 16; s++) begin
+      if (s != 6 && s != 7) begin
+        check_valid(s, 1, s != 5 && s != 8, "lane 3 reset");
+      end
+    end
+    reg_check(REG_EVENTS, 32'h1, "EVENTS after the lane 3 reset");
+    reg_check(REG_ALIGNS, 32'h2, "ALIGNS after the lane 3 reset");
+
+    // Lane 5 sticks unmasked, so rollbacks follow each other, and its mask
+    // bit is written while one is in progress. The write cannot miss one:
+    // each rollback lasts nine of every ten cycles, and the tenth starts the
+    // next.
+    wait_lane_edge(5);
+    lane_stuck[5] = 1'b1;
+    core_wait(64);
+    reg_read(REG_EVENTS, events_first);
+    reg_read(REG_STATUS, data);
+    reg_read(REG_EVENTS, events_second);
+    if (events_second <= events_first || events_first < 3) begin
+      fail($sformatf("stuck lane 5: EVENTS %0d then %0d, expected rollbacks one after another",
+                     events_first, events_second));
+    end
+    reg_write(REG_FRZ_MASK, 32'h28);
+    reg_read(REG_EVENTS, events_first);
+    reg_read(REG_STATUS, data);
+    if (data[1] != 1'b0 || data[0] != 1'b1) begin
+      fail($sformatf("STATUS 0x%08h after the mask write, expected aligned and no rollback", data));
+    end
+    core_wait(2 * BLOCK + 128);
+    reg_check(REG_EVENTS, events_first, "EVENTS after the mask write during rollbacks");
+    read_states();
+    for (int s = 0; s < 16; s++) begin
+      if (s != 10 && s != 11) begin
+        check_valid(s, 2, s != 9 && s != 12, "mask write during rollbacks");
+      end
+    end
+    $display("mask write during rollbacks: EVENTS %0d, estimators running again", events_first);
+    lane_stuck[5] = 1'b0;
+    trim_watch = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Run: mask_window
+  // ==========================================================================
+
+  // A write of bit WINDOW_LANE against one clip of that lane. The clip is
+  // sent after core edge WINDOW_FIRST to WINDOW_LAST, counted from the first
+  // core edge after the hclk edge on which the slave raises its request, so
+  // that it reaches the deskew output around the load of the mask. Each
+  // trial starts from the reset state, restored by an event of RESET_LANE
+  // with snap_en at 0. The offset estimate tells a frozen clip from an
+  // accumulated one, and EVENTS tells an event.
+  localparam int WINDOW_LANE  = 5;
+  localparam int RESET_LANE   = 1;
+  localparam int WINDOW_FIRST = -14;
+  localparam int WINDOW_LAST  = -6;
+  localparam int WINDOW_SPLIT = 3;
+  localparam int TRIAL_READ   = 330;
+
+  localparam int SEEN_EVENT  = 0;
+  localparam int SEEN_FROZEN = 1;
+  localparam int SEEN_ADDED  = 2;
+
+  // The offset estimate lies on the sequence of the constant input
+  function automatic logic offset_on_sequence(input int sub_adc, input logic [15:0] value);
+    longint target;
+    longint estimate;
+    target   = (longint'(mask_code(sub_adc)) * BLOCK) >>> 4;
+    estimate = 0;
+    for (int n = 0; n < 64; n++) begin
+      if (value == estimate[15:0]) return 1'b1;
+      estimate = estimate + ((target - estimate) >>> 3);
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string seen_name(input int seen);
+    return seen == SEEN_EVENT ? "event" : (seen == SEEN_FROZEN ? "frozen" : "accumulated");
+  endfunction
+
+  task automatic window_trial(input logic setting, input logic rollback, input int offset, output int seen);
+    logic [31:0] events_before;
+    logic [31:0] events_after;
+    logic [31:0] estimate;
+    logic [7:0]  old_mask;
+    logic [7:0]  new_mask;
+    int          start;
+    realtime     write_edge;
+    realtime     request_edge;
+    realtime     clip_time;
+    int          request_core;
+
+    old_mask = setting ? 8'h00 : 8'h01 << WINDOW_LANE;
+    new_mask = setting ? 8'h01 << WINDOW_LANE : 8'h00;
+
+    // Old mask, reset state
+    reg_write(REG_FRZ_MASK, {24'd0, old_mask});
+    if (!rollback) reg_write(REG_CTRL, 32'h2);
+    clip_sample(2 * RESET_LANE);
+    start = core_cycles;
+    core_wait(40);
+    if (!rollback) reg_write(REG_CTRL, 32'h0);
+    reg_read(REG_EVENTS, events_before);
+
+    // The slave raises the request two hclk edges after the write starts.
+    // Both edges are set ahead, and a request edge within 20 ps of a core
+    // edge is skipped.
+    write_edge = last_hclk_edge + 8 * HCLK_PERIOD;
+    forever begin
+      request_edge = write_edge + 2 * HCLK_PERIOD;
+      request_core = int'($ceil(request_edge / core_period - 0.5));
+      if ((real'(request_core) + 0.5) * core_period - request_edge > 0.02
+          && request_edge - (real'(request_core) - 0.5) * core_period > 0.02) break;
+      write_edge += HCLK_PERIOD;
+    end
+    clip_time = (real'(request_core + offset) + 0.5) * core_period + 0.05;
+    fork
+      begin
+        #(write_edge + AHB_DRIVE - $realtime);
+        reg_write(REG_FRZ_MASK, {24'd0, new_mask});
+      end
+      begin
+        #(clip_time - $realtime);
+        clip_request[2 * WINDOW_LANE] = 1'b1;
+      end
+    join
+
+    // One block update after the reset state
+    wait (core_cycles >= start + TRIAL_READ);
+    reg_read(lane_reg(WINDOW_LANE, LANE_EST0_LO), estimate);
+    reg_read(REG_EVENTS, events_after);
+    if (events_after == events_before + 1) begin
+      seen = SEEN_EVENT;
+    end else if (events_after != events_before) begin
+      fail($sformatf("clip at offset %0d: EVENTS went from %0d to %0d", offset, events_before, events_after));
+      seen = SEEN_EVENT;
+    end else begin
+      seen = offset_on_sequence(2 * WINDOW_LANE, estimate[15:0]) ? SEEN_FROZEN : SEEN_ADDED;
+    end
+  endtask
+
+  // Offsets of a sweep, each with what the clip did
+  typedef int sweep_t [WINDOW_LAST - WINDOW_FIRST + 1];
+
+  task automatic window_sweep(input logic setting, input logic rollback, output sweep_t seen);
+    string line;
+    string action;
+    string state;
+    line   = "";
+    action = "clearing";
+    state  = "off";
+    if (setting) action = "setting";
+    if (rollback) state = "on";
+    for (int offset = WINDOW_FIRST; offset <= WINDOW_LAST; offset++) begin
+      window_trial(setting, rollback, offset, seen[offset - WINDOW_FIRST]);
+      line = {line, $sformatf(" %0d:%s", offset, seen_name(seen[offset - WINDOW_FIRST]))};
+    end
+    $display("mask write %s bit %0d, rollback %s:%s", action, WINDOW_LANE, state, line);
+  endtask
+
+  // First offset from which every trial saw the given result, after at
+  // least two that saw the other one, or -1000
+  function automatic int sweep_boundary(input sweep_t seen, input int from, input int earlier, input int later);
+    int first;
+    first = -1000;
+    for (int index = $size(seen) - 1; index >= from; index--) begin
+      if (seen[index] != later) break;
+      first = index;
+    end
+    if (first < from + 2 || first > $size(seen) - 2) return -1000;
+    for (int index = from; index < first; index++) begin
+      if (seen[index] != earlier) return -1000;
+    end
+    return first;
+  endfunction
+
+  task automatic run_mask_window();
+    sweep_t seen;
+    int     event_first;
+    int     freeze_first;
+    int     found;
+
+    start_mask_run();
+    release_resets(1'b1);
+    reg_write(REG_CTRL, 32'h2);
+    wait_rise(0, MASK_ALIGN_LIMIT, "alignment");
+    core_wait(64);
+
+    // Setting the bit: event, then frozen without an event for WINDOW_SPLIT
+    // cycles, then accumulated
+    window_sweep(1'b1, 1'b1, seen);
+    event_first  = -1000;
+    freeze_first = -1000;
+    for (int index = 0; index < $size(seen); index++) begin
+      if (seen[index] != SEEN_EVENT) begin
+        event_first = index;
+        break;
+      end
+    end
+    if (event_first >= 2) begin
+      freeze_first = sweep_boundary(seen, event_first, SEEN_FROZEN, SEEN_ADDED);
+    end
+    if (event_first < 2 || freeze_first < 0 || freeze_first - event_first != WINDOW_SPLIT) begin
+      fail($sformatf("setting the bit: expected events, then %0d frozen clips with no event, then accumulated ones",
+                     WINDOW_SPLIT));
+    end
+
+    // Clearing it with rollback on: accumulated, then an event from the
+    // same offset as above
+    window_sweep(1'b0, 1'b1, seen);
+    found = sweep_boundary(seen, 0, SEEN_ADDED, SEEN_EVENT);
+    if (found != event_first) begin
+      fail($sformatf("clearing the bit: events start at offset %0d, expected %0d",
+                     found + WINDOW_FIRST, event_first + WINDOW_FIRST));
+    end
+
+    // Clearing it with rollback off: accumulated, then frozen from the
+    // freeze offset above
+    window_sweep(1'b0, 1'b0, seen);
+    found = sweep_boundary(seen, 0, SEEN_ADDED, SEEN_FROZEN);
+    if (found != freeze_first) begin
+      fail($sformatf("clearing the bit, rollback off: freezes start at offset %0d, expected %0d",
+                     found + WINDOW_FIRST, freeze_first + WINDOW_FIRST));
+    end
+    $display("mask write: event start takes the new value from offset %0d, freeze OR from offset %0d",
+             event_first + WINDOW_FIRST, freeze_first + WINDOW_FIRST);
+  endtask
+
+  // ==========================================================================
+  // Run: mask_trim
+  // ==========================================================================
+
+  // Bits 0, 3 and 7, with auto_trim cleared in lanes 6, 7, 0 and 1 and in
+  // lanes 2 to 4. Lanes 0 and 3 stick, then lanes 7 and 3, so that each
+  // skew estimate across the wrap passes TRIM_TH in turn. After the mask is
+  // cleared, auto_trim is set again in lanes 2 to 4 by the rule and an event
+  // of lane 5 rolls back. No trim may move at any time.
+  localparam int          RULE_LANE    = 3;
+  localparam int          RULE_WAIT    = 3 * 1024;
+  localparam int          RULE_LIMIT   = 12000;
+  localparam logic [19:0] RULE_TRIM_TH = 20'h04000;
+  localparam logic [19:0] WRAP_TRIM_TH = 20'h00400;
+
+  function automatic int magnitude(input int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  task automatic run_mask_trim();
+    logic [31:0] events_before;
+    logic [31:0] events_now;
+    int          valid_cycle;
+    int          largest;
+    int          start_cycle;
+
+    start_mask_run();
+    release_resets(1'b1);
+    reg_write(REG_CTRL, 32'h3);
+    for (int k = 0; k < 8; k++) begin
+      reg_write(lane_reg(k, LANE_CTRL), (k == 5) ? 32'h1 : 32'h0);
+      reg_write(lane_reg(k, LANE_TRIM_TH), (k >= 2 && k <= 4) ? RULE_TRIM_TH : WRAP_TRIM_TH);
+    end
+    reg_write(REG_FRZ_MASK, 32'h89);
+    start_cycle = core_cycles;
+    wait_rise(0, MASK_ALIGN_LIMIT, "alignment");
+    trim_watch = 1'b1;
+    reg_read(REG_EVENTS, events_before);
+
+    // Lane 0 stuck: the skew of sub-ADC 15 passes TRIM_TH through the wrap
+    wait_lane_edge(0);
+    lane_stuck[0]         = 1'b1;
+    lane_stuck[RULE_LANE] = 1'b1;
+    core_wait(700);
+    read_state(15);
+    read_state(2);
+    if (magnitude(skew_of(15)) <= int'(WRAP_TRIM_TH) || magnitude(skew_of(2)) <= int'(WRAP_TRIM_TH)) begin
+      fail($sformatf("lane 0 stuck: skew of sub-ADCs 15 and 2 %0d and %0d, expected beyond TRIM_TH",
+                     skew_of(15), skew_of(2)));
+    end
+    $display("lane 0 stuck and masked: skew of sub-ADCs 15 and 2 %0d and %0d", skew_of(15), skew_of(2));
+
+    // Lane 7 stuck: the skew of sub-ADC 0 passes TRIM_TH through the wrap
+    wait_lane_edge(7);
+    lane_stuck[0] = 1'b0;
+    lane_stuck[7] = 1'b1;
+    core_wait(700);
+    read_state(0);
+    read_state(13);
+    if (magnitude(skew_of(0)) <= int'(WRAP_TRIM_TH) || magnitude(skew_of(13)) <= int'(WRAP_TRIM_TH)) begin
+      fail($sformatf("lane 7 stuck: skew of sub-ADCs 0 and 13 %0d and %0d, expected beyond TRIM_TH",
+                     skew_of(0), skew_of(13)));
+    end
+    $display("lane 7 stuck and masked: skew of sub-ADCs 0 and 13 %0d and %0d", skew_of(0), skew_of(13));
+
+    // Lanes released and the mask cleared
+    lane_stuck[7]         = 1'b0;
+    lane_stuck[RULE_LANE] = 1'b0;
+    core_wait(16);
+    reg_write(REG_FRZ_MASK, 32'h0);
+    reg_check(REG_EVENTS, events_before, "EVENTS with lanes 0, 3 and 7 stuck and masked");
+
+    // Rule, step 1: the skew estimates of sub-ADCs 5 to 8 back within TRIM_TH
+    valid_cycle = -1;
+    while (valid_cycle < 0 && core_cycles - start_cycle < RULE_LIMIT) begin
+      largest = 0;
+      for (int s = 2 * RULE_LANE - 1; s <= 2 * RULE_LANE + 2; s++) begin
+        read_state(s);
+        if (magnitude(skew_of(s)) > largest) largest = magnitude(skew_of(s));
+      end
+      if (largest <= int'(RULE_TRIM_TH)) begin
+        valid_cycle = core_cycles;
+      end else begin
+        core_wait(BLOCK / 2);
+      end
+    end
+    if (valid_cycle < 0) begin
+      fail("the skew estimates of sub-ADCs 5 to 8 never came back within TRIM_TH");
+      return;
+    end
+
+    // Step 2: three intervals with EVENTS unchanged, then auto_trim
+    wait (core_cycles >= valid_cycle + RULE_WAIT);
+    reg_check(REG_EVENTS, events_before, "EVENTS before auto_trim is set again");
+    for (int k = RULE_LANE - 1; k <= RULE_LANE + 1; k++) begin
+      reg_write(lane_reg(k, LANE_CTRL), 32'h1);
+    end
+
+    // An event of lane 5 restores a snapshot taken after the estimates were
+    // valid again, and no trim follows a masked one
+    clip_sample(10);
+    core_wait(3 * BLOCK + 64);
+    reg_read(REG_EVENTS, events_now);
+    if (events_now != events_before + 1) begin
+      fail($sformatf("clip of lane 5: EVENTS %0d, expected %0d", events_now, events_before + 1));
+    end
+    largest = 0;
+    for (int s = 2 * RULE_LANE - 1; s <= 2 * RULE_LANE + 2; s++) begin
+      read_state(s);
+      if (magnitude(skew_of(s)) > largest) largest = magnitude(skew_of(s));
+    end
+    if (largest > int'(RULE_TRIM_TH)) begin
+      fail($sformatf("after the rollback the largest skew of sub-ADCs 5 to 8 is %0d, beyond TRIM_TH", largest));
+    end
+    $display("auto_trim set again %0d cycles after the skew was valid at cycle %0d: rollback, largest skew %0d",
+             RULE_WAIT, valid_cycle, largest);
+    trim_watch = 1'b0;
   endtask
 
   // ==========================================================================
@@ -2356,9 +3212,13 @@ module orr_tb;
       "restart":        limit_us = 12.0;
       "reset_all":      limit_us = 30.0;
       "rollback":       limit_us = 80.0;
-      "regs":           limit_us = 50.0;
+      "regs":           limit_us = 60.0;
       "long_run":       limit_us = 100.0;
       "event_spacing":  limit_us = 30.0;
+      "interp":         limit_us = 40.0;
+      "trim_rollback":  limit_us = 40.0;
+      "reset_lane":     limit_us = 30.0;
+      "skew_zero":      limit_us = 30.0;
       default:          limit_us = 20.0;
     endcase
     fork
@@ -2369,20 +3229,50 @@ module orr_tb;
       end
     join_none
 
+    // The event and freeze mask tests run after a test of the design's run
+    // list, from reset, so that they stand within its twelve runs
     case (test_name)
       "restart":        run_restart();
-      "reset_lane":     run_reset_lane();
       "reset_core":     run_reset_core();
       "reset_all":      run_reset_all();
-      "regs":           run_regs();
       "event_spacing":  run_event_spacing();
       "sustained_clip": run_sustained_clip();
+      "mask_regs":      run_mask_regs();
+      "mask_lanes":     run_mask_lanes();
+      "mask_events":    run_mask_events();
+      "mask_window":    run_mask_window();
+      "mask_trim":      run_mask_trim();
       "rollback": begin
         run_case("rollback");
         restart_from_reset();
         run_event_spacing();
         restart_from_reset();
         run_sustained_clip();
+      end
+      "regs": begin
+        run_regs();
+        restart_from_reset();
+        run_mask_regs();
+      end
+      "interp": begin
+        run_case("interp");
+        restart_from_reset();
+        run_mask_lanes();
+      end
+      "reset_lane": begin
+        run_reset_lane();
+        restart_from_reset();
+        run_mask_events();
+      end
+      "trim_rollback": begin
+        run_case("trim_rollback");
+        restart_from_reset();
+        run_mask_trim();
+      end
+      "skew_zero": begin
+        run_case("skew_zero");
+        restart_from_reset();
+        run_mask_window();
       end
       default:          run_case(test_name);
     endcase
