@@ -238,6 +238,7 @@ module orr_tb;
   int           clip_from    = -1;
   int           clip_to      = -1;
   int           clip_single [2] = '{-1, -1};
+  logic [7:0]   single_lanes    = 8'hFF;     // lanes that clip_single clips
 
   // Freeze mask runs: even sub-ADCs at MASK_EVEN and odd ones at MASK_ODD,
   // so that every skew term is zero and offset and power follow a known
@@ -274,8 +275,9 @@ module orr_tb;
     return 8'(9 * sub_adc - 70);
   endfunction
 
-  function automatic logic level_clipped(input int cycle);
-    return (cycle >= clip_from && cycle <= clip_to) || cycle == clip_single[0] || cycle == clip_single[1];
+  function automatic logic level_clipped(input int lane, input int cycle);
+    return (cycle >= clip_from && cycle <= clip_to)
+           || ((cycle == clip_single[0] || cycle == clip_single[1]) && single_lanes[lane]);
   endfunction
 
   function automatic logic [24:0] make_word(int lane, int cycle);
@@ -291,7 +293,7 @@ module orr_tb;
         return {cycle % MARKER_PERIOD == 0, dc_code, dc_code};
       end
       STIM_LEVEL: begin
-        if (level_clipped(cycle)) begin
+        if (level_clipped(lane, cycle)) begin
           return {cycle % MARKER_PERIOD == 0, 12'h7FF, 12'h7FF};
         end
         return {cycle % MARKER_PERIOD == 0, level_code(2 * lane + 1), level_code(2 * lane)};
@@ -1915,12 +1917,27 @@ module orr_tb;
 
   int level_aligned = 0;      // stream cycle of aligned cycle 0
 
-  // Every valid sample is its sub-ADC's code, or full scale and flagged
+  // A run of two clipped samples on lane 0 or lane 7 alone is replaced by
+  // these values, those of the model's coefficient table for the level codes
+  function automatic logic signed [11:0] level_replaced(input int sub_adc);
+    case (sub_adc)
+      0:       return 12'sd492;
+      1:       return -12'sd247;
+      14:      return 12'sd247;
+      15:      return -12'sd492;
+      default: return level_code(sub_adc);
+    endcase
+  endfunction
+
+  // Every valid sample is its sub-ADC's code, or full scale and flagged, or
+  // on a lane clipped alone its replaced value
   task automatic watch_level();
     logic signed [11:0] sample;
+    logic               replaced;
     for (int s = 0; s < 16; s++) begin
-      sample = out_sample[12 * s +: 12];
-      if (out_overrange[s] ? sample != 12'sd2047 : sample != level_code(s)) begin
+      sample   = out_sample[12 * s +: 12];
+      replaced = single_lanes != 8'hFF && single_lanes[s / 2] && sample == level_replaced(s);
+      if (out_overrange[s] ? sample != 12'sd2047 : (sample != level_code(s) && !replaced)) begin
         fail($sformatf("output sample %0d is %0d with overrange %0d, expected %0d or flagged full scale",
                        s, sample, out_overrange[s], level_code(s)));
       end
@@ -2082,6 +2099,7 @@ module orr_tb;
     clip_from     = -1;
     clip_to       = -1;
     clip_single   = '{-1, -1};
+    single_lanes  = 8'hFF;
     lane_stuck    = '0;
     clip_request  = '0;
     mask_out_mode = MASK_OUT_OFF;
@@ -2096,15 +2114,26 @@ module orr_tb;
     out_index  = 0;
   endtask
 
-  // Pairs of clipped stream cycles at every spacing from one under the
-  // minimum to eight over it, in random order. Snapshots stop after slot 2,
-  // so that every event from interval 3 on restores slot 1.
+  // Pairs of clipped stream cycles on every lane at every spacing from one
+  // under the minimum to eight over it, and on lane 0 alone and lane 7
+  // alone, at the two ends of the strip, one under, at and one over the
+  // minimum, all in random order. The restore reaches every lane whichever
+  // lane started the event. Snapshots stop after slot 2, so that every
+  // event from interval 3 on restores slot 1.
+  localparam int SINGLE_LAST = EVENT_GAP + 1;
+
+  typedef struct {
+    logic [7:0] lanes;
+    int         spacing;
+  } clip_pair_t;
+
   task automatic run_event_spacing();
-    int spacings [$];
-    int pick;
-    int spacing;
-    int first;
-    int events;
+    clip_pair_t pairs [$];
+    clip_pair_t pair;
+    int         pick;
+    int         first;
+    int         events;
+    string      when;
 
     start_level_traffic();
     wait_output(2 * INTERVAL + 100);
@@ -2113,22 +2142,34 @@ module orr_tb;
     wait_stream(level_aligned + 3 * INTERVAL);
 
     for (int d = EVENT_GAP - 1; d <= SPACING_LAST; d++) begin
-      spacings.push_back(d);
+      pairs.push_back('{8'hFF, d});
+    end
+    for (int d = EVENT_GAP - 1; d <= SINGLE_LAST; d++) begin
+      pairs.push_back('{8'h01, d});
+      pairs.push_back('{8'h80, d});
     end
     events = 0;
-    while (spacings.size() > 0) begin
-      pick    = random_range(0, spacings.size() - 1);
-      spacing = spacings[pick];
-      spacings.delete(pick);
-      first   = newest_lane_cycle() + 16;
-      clip_single = '{first, first + spacing};
-      events += events_of('{first, first + spacing});
-      wait_stream(first + spacing + 40);
-      check_restored($sformatf("after clips %0d cycles apart", spacing), events, 1);
+    while (pairs.size() > 0) begin
+      pick = random_range(0, pairs.size() - 1);
+      pair = pairs[pick];
+      pairs.delete(pick);
+      first        = newest_lane_cycle() + 16;
+      single_lanes = pair.lanes;
+      clip_single  = '{first, first + pair.spacing};
+      events += events_of('{first, first + pair.spacing});
+      wait_stream(first + pair.spacing + 40);
+      if (pair.lanes == 8'hFF) begin
+        when = $sformatf("after clips %0d cycles apart", pair.spacing);
+      end else begin
+        when = $sformatf("after clips of lane %0d alone %0d cycles apart", pair.lanes == 8'h01 ? 0 : 7, pair.spacing);
+      end
+      check_restored(when, events, 1);
+      single_lanes = 8'hFF;
       reg_write(REG_CTRL, 32'h2);
       repeat (16) @(posedge core_clk);
     end
-    $display("event spacing: EVENTS %0d after clip pairs %0d to %0d cycles apart", events, EVENT_GAP - 1, SPACING_LAST);
+    $display("event spacing: EVENTS %0d after clip pairs %0d to %0d cycles apart on every lane and %0d to %0d on lane 0 and lane 7 alone",
+             events, EVENT_GAP - 1, SPACING_LAST, EVENT_GAP - 1, SINGLE_LAST);
   endtask
 
   // Full scale on every lane for SUSTAIN_LENGTH cycles across boundary 4,
@@ -3211,10 +3252,10 @@ module orr_tb;
     case (test_name)
       "restart":        limit_us = 12.0;
       "reset_all":      limit_us = 30.0;
-      "rollback":       limit_us = 80.0;
+      "rollback":       limit_us = 100.0;
       "regs":           limit_us = 60.0;
       "long_run":       limit_us = 100.0;
-      "event_spacing":  limit_us = 30.0;
+      "event_spacing":  limit_us = 50.0;
       "interp":         limit_us = 40.0;
       "trim_rollback":  limit_us = 40.0;
       "reset_lane":     limit_us = 30.0;

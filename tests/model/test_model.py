@@ -682,10 +682,16 @@ def level_state(updates):
     return state.words()
 
 
-def level_run(clipped, timed_writes, n_aligned):
+def level_run(clipped, timed_writes, n_aligned, lanes=None):
+    """Level traffic with full scale at the clipped cycles, on every lane or on the listed lanes alone."""
     n_cycles = make_cases.ALIGNED + n_aligned
     raw = np.tile(LEVEL_CODES, (n_cycles, 1))
-    raw[[make_cases.ALIGNED + cycle for cycle in clipped]] = model.CODE_MAX
+    rows = [make_cases.ALIGNED + cycle for cycle in clipped]
+    if lanes is None:
+        raw[rows] = model.CODE_MAX
+    else:
+        columns = [sub_adc for lane in lanes for sub_adc in (2 * lane, 2 * lane + 1)]
+        raw[np.ix_(rows, columns)] = model.CODE_MAX
     writes = [make_cases.CONTROL]
     for sub_adc, trim in enumerate(LEVEL_TRIMS):
         register = model.REG_TRIM[sub_adc % 2]
@@ -714,6 +720,35 @@ def test_event_spacing_run():
     for event in result.events:
         assert event["state"].words() == level_state(3)
     assert [k for k, _ in result.slots] == [1]
+
+
+@pytest.mark.parametrize("lane", [0, 7])
+def test_single_lane_event_spacing_run(lane):
+    spacings = range(EVENT_GAP - 1, EVENT_GAP + 2)
+    clipped = []
+    for index, spacing in enumerate(spacings):
+        first = SPACING_FIRST + SPACING_PERIOD * index
+        clipped += [first, first + spacing]
+    result = level_run(clipped, [(SPACING_SNAP_OFF, 0x2)], SPACING_FIRST + SPACING_PERIOD * len(spacings),
+                       lanes=[lane])
+
+    # one lane's clips start the events, and every lane's state is restored
+    assert aligned_events(result) == [SPACING_FIRST, SPACING_FIRST + SPACING_PERIOD,
+                                      SPACING_FIRST + SPACING_PERIOD + EVENT_GAP, SPACING_FIRST + 2 * SPACING_PERIOD,
+                                      SPACING_FIRST + 2 * SPACING_PERIOD + EVENT_GAP + 1]
+    assert result.event_count == 2 * len(spacings) - 1
+    assert {event["restored"] for event in result.events} == {1}
+    for event in result.events:
+        assert event["state"].words() == level_state(3)
+    assert [k for k, _ in result.slots] == [1]
+
+    # the lane's two samples are replaced by the values that the testbench expects
+    replaced = {0: {0: 492, 1: -247}, 7: {14: 247, 15: -492}}[lane]
+    for cycle in clipped:
+        row = result.out_sample[cycle]
+        assert not result.out_overrange[cycle].any()
+        for sub_adc in range(model.SUB_ADCS):
+            assert row[sub_adc] == replaced.get(sub_adc, LEVEL_CODES[sub_adc])
 
 
 def test_sustained_clip_run():
