@@ -395,6 +395,7 @@ include flow/survivors.mk
 include flow/buffers.mk
 include flow/gating.mk
 include flow/ci.mk
+include flow/bench.mk
 include flow/views.mk
 include flow/prove.mk
 

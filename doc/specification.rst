@@ -857,9 +857,10 @@ candidates and is a black box in the RTL proof.
 ----------------
 
 The ``regs`` run of the top testbench expects the ERROR response at 0x110,
-the first unmapped offset after ``FRZ_MASK``. The testbench
-``tb/orr_mask_tb.sv`` drives every even sub-ADC and every odd one with its
-own constant code, so that every skew term is zero and the offset and power
+the first unmapped offset after ``FRZ_MASK``. The mask tests of the top
+testbench (``mask_regs``, ``mask_lanes``, ``mask_events``, ``mask_window``
+and ``mask_trim``, inside five of its twelve runs) drive every even sub-ADC
+and every odd one with its own constant code, so that every skew term is zero and the offset and power
 estimates follow a sequence that the testbench computes. An estimate counts
 as valid when its offset and power lie exactly on that sequence and its
 skew and trim are 0. With a lane stuck, every valid estimate must have made

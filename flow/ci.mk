@@ -11,7 +11,7 @@ CI_THREADS ?= 8
 
 .PHONY: ci-model ci-bench-top ci-bench-lane ci-bench-interp ci-early-top
 
-ci: ci-model ci-bench-top ci-bench-lane ci-bench-interp ci-early-top check-floorplan-top
+ci: ci-model ci-bench-top ci-bench-lane ci-bench-snap ci-bench-interp ci-early-top check-floorplan-top
 
 # ============================================================================
 # Reference model
