@@ -108,6 +108,18 @@ if {[env_or WINDOW_TABLE ""] ne ""} {
   }
   lappend lines $rule
   lappend lines ""
+  foreach mode [lsort -unique [lmap key [dict keys $worst] {lindex $key 0}]] {
+    set least ""
+    foreach key [dict keys $worst] {
+      if {[lindex $key 0] ne $mode || ![string match hold_* [lindex $key 1]]} continue
+      set row [dict get $worst $key]
+      if {$least eq "" || [lindex $row 3] < [lindex $least 3]} {
+        set least $row
+      }
+    }
+    lappend lines [format "Least hold at FF in %s: %.1f ps at %s." $mode [lindex $least 3] [lindex $least 0]]
+  }
+  lappend lines ""
   lappend lines "Targets: window at least $sum_target ps and hold at FF at least $hold_target ps at every port."
   file mkdir [file dirname $::env(WINDOW_TABLE)]
   set channel [open $::env(WINDOW_TABLE) w]
