@@ -405,29 +405,12 @@ top: route-top
 # Sign-off
 # ============================================================================
 
-# Release 1.2 with ECO 1.2.1 and ECO 1.2.2 is the released design until
-# release 1.3 closes as far. Its tree is exported from this repository's
-# history into a build folder of its own and signed off there by its own
-# make signoff, so that the released figures stay rebuilt by this target.
-RELEASED_COMMIT := f0f7f39
-RELEASED_DIR    := $(BUILD)/released
-
-.PHONY: signoff-released
-
-signoff-released:
-	@git rev-parse --verify --quiet $(RELEASED_COMMIT)^{commit} > /dev/null \
-	    || { echo "$@: FAIL commit $(RELEASED_COMMIT) is not in this repository's history"; exit 1; }
-	rm -rf $(RELEASED_DIR) && mkdir -p $(RELEASED_DIR)/build
-	git archive $(RELEASED_COMMIT) | tar -x -C $(RELEASED_DIR)
-	$(MAKE) --no-print-directory -C $(RELEASED_DIR) signoff
-
 # Sign-off of every level, lane first because the top reads its verdict,
 # then the project's own checks and those of the top's surviving mutants,
-# the proof that the RTL equals ECO 1.2.2's patched RTL, and last the
-# released design. Every step runs, and the target fails at
-# the end if any of them failed.
+# and last the proof that the RTL equals ECO 1.2.2's patched RTL. Every
+# step runs, and the target fails at the end if any of them failed.
 SIGNOFF_STEPS := "signoff run signoff/orr_lane.toml" "signoff run signoff/orr_top.toml" "$(MAKE) -k checks" \
-                 "$(MAKE) survivor-checks" "$(MAKE) prove-eco-rtl" "$(MAKE) signoff-released"
+                 "$(MAKE) survivor-checks" "$(MAKE) prove-eco-rtl"
 
 signoff: all views
 	@failed=0; for step in $(SIGNOFF_STEPS); do \

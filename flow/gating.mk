@@ -59,8 +59,13 @@ check-gate-reset:
 # Gated RTL against the base release
 # ============================================================================
 
+# Release 1.1's RTL, which added the clock gates, against release 1.0's,
+# both exported from the history. Later releases change the function
+# (release 1.3 takes in the freeze mask and the re-arm) and are proved
+# against ECO 1.2.2's patched RTL by make prove-eco-rtl.
 RTL_EQUIV_DIR      ?= $(CHECKS)/rtl_equiv
 RTL_EQUIV_BASE     ?= 7cdef87
+RTL_EQUIV_NEW      ?= d18ac52
 RTL_EQUIV_BUDGET_S ?= 1200
 RTL_EQUIV_LIBS      = $(call kit_libs,SS) $(CHECK_SRAM_LIB)
 RTL_EQUIV_NAMES    := tests/rtl_equiv/register_names.py
@@ -71,13 +76,15 @@ RTL_EQUIV_UNITS := orr_lane:designs/orr_lane.json orr_top:designs/orr_top.json:o
 check-rtl-equiv:
 	$(call require_tool,$(SYNTH_TOOL))
 	$(call require_tool,$(EQUIV_TOOL))
-	$(call require_files,$(GATING_ROOT)/designs/orr_top.json $(GATING_TOP_RTL) $(RTL_EQUIV_NAMES) tools/prove_rtl.sh)
-	rm -rf $(RTL_EQUIV_DIR) && mkdir -p $(RTL_EQUIV_DIR)/base
+	$(call require_files,$(RTL_EQUIV_NAMES) tools/prove_rtl.sh)
+	rm -rf $(RTL_EQUIV_DIR) && mkdir -p $(RTL_EQUIV_DIR)/base $(RTL_EQUIV_DIR)/new
 	git archive $(RTL_EQUIV_BASE) rtl designs | tar -x -C $(RTL_EQUIV_DIR)/base \
 	    || { echo "$@: FAIL no base release $(RTL_EQUIV_BASE)"; exit 1; }
+	git archive $(RTL_EQUIV_NEW) rtl designs | tar -x -C $(RTL_EQUIV_DIR)/new \
+	    || { echo "$@: FAIL no release $(RTL_EQUIV_NEW)"; exit 1; }
 	SYNTH_TOOL='$(SYNTH_TOOL)' EQUIV_TOOL='$(EQUIV_TOOL)' PYTHON='$(PYTHON)' EQUIV_THREADS=$(GATING_THREADS) \
 	    EQUIV_BUDGET_S=$(RTL_EQUIV_BUDGET_S) tools/prove_rtl.sh $(RTL_EQUIV_DIR)/work $(RTL_EQUIV_DIR)/base \
-	    $(GATING_ROOT) '$(RTL_EQUIV_LIBS)' $(RTL_EQUIV_NAMES) $(RTL_EQUIV_UNITS) > $(RTL_EQUIV_DIR)/prove.log 2>&1; \
+	    $(RTL_EQUIV_DIR)/new '$(RTL_EQUIV_LIBS)' $(RTL_EQUIV_NAMES) $(RTL_EQUIV_UNITS) > $(RTL_EQUIV_DIR)/prove.log 2>&1; \
 	status=$$?; grep '^prove_rtl' $(RTL_EQUIV_DIR)/prove.log || tail -20 $(RTL_EQUIV_DIR)/prove.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^prove_rtl: PASS' $(RTL_EQUIV_DIR)/prove.log; then echo "$@: FAIL"; exit 1; fi
 	@echo "$@: PASS"
