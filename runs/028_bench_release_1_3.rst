@@ -147,16 +147,28 @@ The design bench for these copies was built with the simulator's own
 command and sign-off's options, without C++ optimization, and run from
 the project root. On the design every run and ``ci-bench-snap`` pass.
 
-4. Not checked
+4. Smaller interpolator counts
+==============================
+
+CI's ``ci-bench-interp`` builds the bench with ``N_INTERP`` = 1 and 2 and
+runs ``workload`` and ``interp``. The first CI run after the merge failed
+at ``N_INTERP`` = 1, because ``interp`` now holds ``mask_lanes``, whose
+output check expected the stuck lane's two samples replaced:
+
+.. code-block:: text
+
+   ERROR 3290.490 ns: sample 0 is 2047 with overrange 1, expected -610 with 0
+   ci-bench-interp-1: FAIL interp
+
+A run of two clipped samples is not replaceable with one unit
+(specification section 5.2), so both pass saturated and flagged. The output
+check now expects that below two units, and ``make ci-bench-interp`` passes
+at both counts. At the design's three units the bench is unchanged.
+
+5. Not checked
 ==============
 
 * Sign-off's draw has no mutant at the three sites, and no other draw
   (``--seed``) was run. The hand-made copies of section 3 stand in.
-* Gate-level simulation (``--only gatesim``) was not run, because release
-  1.3 has no netlist yet. It will run the mask and single-lane tests on the
-  netlists.
-* ``ci-bench-snap`` is not yet part of ``make ci``.
-* The ECO configurations ``signoff/orr_top_eco.toml`` and
-  ``orr_top_eco2.toml`` and ``flow/eco_function.mk`` still name the mask
-  bench of the ECO's patched copy. Their patches do not apply to the 1.3
-  RTL, and they were not run.
+* The whole sign-off runs of L27 and T46 ran the bench on the synthesized
+  and final netlists (``gatesim``), with the mask and single-lane tests.

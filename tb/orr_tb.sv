@@ -2314,8 +2314,13 @@ module orr_tb;
       lane = s / 2;
       want = (s % 2 == 0) ? MASK_EVEN : MASK_ODD;
       flag = 1'b0;
-      if (mask_out_mode == MASK_OUT_REPLACED && lane == mask_out_lane) begin
+      if (mask_out_mode == MASK_OUT_REPLACED && lane == mask_out_lane && N_INTERP >= 2) begin
         want = (s % 2 == 0) ? REPLACED_EVEN : REPLACED_ODD;
+      end else if (mask_out_mode == MASK_OUT_REPLACED && lane == mask_out_lane) begin
+        // A stuck lane clips a run of two samples, which a single unit
+        // cannot replace, so both pass saturated and flagged
+        want = FULL_HIGH;
+        flag = 1'b1;
       end else if (mask_out_mode == MASK_OUT_FLAGGED && (lane == mask_out_lane || lane == mask_out_lane + 1)) begin
         want = FULL_HIGH;
         flag = 1'b1;
