@@ -20,19 +20,19 @@ orr_top,bench_replacements_per_cycle,3
 orr_top,bench_samples_per_cycle,16
 orr_top,bench_sustained_from_ns,967.6
 orr_top,bench_sustained_to_ns,4300.9
-orr_top,cell_area_um2,6215
+orr_top,cell_area_um2,6255.02
 orr_top,core_area_um2,19971.8
 orr_top,die_area_um2,45470.2
-orr_top,excepted_endpoints,1414
+orr_top,excepted_endpoints,1442
 orr_top,exceptions,22
-orr_top,hold_slack_ns,0.012607
+orr_top,hold_slack_ns,0.01339
 orr_top,max_delays_ns,11.609
 orr_top,period_ns,0.909
-orr_top,power_mw,83.1606
-orr_top,setup_slack_ns,0.036255
-orr_top,synth_cells,30349
-orr_top,timed_endpoints,35854
-orr_top,wire_length_um,394831
+orr_top,power_mw,83.5989
+orr_top,setup_slack_ns,0.038506
+orr_top,synth_cells,30428
+orr_top,timed_endpoints,35957
+orr_top,wire_length_um,490854
 orr_top_eco,bench_replacements_per_cycle,3
 orr_top_eco,bench_samples_per_cycle,16
 orr_top_eco,bench_sustained_from_ns,967.6
