@@ -439,7 +439,7 @@ text were corrected as well: the top's ``core_clk`` chain of release 1.2 is
    * - R33
      - Once the ECO patches leave HEAD, a clean checkout's ``make signoff`` builds only release 1.3, while the README's headline figures stay those of ECO 1.2.2 until 1.3 closes, so no command at HEAD rebuilds them.
      - high
-     - Until 1.3 closes at least as far as ECO 1.2.2, ``make signoff`` also exports the tree of f0f7f39 from the history into ``build/released`` and runs its ``make signoff`` there (``signoff-released``). The commit that moves the headline figures to 1.3 drops that step.
+     - Until 1.3 closes at least as far as ECO 1.2.2, ``make signoff`` also exports the tree of f0f7f39 from the history into ``build/released`` and runs its ``make signoff`` there (``signoff-released``). The commit that moves the headline figures to 1.3 drops that step, which it did once L27 gave SIGNOFF PASS and T46 SIGNOFF OPEN on the two ``tool:`` rows alone.
      - ``make signoff`` from a clean checkout at the landing that claims the figures, matching the README (README section 9)
    * - R34
      - The plan still said that the lock holds the bench, so a merged bench would fail the lock check, and no mutant at the mask decode, the clip-stage flops or the phase-9 decode could be killed by a bench that never writes ``FRZ_MASK`` or spaces events 10 cycles apart.

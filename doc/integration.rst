@@ -455,9 +455,9 @@ estimates where they do.
 12. Open items
 ==============
 
-The items below remain open on lane run L22 and top run T30. The lane's
-sign-off passes, and the first item keeps the top's sign-off open on its
-electrical and extraction checks.
+The items below remain open on lane run L27 and top run T46 (release 1.3).
+The lane's sign-off passes, and the first item keeps the top's sign-off open
+on its electrical and extraction checks.
 
 * The south ports lie straight on the pins of their lanes, with the two M3
   pin shapes overlapping on the die edge and no wire between. Sign-off's
@@ -466,10 +466,13 @@ electrical and extraction checks.
   behind each pin. Its extraction finds no parasitics on the 344 south
   port nets, which carry no wire. Both results are entered in
   ``signoff/pending`` as limits of the checks.
-* Inside the lane the north inputs keep only about 2 ps of hold slack in the
-  shift mode at FF and under 1 ps of setup slack in the shift mode at SS
-  (+2.0 ps and +0.7 ps in the lane's sign-off). Flat timing of the whole
-  block passes.
+* Release 1.3 widened the lane's north input window (run record 031): the
+  inputs count 25 ps outside the lane for hold in both modes and half the
+  scan period outside in the shift mode. Their least hold at FF is 13.9 ps
+  and their narrowest window 41.4 ps in the lane's own timing, and flat
+  timing puts every north input inside those budgets (``make check-flat``).
+  A chip that launches these inputs sooner than 25 ps after the lane's mean
+  register clock at FF breaks the budget.
 * The SRAM has only a typical view (section 11), so every figure at SS and
   FF through an SRAM remains an estimate.
 * The lane's view holds the arcs of both modes. A timer that counts

@@ -137,6 +137,16 @@ E3b  2026-12-24 07:30  d9ecac2    top    ECO 1.2.1, E3a with the payload   +34.7
                                          taken behind hold buffers
 F1   2026-12-24 17:11  8333ee4    top    ECO 1.2.2 on E3b, re-arm at       +34.7     0        +12.6        -         0    1 spare, 10 nets
                                          phase 9, whole sign-off
+L25  2026-12-24 22:32  (93b0de7)  lane   route, ECO, views, 1.3 RTL,       +4.4      0        +19.6/+2.8   -         0    router's figures
+                                         balanced chains
+T44  2026-12-24 22:45  (93b0de7)  top    route, GDS, seven chains, L25     +32.3     0        +32.8/+13.2  -         0    router's figures
+L26  2026-12-24 22:58  4f01606    lane   route, ECO, views, sign-off,      +10.8     0        +14.2/+6.5   -         0    lane_clk port skew 57.4 ps
+                                         north budgets from flat timing
+T45  2026-12-24 23:17  4f01606    top    route, GDS, lane L26              +25.0     0        +30.5/+10.6  -         0    router's figures
+L27  2026-12-24 23:25  bf9bbf3    lane   route, ECO, views, capture        +9.3      0        +17.7/+6.5   -         0    9,997 synth, 11,208 routed
+                                         branch delay, whole sign-off
+T46  2026-12-24 23:37  bf9bbf3    top    route, GDS, lane L27, whole       +38.5     0        +31.0/+13.4  -         0    30,428 synth, 42,228 routed
+                                         sign-off
 ===  ================  =========  =====  ================================  ========  =======  ===========  ========  ===  ===========================
 
 The synthesis slack of L1 and L2 is the synthesis estimate. L3 had about
@@ -213,7 +223,15 @@ Record                                   Runs        Subject
 ``025_eco_third_mapping.rst``            E3a, E3b    ECO 1.2.1 at the clip stage, estimate before routing
 ``026_survivor_checks.rst``              checks      proof and SRAM probe of top mutants 90 and 22
 ``027_eco_1_2_2.rst``                    F1          ECO 1.2.2, the rollback re-armed at phase 9
+``028_bench_release_1_3.rst``            bench       mask and event tests in the bench, snapshot unit
+                                                     bench, broken copies
 ``029_rtl_roll_in.rst``                  proof       RTL of release 1.3 equal to ECO 1.2.2's patched RTL
+``030_scan_chains.rst``                  L25 to L27  balanced scan chains with lockup latches, their
+                                         T44 to T46  checks and timing
+``031_shift_window.rst``                 L24 to L27  lane north input budgets from flat timing, capture
+                                                     branch
+``032_release_1_3.rst``                  L25 to L27  release 1.3 layouts and sign-off
+                                         T44 to T46
 =======================================  ==========  ====================================================
 
 The RTL of release 1.3 is frozen at commit b1a91e5, which takes the two
@@ -252,3 +270,8 @@ ECO 1.2.2's run F1 gives SIGNOFF OPEN on the same two rows alone (record
 027). ``make signoff`` from a clean checkout of commit f0f7f39 repeated
 L24, T43, E3b and F1 to the last digit, with ``record`` passing at every
 level.
+In release 1.3 the lane's run of L27 gives SIGNOFF PASS and the top's run
+of T46 SIGNOFF OPEN on the same two south-port rows alone, both recorded on
+the bench of record 028 (record 032). ``make signoff`` from a clean
+checkout of commit 043d86a repeated both to byte-identical DEFs, with
+``record`` passing at both levels.
