@@ -112,12 +112,17 @@ Offset   Name       Type  Reset       Bits
 0x000    ID         RO    0x4F525201  identification
 0x004    CTRL       RW    0x00000003  0 snap_en, 1 rollback_en
 0x008    SCRATCH    RW    0x00000000  31:0 free
-0x100    STATUS     RO    0           0 aligned, 1 rollback in progress
-                                      (9 core cycles per event), 14:8 valid
-                                      slots, 21:16 next slot
+0x00C    reserved   RO    0           reads 0 and ignores writes
+0x100    STATUS     RO    0           0 aligned, set from the first aligned cycle
+                                      ``A`` (specification 5.1) until alignment
+                                      is lost, 1 rollback in progress (9 core
+                                      cycles per event), 14:8 valid slots,
+                                      21:16 next slot
 0x104    EVENTS     RO    0           15:0 events (saturating), at most one
                                       in every 10 stream cycles
-0x108    ALIGNS     RO    0           15:0 completed alignments (saturating)
+0x108    ALIGNS     RO    0           15:0 alignments (saturating), counted when
+                                      one reaches cycle ``A``, also when
+                                      alignment is lost in that cycle
 0x10C    FRZ_MASK   RW    0           7:0 bit K takes lane K out of the freeze and the
                                       events
 =======  =========  ====  ==========  ==================================================

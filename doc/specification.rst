@@ -38,7 +38,8 @@ stream, where ``m`` is the core cycle index of the aligned stream (the
 *stream cycle*). Lane ``k`` carries sub-ADCs ``2k`` (``lane_data[11:0]``)
 and ``2k+1`` (``lane_data[23:12]``). ``lane_marker`` is set on the lane
 word that holds the SYSREF-marked sample pair. In every lane the marker is
-set on the word of the same stream cycle.
+set on the word of the same stream cycle. Markers are at least 16 stream
+cycles apart.
 
 The neighbours of position ``p`` are positions ``p-1`` (earlier) and
 ``p+1`` (later). For sub-ADC 0 the earlier neighbour is sub-ADC 15 of the
@@ -223,7 +224,8 @@ against the new skew estimate, saturating at -128 and 127:
 
 A register write to ``TRIM0`` or ``TRIM1`` sets the trim at once and wins
 over an automatic step or a restore in the same cycle. ``blk`` is shared by both
-sub-ADCs of a lane and is equal in all lanes.
+sub-ADCs of a lane and is equal in all lanes. ``trim_code`` shows every
+change of a trim in order, with a latency that is free.
 
 Local samples, neighbours, the freeze and the snapshot strobes are aligned
 in the lane's own delay lines so that the rules above hold exactly.
@@ -402,8 +404,8 @@ the values they hold, by 1/8 of the remaining error in each block update,
 and the snapshots of that time hold them too. A slot leaves the list only
 when it is discarded or when 64 newer slots are valid, so a snapshot of the
 masked period can stay restorable for up to 64 intervals. An event in
-interval ``i`` restores the newest slot of an interval up to ``i-2``, and
-discards only slots ``i-1`` and ``i``. The first snapshot after a cycle
+interval ``i`` restores the newest remaining slot of an interval up to
+``i-2``, and discards only slots ``i-1`` and ``i``. The first snapshot after a cycle
 ``V`` is taken within one interval of it, and from two intervals after
 that snapshot on, every event restores it or a newer one. Software
 therefore sets ``auto_trim`` in lanes ``K-1``, ``K`` and ``K+1`` again only
@@ -462,9 +464,9 @@ and no event is counted.
 
 Each of the four SRAMs has 64 words of 256 bits. SRAM ``j`` holds lanes
 ``2j`` (bits 127:0) and ``2j+1`` (bits 255:128), so one address holds one
-1,024-bit snapshot. The top counts aligned stream cycles from the core
-reset. Interval ``i`` holds the aligned cycles ``1024*i`` to
-``1024*i + 1023``. The snapshot of interval boundary ``k`` (``k >= 1``) is
+1,024-bit snapshot. The top counts the aligned stream cycles in which every
+lane is valid, from the core reset. Interval ``i`` holds the aligned cycles
+``1024*i`` to ``1024*i + 1023``. The snapshot of interval boundary ``k`` (``k >= 1``) is
 taken at aligned cycle ``S_k = 1024*k`` and holds the estimator state after
 the accumulation of every stream cycle before ``S_k``.
 
@@ -506,7 +508,11 @@ through its own freeze request (section 6.1).
 
 Because the discarded slots leave the list, later snapshots overwrite them
 first, and repeated events keep restoring the newest good snapshot. No
-snapshot is taken between an event and its load.
+snapshot is taken between an event and its load. A discarded slot is never
+restored, also by a later event for which it would be two intervals old, so
+events more often than about every 2,048 cycles keep restoring one slot, or
+the reset state when they begin within two intervals of the first aligned
+cycle, and the calibration does not advance while they last.
 
 The rollback is in progress for 9 core cycles of each event, and
 ``STATUS`` bit 1 follows it. A boundary ``S_k`` with an event in stream
@@ -583,7 +589,9 @@ and every lane register) is reached through a four-phase request and
 acknowledge handshake with two-flop synchronizers in both directions, and
 the slave holds ``hreadyout`` low until the access ends. Only word accesses
 (``hsize`` = 2) to a mapped address are accepted. Anything else gets a
-two-cycle ERROR response. The map is in doc/interface.rst.
+two-cycle ERROR response. The map is in doc/interface.rst. While no
+transfer of the slave is in its data phase, ``hreadyout`` is 1 and
+``hresp`` is 0.
 
 A 64-bit estimator state is read as ``ESTn_LO`` and then ``ESTn_HI``.
 Reading ``ESTn_LO`` copies bits 63:32 of the same state into a holding
@@ -665,8 +673,8 @@ the freeze and the events by the table.
     phase or in the first two cycles of the data phase of a core-domain
     access may drop the access, because its request may not yet have
     reached the core domain. Asserted later, it lets the access complete in
-    the core domain. The slave accepts no new core-domain access until the
-    handshake is idle.
+    the core domain. Until the handshake is idle, a new core-domain access
+    gets the ERROR response.
 
 11. Scan
 ========
