@@ -23,11 +23,11 @@ set lanes       {0 1 2 3 4 5 6 7}
 
 # Mean propagated arrival at the block's registers, from an ideal edge at
 # the pin and without derates, measured by make check-integration-sdc on the
-# routed top of run T43. The output, AHB and scan
-# budgets count from these registers, so they are moved to the pin below.
-set core_insertion [dict get {SS 423.1 FF 270.0} $::orr_corner]
-set ahb_insertion  [dict get {SS 121.9 FF  69.2} $::orr_corner]
-set scan_insertion [dict get {SS 435.4 FF 278.2} $::orr_corner]
+# routed top of run T46. The output, AHB and scan budgets count from these
+# registers, so they are moved to the pin below.
+set core_insertion [dict get {SS 418.9 FF 267.2} $::orr_corner]
+set ahb_insertion  [dict get {SS 134.6 FF  75.0} $::orr_corner]
+set scan_insertion [dict get {SS 430.1 FF 275.8} $::orr_corner]
 
 if {$::orr_mode eq "func"} {
 

@@ -17,7 +17,7 @@ CHECK_THREADS ?= 3
         check-clocks check-flat check-north-window check-scan check-restart-netlist
 
 checks: check-fourstate check-freeze check-vt check-channels check-spares check-clocks check-flat check-north-window \
-        check-scan check-restart-netlist
+        check-scan check-restart-netlist check-integration-sdc views-compare
 
 # $(call require_files,FILES)
 define require_files

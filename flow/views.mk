@@ -172,11 +172,18 @@ $(VIEWS_COMPARE)/flat_%.txt: $(VIEWS_TOP)/orr_top_%.spef $(VIEWS_LANE)/orr_lane_
 VIEWS_COMPARE_RUNS := $(foreach corner,$(VIEWS_COMPARE_CORNERS),$(VIEWS_COMPARE)/model_$(corner).txt \
                         $(VIEWS_COMPARE)/flat_$(corner).txt)
 
+# A port's view figure may be off flat timing by at most this on the unsafe
+# side. The table is kept only when the comparison passes.
+VIEWS_COMPARE_TOLERANCE := 5
+
 $(VIEWS_COMPARE)/table.rst: $(VIEWS_COMPARE_RUNS)
-	TABLE=$@ CORNERS='$(VIEWS_COMPARE_CORNERS)' OUT_DIR=$(VIEWS_COMPARE) \
+	TABLE=$@ CORNERS='$(VIEWS_COMPARE_CORNERS)' OUT_DIR=$(VIEWS_COMPARE) TOLERANCE=$(VIEWS_COMPARE_TOLERANCE) \
 	    $(STA) -no_init -exit scripts/views_flat.tcl > $(VIEWS_COMPARE)/table.log 2>&1 \
-	    || { tail -20 $(VIEWS_COMPARE)/table.log; exit 1; }
+	    || { grep '^views_flat: FAIL' $(VIEWS_COMPARE)/table.log || tail -20 $(VIEWS_COMPARE)/table.log; \
+	         mv -f $@ $(VIEWS_COMPARE)/table_failed.rst 2>/dev/null; echo "views-compare: FAIL"; exit 1; }
 	cat $@
+	@echo "views-compare: PASS"
+
 
 views-compare: $(VIEWS_COMPARE)/table.rst
 

@@ -36,15 +36,24 @@ foreach {line name table} [regexp -all -inline {set (\w+)_insertion +\[dict get 
     }
 }
 
+if {[dict size $stated] == 0} {
+    puts "integration: FAIL $mode $corner: no insertion figure read from the constraints"
+    exit 1
+}
+
 # Mean arrival at the registers of each clock, the figure that the port
-# budgets are counted from. The SRAMs are no sinks of the register tree.
+# budgets are counted from. The SRAMs and the lanes' clock pins are no
+# registers of the top.
 set failures 0
+set compared 0
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set sum 0.0
     set count 0
+    set arrivals {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] is_memory]} {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
             continue
         }
         set arrival [get_property $pin arrival_max_rise]
@@ -52,19 +61,30 @@ foreach clock [all_clocks] {
             continue
         }
         set sum [expr {$sum + $arrival}]
+        lappend arrivals $arrival
         incr count
     }
-    if {$count == 0 || ![dict exists $stated $name]} {
+    if {![dict exists $stated $name]} {
+        continue
+    }
+    if {$count == 0} {
+        puts "integration: FAIL $mode $corner: $name reaches no timed register"
+        incr failures
         continue
     }
     set mean [expr {$sum / $count}]
     set figure [dict get $stated $name]
-    puts [format "integration: %s %s %s mean register arrival %.1f ps over %d registers, constraints %.1f ps" \
-            $mode $corner $name $mean $count $figure]
+    puts [format "integration: %s %s %s mean register arrival %.1f ps over %d registers (%.1f to %.1f), constraints %.1f ps" \
+            $mode $corner $name $mean $count [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $figure]
     if {abs($mean - $figure) > $::env(INSERTION_TOLERANCE)} {
         puts "integration: FAIL $mode $corner: $name insertion in the constraints is $figure ps, measured [format %.1f $mean] ps"
         incr failures
     }
+    incr compared
+}
+if {$compared == 0} {
+    puts "integration: FAIL $mode $corner: no clock of the mode has an insertion figure"
+    incr failures
 }
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

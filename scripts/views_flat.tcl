@@ -38,8 +38,14 @@ set group_ports {
 # Table of both sources at every corner
 # ============================================================================
 
+# A port's view figure may stand off flat timing by any amount on the safe
+# side, and by at most TOLERANCE ps on the other: less setup or hold time
+# on an input, a shorter latest or a longer earliest delay on an output.
 if {[info exists ::env(TABLE)]} {
     set corners $::env(CORNERS)
+    set tolerance $::env(TOLERANCE)
+    set unsafe_sign {setup -1 hold -1 max -1 min 1}
+    set misses 0
     set checks {
         lane_in setup "``laneK_data``, ``laneK_marker``"  "setup"         max
         lane_in hold  "``laneK_data``, ``laneK_marker``"  "hold"          max
@@ -83,17 +89,30 @@ if {[info exists ::env(TABLE)]} {
             # Largest difference of one port, model less flat
             set diff 0.0
             set compared 0
+            set sign [dict get $unsafe_sign $check]
             dict for {name value} $model {
-                if {[dict exists $flat $name]} {
-                    set delta [expr {$value - [dict get $flat $name]}]
-                    if {abs($delta) >= abs($diff)} {
-                        set diff $delta
-                    }
-                    incr compared
+                if {![dict exists $flat $name]} {
+                    puts "views_flat: FAIL $corner $group $check: $name timed in the view alone"
+                    incr misses
+                    continue
                 }
+                set delta [expr {$value - [dict get $flat $name]}]
+                if {abs($delta) >= abs($diff)} {
+                    set diff $delta
+                }
+                if {$sign * $delta > $tolerance} {
+                    puts [format "views_flat: FAIL %s %s %s: %s view %.1f ps, flat %.1f ps" \
+                            $corner $group $check $name $value [dict get $flat $name]]
+                    incr misses
+                }
+                incr compared
             }
             if {$compared == 0} {
                 fail "$corner $group $check: no port in both sources"
+            }
+            if {$compared != [dict size $flat]} {
+                puts "views_flat: FAIL $corner $group $check: [expr {[dict size $flat] - $compared}] ports timed flat alone"
+                incr misses
             }
             puts "views_flat: $corner $group $check ports $compared model [dict size $model] flat [dict size $flat]"
             append row [format "  %8.1f  %8.1f  %+8.1f" $model_worst $flat_worst $diff]
@@ -104,6 +123,9 @@ if {[info exists ::env(TABLE)]} {
     set channel [open $::env(TABLE) w]
     puts $channel [join $lines "\n"]
     close $channel
+    if {$misses} {
+        fail "table: $misses ports off flat timing on the unsafe side by more than $tolerance ps, or timed in one source"
+    }
     puts "views_flat: PASS table"
     exit 0
 }
