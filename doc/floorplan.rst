@@ -249,8 +249,8 @@ South  ``lane_clkK``, ``laneK_rst_n``,                344    M3     under the pi
 North  ``out_sample``, ``out_overrange``,             209    M5     26 slots across the width of lane K: sample
        ``out_valid``                                                2K (12 bits, then its overrange flag), then
                                                                     sample 2K+1, and ``out_valid`` at the centre
-West   ``hclk``, AHB, ``hresetn``, ``core_rst_n``,    156    M4     north to south in this order, over the strip
-       ``core_clk``, ``test_mode``, ``scan_en``,                    (y = 116.46 to 69.32 um)
+West   ``hclk``, AHB, ``hresetn``, ``core_rst_n``,    166    M4     north to south in this order, over the strip
+       ``core_clk``, ``test_mode``, ``scan_en``,                    (y = 109.452 to 62.028 um)
        ``scan_clk``, ``scan_in``, ``scan_out``
 =====  =============================================  =====  =====  ==============================================
 

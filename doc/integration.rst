@@ -19,17 +19,13 @@ registers are specified in the interface document (``doc/interface.rst``),
 and the floorplan in ``doc/floorplan.rst``.
 
 The main data of the block are listed below. The figures in this document
-are those of release 1.1, measured on lane run L22 and top run T30, except
-the clock insertion of section 3 and the checks of the integration SDC,
-which are of release 1.2 (lane run L24, top run T43). A figure
-marked with an earlier run (top run T26, or release 1.0's lane run L15 and
-top run T22) was not measured again.
+are those of release 1.3, measured on lane run L27 and top run T46.
 
 ===============================  ==================================================
 Item                             Value
 ===============================  ==================================================
-Outline                          409.752 x 110.97 um, aspect 3.69:1 (T30)
-Lane outline                     50.544 x 61.02 um (L22)
+Outline                          409.752 x 110.97 um, aspect 3.69:1
+Lane outline                     50.544 x 61.02 um
 Signal routing                   M2 to M7 in the top, M2 to M5 in the lanes
 Signal pins                      M3 (south), M4 (west), M5 (north)
 Supply pins                      VDD and VSS straps on M9, bumps on M9
@@ -43,7 +39,7 @@ Corners                          SS 0.63 V 100 C (setup and hold), FF (hold),
 =======
 
 Every signal pin lies on the die edge. The table gives the pins of each
-edge as the top's LEF abstract places them (T30). The order along
+edge as the top's LEF abstract places them. The order along
 each edge is set by ``flow/top/pins.tcl`` (``doc/floorplan.rst``
 section 6).
 
@@ -55,7 +51,7 @@ South  ``lane_clkK``, ``laneK_rst_n``,                 344    M3     under the l
        ``laneK_trim``
 North  ``out_sample``, ``out_overrange``,              209    M5     in lane order, samples 2K and 2K+1 over
        ``out_valid``                                                 lane K, ``out_valid`` at the centre
-West   ``hclk``, AHB, ``hresetn``, ``core_rst_n``,     156    M4     over the north strip, from north to south
+West   ``hclk``, AHB, ``hresetn``, ``core_rst_n``,     166    M4     over the north strip, from north to south
        ``core_clk``, ``test_mode``, ``scan_en``,                     in this order
        ``scan_clk``, ``scan_in``, ``scan_out``
 =====  ==============================================  =====  =====  ==============================================
@@ -94,29 +90,30 @@ stopped.
 
 The block's own trees run from each clock pin to its registers. The table
 gives the propagated arrival at the registers on extracted wires without
-derates, measured on lane run L24 and top run T43. The ranges are from the
+derates. The ranges are from the
 flow's reports (``build/top/final/figures_SS.txt`` and ``_FF.txt``,
 ``build/lane/final/figures_SS.txt`` and ``_FF.txt``), which drive each
 clock pin by a ``BUFx4_ASAP7_75t_R``. The means are from
 ``make check-integration-sdc``, which starts from an ideal edge at the pin.
-The flow's own means, which include that buffer, are about 5 to 26 ps
+The flow's own means, which include that buffer, are 4.6 to 14.8 ps
 higher, so a mean in the table can lie below its range.
 
 =============================================  ==================  ==================  =====================
 Segment                                        SS range (ps)       FF range (ps)       Mean SS / FF (ps)
 =============================================  ==================  ==================  =====================
-``core_clk`` pin to top registers              419.7 to 457.8      259.2 to 300.1      423.1 / 270.0
-``core_clk`` pin to lane ``core_clk`` pins     252.3 to 268.5      165.8 to 181.1
-``core_clk`` pin to lane registers             379.8 to 428.8      246.1 to 278.1
-``hclk`` pin to AHB registers                  135.0 to 139.3      71.8 to 79.5        121.9 / 69.2
-``scan_clk`` pin to chain flops                                                        435.4 / 278.2
-``lane_clkK`` pin to lane registers            92.6 to 154.8       49.6 to 86.9
+``core_clk`` pin to top registers              414.9 to 457.6      257.0 to 295.8      418.9 / 267.2
+``core_clk`` pin to lane ``core_clk`` pins     238.4 to 249.4      154.8 to 165.0
+``core_clk`` pin to lane registers             379.0 to 415.9      239.8 to 268.1
+``hclk`` pin to AHB registers                  146.6 to 156.2      80.0 to 82.1        134.6 / 75.0
+``scan_clk`` pin to chain flops                                                        430.1 / 275.8
+``lane_clkK`` pin to lane registers            120.8 to 166.7      64.3 to 92.2
 =============================================  ==================  ==================  =====================
 
-The ``core_clk`` insertion across all levels is at most 408.6 ps at SS
-against the specification's 600 ps, and the skew across the top's and the
-lanes' registers is 57.3 ps at SS and 33.5 ps at FF against 100 ps. The
-``lane_clkK`` insertion is at most 154.1 ps against 350 ps.
+``make check-clocks``, which also starts from an ideal edge at the pin,
+gives the ``core_clk`` insertion across all levels as at most 456.8 ps at
+SS against the specification's 600 ps, and the skew across the top's and
+the lanes' registers as 70.5 ps at SS and 54.1 ps at FF against 100 ps.
+The ``lane_clkK`` insertion is at most 166.0 ps against 350 ps.
 
 3.3 Skew budget of the chip tree
 --------------------------------
@@ -124,11 +121,11 @@ lanes' registers is 57.3 ps at SS and 33.5 ps at FF against 100 ps. The
 The output bus and the AHB budgets count from the mean arrival of
 ``core_clk`` and ``hclk`` at the block's registers, not from the pin.
 The chip's ``core_clk`` tree must therefore clock the channelizer's capture
-flops at the block pin's arrival plus the block's mean insertion (423.1 ps
-at SS, 270.0 ps at FF on top run T43). Any difference between that arrival
+flops at the block pin's arrival plus the block's mean insertion (418.9 ps
+at SS, 267.2 ps at FF). Any difference between that arrival
 and the channelizer's flops is skew, and it comes out of the 591 ps that the
 block leaves outside (section 4). The spread of the block's own registers
-(27.2 ps at SS, 20.8 ps at FF) is already inside the block's budget.
+(42.7 ps at SS, 38.8 ps at FF) is already inside the block's budget.
 The same holds for ``hclk`` and the 1.1 ns outside on each AHB side.
 
 The sample words are timed against ``lane_clkK`` at the pin, so the lane
@@ -148,17 +145,17 @@ the insertion of section 3.2, so they differ by corner.
 Ports                                       Clock      Budget outside          At the pin, SS (ps)           At the pin, FF (ps)
 ==========================================  =========  ======================  ============================  ============================
 ``laneK_data``, ``laneK_marker``            lane_clkK  340 ps max, 60 ps min   input 340 max, 60 min         input 340 max, 60 min
-``out_sample``, ``out_overrange``,          core_clk   591 ps max (65%),       output 202.55 max,            output 345.25 max,
-``out_valid``                                          0 min, from registers   -423.1 min                    -270.0 min
-``hsel``, ``haddr``, ``htrans``,            hclk       1.1 ns max, 0 min,      input 1221.9 max, 121.9 min   input 1169.2 max, 69.2 min
+``out_sample``, ``out_overrange``,          core_clk   591 ps max (65%),       output 171.95 max,            output 323.65 max,
+``out_valid``                                          0 min, from registers   -418.9 min                    -267.2 min
+``hsel``, ``haddr``, ``htrans``,            hclk       1.1 ns max, 0 min,      input 1234.6 max, 134.6 min   input 1175.0 max, 75.0 min
 ``hwrite``, ``hsize``, ``hburst``,                     from registers
 ``hprot``, ``hwdata``, ``hready``,
 ``hresetn``
-``hrdata``, ``hreadyout``, ``hresp``        hclk       1.1 ns max, 0 min,      output 978.1 max, -121.9 min  output 1030.8 max, -69.2 min
+``hrdata``, ``hreadyout``, ``hresp``        hclk       1.1 ns max, 0 min,      output 965.4 max, -134.6 min  output 1025.0 max, -75.0 min
                                                        from registers
-``scan_in``, shift mode                     scan_clk   5 ns max, 0 min,        input 5435.4 max, 435.4 min   input 5278.2 max, 278.2 min
+``scan_in``, shift mode                     scan_clk   5 ns max, 0 min,        input 5430.1 max, 430.1 min   input 5275.8 max, 275.8 min
                                                        from registers
-``scan_out``, shift mode                    scan_clk   5 ns max, 0 min,        output 4564.6 max, -435.4     output 4721.8 max, -278.2
+``scan_out``, shift mode                    scan_clk   5 ns max, 0 min,        output 4569.9 max, -430.1     output 4724.2 max, -275.8
                                                        from registers          min                           min
 ``laneK_trim``                              none       700 ps wire bound       no hold                       no hold
 ``core_rst_n``, ``laneK_rst_n``             none       700 ps wire bound       no hold                       no hold
@@ -177,16 +174,16 @@ derate, driving cell or load, which belong to the chip. Every exception in
 it carries its reason. ``make check-integration-sdc`` reads it in both
 modes at SS and FF on the final top and fails on any error, any object that
 matches nothing, or an insertion figure more than 5 ps off the measured
-mean. On top run T43 it passes with the worst slacks below, which are taken
-with ideal port transitions and no derate.
+mean. It is a step of ``make signoff``. It passes with the worst slacks
+below, which are taken with ideal port transitions and no derate.
 
 =====  ======  ================  ===============
 Mode   Corner  Setup slack (ps)  Hold slack (ps)
 =====  ======  ================  ===============
-func   SS      +68.6             +34.8
-func   FF      +186.8            +14.4
-shift  SS      +4032.9           +34.8
-shift  FF      +4505.4           +14.4
+func   SS      +64.0             +34.3
+func   FF      +159.3            +15.2
+shift  SS      +4162.1           +34.3
+shift  FF      +4543.7           +15.2
 =====  ======  ================  ===============
 
 5. Resets
@@ -235,8 +232,7 @@ the bit at 0. While ``out_valid`` is 0 the samples and flags are 0.
 =========
 
 The block's supply pins are its M9 straps (1.6 um wide, a VDD and VSS pair
-every 10.8 um, 38 of each net on top run T26, with the die and
-straps unchanged on T30). The bumps form a VDD and VSS
+every 10.8 um, 38 of each net). The bumps form a VDD and VSS
 checkerboard at a 30 um pitch with 16 um pads, centred on the die, and every
 M9 strap under a pad is fed by its bump. ``make ir-top`` writes the bump
 places and feed points to ``build/top/ir/bumps.json`` and
@@ -245,38 +241,37 @@ pitch.
 
 The specification's 3% static drop is shared as 2% for the top grid and 1%
 inside each lane, because the two drops add. The chip's own grid and
-package drop come on top of these. The bumps and feed points are those
-written for top run T22. They were not written again, because the die and
-the straps are unchanged, and sign-off analysed top run T30 on the same
-points. The table gives them with the static drop that sign-off computes on
-T30 at TT and 0.7 V from the workload's activity, with ideal supplies at the
-feed points.
+package drop come on top of these. The feed points in
+``signoff/orr_top.toml`` are those that ``make ir-top`` writes for the
+placed die. The table gives them with the static drop that sign-off
+computes at TT and 0.7 V from the workload's activity, with ideal supplies
+at the feed points.
 
 ==============================  ====================================================
 Item                            Value
 ==============================  ====================================================
 Bumps                           14 columns by 4 rows, 28 VDD and 28 VSS
 Feed points                     44 VDD, 40 VSS
-Block power at TT               82.1 mW
-Static drop, top                1.14% (VSS), 0.94% (VDD), against 2%
-Static drop, lane               0.29% (lane run L22), against 1%
+Block power at TT               83.6 mW
+Static drop, top                1.18% (VSS), 0.93% (VDD), against 2%
+Static drop, lane               0.31% (VDD), 0.26% (VSS), against 1%
 ==============================  ====================================================
 
 The block power is taken from the power report of the top's whole sign-off
-run of release 1.1 (top run T30), on the bench's ``workload`` run in the
-functional mode, and is made up as below. Sign-off counts each lane at the
-power of its own run (lane run L22) and adds 5 mW for each SRAM to the
-SRAM's Liberty power, the figure of the specification's static drop budget.
-That allowance is fixed, so the part that design can move is 62.08 mW.
+run, on the bench's ``workload`` run in the functional mode, and is made up
+as below. Sign-off counts each lane at the power of its own run and adds
+5 mW for each SRAM to the SRAM's Liberty power, the figure of the
+specification's static drop budget. That allowance is fixed, so the part
+that design can move is 63.60 mW.
 
 ==========================  ==========  ======================================
 Part                        Power (mW)  Contents
 ==========================  ==========  ======================================
-Eight lanes                 38.25       4.78 each
-Top cells and SRAM Liberty  23.83       flip-flops 6.77, clock tree 2.88,
+Eight lanes                 38.74       4.84 each
+Top cells and SRAM Liberty  24.86       flip-flops 6.84, clock tree 2.93,
                                         SRAM Liberty 12.35
 SRAM allowance              20.00       5 mW for each of the four SRAMs
-Block                       82.08       62.08 without the allowance
+Block                       83.60       63.60 without the allowance
 ==========================  ==========  ======================================
 
 8. Scan
@@ -364,15 +359,15 @@ The LEF is written from the routed top at SS. The block SDC files source
 the sign-off command's procedures (``/opt/signoff/sdc.tcl``) for
 ``at_mean_arrival``; the integration SDC needs nothing beside itself.
 
-The make targets and their run times on lane run L22 and top run T26 with 4
-threads are listed below.
+The make targets and their run times with 4 threads, beside a sign-off
+run, are listed below.
 
 ==============================  ===========  ==============================================================
 Target                          Time         Result
 ==============================  ===========  ==============================================================
-``make views``                  about 35 s   every view above
-``make check-integration-sdc``  4 s          the integration SDC read in both modes at SS and FF
-``make views-compare``          about 7 min  section 10.3, two flat sessions of 3 to 4 min each
+``make views``                  54 s         every view above
+``make check-integration-sdc``  8 s          the integration SDC read in both modes at SS and FF
+``make views-compare``          10 min       section 10.3, two flat sessions of 4 to 5 min each
 ``make views-commit``           seconds      LEF and Liberty of both levels copied into ``views/``
 ==============================  ===========  ==============================================================
 
@@ -396,40 +391,43 @@ its clock at the pin, with 5% derate, no uncertainty and ideal input
 transitions. An input's figure is its setup or hold time at the pin, an
 output's its latest or earliest delay from the clock pin. The table gives,
 in ps, the worst figure of each group from the view and from flat timing,
-and the largest difference of one port, view less flat. It was measured on
-lane run L22 and top run T30 and is written to
-``build/views/compare/table.rst``.
+and the largest difference of one port, view less flat. It is written to
+``build/views/compare/table.rst``. The target fails when the view of any
+port stands more than 5 ps off flat timing on the unsafe side (less setup
+or hold time at an input, a shorter latest or a longer earliest delay at an
+output), or when a port is timed in one source alone. It is a step of
+``make signoff``.
 
 ==================================  =================  ========  ========  ========  ========  ========  ========
 Ports                               Figure             SS lib    SS flat   Diff      FF lib    FF flat   Diff
 ==================================  =================  ========  ========  ========  ========  ========  ========
-``laneK_data``, ``laneK_marker``    setup                 157.7     157.7      -0.1      85.3      85.3      +0.1
-``laneK_data``, ``laneK_marker``    hold                  -25.3     -23.9      -1.4      -9.7      -9.2      -0.5
-AHB inputs                          setup                 640.5     634.6     +11.9     293.3     290.4      +6.2
-AHB inputs                          hold                   69.7      69.2      +0.7      45.9      45.9      +0.2
-``out_*``                           clock to out          622.7     622.6      -0.6     361.3     361.0      +0.4
-``out_*``                           clock to out, min     481.2     481.5      -0.4     287.8     287.9      -0.3
-AHB outputs                         clock to out          547.2     546.8      +0.4     264.8     264.7      -0.2
-AHB outputs                         clock to out, min     344.5     344.6      -0.4     183.3     183.3      -0.2
+``laneK_data``, ``laneK_marker``    setup                 115.2     115.3      -0.1      66.7      66.7      +0.1
+``laneK_data``, ``laneK_marker``    hold                  -36.7     -35.4      -1.3     -16.5     -16.0      -0.5
+AHB inputs                          setup                 646.0     636.6     +14.1     289.4     285.0      +6.5
+AHB inputs                          hold                   77.3      77.7     +11.4      47.2      47.3      +4.9
+``out_*``                           clock to out          672.6     673.2      -1.0     420.9     421.0      +0.3
+``out_*``                           clock to out, min     505.9     506.0      -0.6     309.5     309.6      -0.3
+AHB outputs                         clock to out          403.2     403.2      -0.3     193.9     193.8      +0.1
+AHB outputs                         clock to out, min     272.5     272.5      +0.1     142.3     142.3      -0.1
 ==================================  =================  ========  ========  ========  ========  ========  ========
 
 Every one of the 200 lane ports, 72 timed AHB inputs, 209 output bus ports
 and 34 AHB outputs was compared (``hburst``, ``hprot`` and ``htrans[0]`` are
-not read). The view follows flat timing within 0.6 ps on all outputs
-(``out_sample[72]`` at SS, where the view's latest delay is the shorter)
-and within 0.1 ps on the lane setup. On the AHB inputs it asks up to 11.9 ps
-more setup than flat timing (``hresetn`` at SS), which errs on the safe
-side, and the hold of every AHB input is within 0.7 ps. On the lane inputs it asks up to 1.4 ps
-less hold (``laneK_data`` at SS). That error is on the unsafe side, but the
-worst hold time of flat timing, -9.2 ps at FF, lies 69.2 ps below the 60 ps
+not read). The view follows flat timing within 1.0 ps on all outputs
+(``out_sample[122]`` at SS, where the view's latest delay is the shorter)
+and within 0.1 ps on the lane setup. On the AHB inputs it asks up to 14.1 ps
+more setup than flat timing (``haddr[12]`` at SS) and up to 11.4 ps more
+hold (``hresetn`` at SS), which errs on the safe side, and asks at most
+0.4 ps less hold. On the lane inputs it asks up to 1.3 ps less hold
+(``lane0_data[16]`` at SS). That error is on the unsafe side, but the worst
+hold time of flat timing, -16.0 ps at FF, lies 76.0 ps below the 60 ps
 minimum delay of section 4.
 
 The view's setup and hold checks already hold the block's 5% derate, and
 its delay arcs are nominal, so the chip must time the view with the same
 5% derate that the block's constraints apply. Without it, the view's latest
-output delays read 5% short of flat timing and its earliest 5% long (590.9
-against 620.3 ps and 484.4 against 460.1 ps on ``out_*`` at SS on top run
-T26, not measured again).
+output delays read about 5% short of flat timing and its earliest about 5%
+long.
 
 11. Estimates and limits
 ========================

@@ -147,6 +147,9 @@ L27  2026-12-24 23:25  bf9bbf3    lane   route, ECO, views, capture        +9.3 
                                          branch delay, whole sign-off
 T46  2026-12-24 23:37  bf9bbf3    top    route, GDS, lane L27, whole       +38.5     0        +31.0/+13.4  -         0    30,428 synth, 42,228 routed
                                          sign-off
+V1   2026-12-25 14:25  (f8e9c19)  top    hand-off checks on T46 and L27:   +64.0     0        +34.3/+15.2  -         -    515 ports against flat
+                                         integration SDC, views against
+                                         flat timing
 ===  ================  =========  =====  ================================  ========  =======  ===========  ========  ===  ===========================
 
 The synthesis slack of L1 and L2 is the synthesis estimate. L3 had about
@@ -183,7 +186,9 @@ on, and T33 and T34 also with routing blockages over part of the lanes
 a66ca71 holds. Their WNS and hold are the flow's figures on its own
 extraction; L24, T43, E1 to E3b and F1 give sign-off's. F1 is the first
 run of ECO 1.2.2 (record 027); its worst paths are those of E3b.
-E runs are ECOs on a routed top (records 023 and 025).
+E runs are ECOs on a routed top (records 023 and 025). V runs check the
+hand-off constraints and views on routed layouts without changing them;
+their WNS and hold are those of the integration SDC's check.
 
 2. Records
 ==========
@@ -232,6 +237,8 @@ Record                                   Runs        Subject
                                                      branch
 ``032_release_1_3.rst``                  L25 to L27  release 1.3 layouts and sign-off
                                          T44 to T46
+``033_handoff_figures.rst``              V1          integration SDC insertion from T46, its check and
+                                                     the views comparison in ``make signoff``
 =======================================  ==========  ====================================================
 
 The RTL of release 1.3 is frozen at commit b1a91e5, which takes the two
@@ -274,4 +281,6 @@ In release 1.3 the lane's run of L27 gives SIGNOFF PASS and the top's run
 of T46 SIGNOFF OPEN on the same two south-port rows alone, both recorded on
 the bench of record 028 (record 032). ``make signoff`` from a clean
 checkout of commit 043d86a repeated both to byte-identical DEFs, with
-``record`` passing at both levels.
+``record`` passing at both levels. Built again for run V1, both levels
+repeated their recorded figures in whole runs, and the top's two south-port
+rows failed as before (record 033).
