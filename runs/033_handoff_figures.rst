@@ -122,3 +122,14 @@ datasheet's sections 1 to 4, 7 and 10 carry the figures of T46 and L27.
 The top's whole sign-off run on T46 still fails ``port_buffers`` on the 336
 south ports and ``parasitics`` on the 344 south port nets, with signoff
 1.6d, so both rows stay in ``signoff/pending`` with their report lines.
+
+6. Clean checkout
+=================
+
+``make signoff`` from a clean checkout of commit 9a2f47a rebuilt both
+levels to DEFs byte-identical to those of V1. The lane gave SIGNOFF PASS
+and the top SIGNOFF OPEN on the two rows above alone, with ``record``
+passing at both levels. Every check of ``make checks`` passed, among them
+``check-integration-sdc`` with the lines of section 2 and ``views-compare``
+with the same table, and so did ``survivor-checks`` and ``prove-eco-rtl``.
+The run exited 0 in 10,562 s, with CI running beside it.

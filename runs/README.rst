@@ -283,4 +283,7 @@ the bench of record 028 (record 032). ``make signoff`` from a clean
 checkout of commit 043d86a repeated both to byte-identical DEFs, with
 ``record`` passing at both levels. Built again for run V1, both levels
 repeated their recorded figures in whole runs, and the top's two south-port
-rows failed as before (record 033).
+rows failed as before (record 033). ``make signoff`` from a clean checkout
+of commit 9a2f47a, the first with ``check-integration-sdc`` and
+``views-compare`` among its checks, repeated both levels to byte-identical
+DEFs and exited 0.
