@@ -184,7 +184,6 @@ $(VIEWS_COMPARE)/table.rst: $(VIEWS_COMPARE_RUNS)
 	cat $@
 	@echo "views-compare: PASS"
 
-
 views-compare: $(VIEWS_COMPARE)/table.rst
 
 # ============================================================================
